@@ -120,23 +120,6 @@ Clock tree, after repair         +1.7        +9.0        n/a
 Global route, after repair       +6.4        +9.3        0
 ===============================  ==========  ==========  ==========
 
-Detailed route
---------------
-
-Detailed routing started from that database at 8 threads and 21 GB. Its
-first pass took 55 minutes and left 26,906 violations, most of them on M2
-and M3 (pin access of dense cells and hold buffers)::
-
-    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
-    CutSpcTbl            0      0      0      0    319      0    152      0     59      0    114      0
-    EOL                  0    556      0    283      0    107      0    183      0     54      0    116
-    Metal Spacing       18    366      0   1379      0    284      0   1025      0   1139      0    386
-    Recheck             16   4258      0   2589      0    597      0    138      0     63      0      8
-    Short                0   1465     65   5368     24    280     25    247     19    196     80    191
-    eolKeepOut           0   3375      0    454      0    426      0    198      0    255      0     29
-
-The router's later passes were still running when this record was written.
-
 Not checked
 -----------
 

@@ -49,8 +49,8 @@ set_output_delay {*}$fabric -min 0 $stream_outputs
 
 # Scan ports
 # Each chain holds registers of one clock, so each scan port is timed on the
-# clock of the register at its end of the chain, found through any port
-# buffer. Ports that reach no register yet (before stitching) use core_clk.
+# clock of the register at its end of the chain, found through the port,
+# repair and hold buffers on the way. Ports that reach no register yet (before stitching) use core_clk.
 # The budget is a fifth of the core period, which is 2 ns in shift mode.
 set fabric_register_names {}
 foreach register [all_registers -clock fabric_clk -cells] {
@@ -59,20 +59,20 @@ foreach register [all_registers -clock fabric_clk -cells] {
 
 proc scan_port_clock {port registers} {
     set direction [get_property $port direction]
-    set net [get_nets -quiet [get_full_name $port]]
-    for {set hop 0} {$hop < 4 && [llength $net]} {incr hop} {
+    set other [expr {$direction eq "input" ? "Y" : "A"}]
+    set nets [get_nets -quiet [get_full_name $port]]
+    for {set hop 0} {$hop < 32 && [llength $nets]} {incr hop} {
         set next {}
-        foreach pin [get_pins -quiet -of_objects $net -filter "direction==$direction"] {
+        foreach pin [get_pins -quiet -of_objects $nets -filter "direction==$direction"] {
             set cell [get_cells -of_objects $pin]
             if {[dict exists $registers [get_full_name $cell]]} {
                 return fabric_clk
             }
-            if {[string match BUF* [get_property $cell ref_name]]} {
-                set other [expr {$direction eq "input" ? "Y" : "A"}]
-                set next [get_nets -quiet -of_objects [get_pins [get_full_name $cell]/$other]]
+            if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+                lappend next {*}[get_nets -quiet -of_objects [get_pins [get_full_name $cell]/$other]]
             }
         }
-        set net $next
+        set nets $next
     }
     return core_clk
 }

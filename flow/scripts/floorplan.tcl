@@ -87,12 +87,14 @@ foreach {inst orientation} $row {
 }
 
 # Schedule macros above the second golden macro, their pair ending at its
-# east edge, so they are next to the sequencer at the middle.
+# east edge, so they are next to the sequencer at the middle. They stand on
+# the next grid line above it, inside its halo, because a row left between
+# the two would have rails that no M5 strap can reach.
 set base [lindex $golden 1]
 set base_box [$base getBBox]
 set schedule_width [expr {[[[lindex $schedule 0] getMaster] getWidth] / double($units)}]
 set schedule_channel 6.48
-set y [expr {[$base_box yMax] / double($units) + 8 * $row_height}]
+set y [expr {[$base_box yMax] / double($units)}]
 set y [expr {ceil($y / $macro_y_grid - 1e-6) * $macro_y_grid}]
 set x [expr {[$base_box xMax] / double($units) - 2 * $schedule_width - $schedule_channel}]
 set x [expr {$core_left + int(($x - $core_left) / $site_width) * $site_width}]

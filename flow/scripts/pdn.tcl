@@ -1,11 +1,12 @@
 # Power grid of lbist_ctrl
 #
-# M8 runs horizontally like the rails and the SRAM supply pins, so it cannot
-# pick them up. The rails on M1 and M2 and the SRAMs' M4 pins stack up to
-# vertical M9 straps instead, and horizontal M8 straps cross the M9 straps.
-# The M9 straps are placed by query: a VDD and VSS pair in every channel of
-# the macro row and over every schedule macro, one pair over each golden
-# macro whose pins escape over it on M5 to M7, and a regular pitch elsewhere.
+# The M1 and M2 rails climb to narrow vertical M5 straps, which meet the
+# horizontal M8 straps, and those meet the vertical M9 straps. The SRAMs' M4
+# pins stack up to the M9 straps that cross them. The M9 straps are placed by
+# query: a VDD and VSS pair in every channel of the macro row and over every
+# schedule macro, one pair over each golden macro whose pins escape over it on
+# M5 to M7, and a regular pitch elsewhere. Each M9 strap has an M5 strap of
+# the same net under it.
 
 # Supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -106,9 +107,19 @@ set straps [lsort -real -index 0 $straps]
 utl::info FLW 941 "[llength $straps] M9 straps"
 
 # Standard-cell grid
+# Rails reach M9 only through M5 straps of 0.12 um. A stack from the rails
+# straight to M9 would leave a bar as wide as the M9 strap on every layer
+# from M3 to M8 at each rail, which closes those layers under the straps.
+set rail_strap_width 0.12
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+foreach strap $straps {
+    lassign $strap center net
+    add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -pitch $regular_pitch \
+        -offset [expr {$center - $rail_strap_width / 2.0 - $core_left}] -number_of_straps 1 -nets $net
+}
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing 3.8 -pitch 21.6 -offset 5.4
 foreach strap $straps {
     lassign $strap center net
     set offset [expr {$center - $strap_width / 2.0 - $core_left}]
@@ -116,10 +127,12 @@ foreach strap $straps {
         -offset $offset -number_of_straps 1 -nets $net
 }
 
-# Cuts between M6 and M7 and between M8 and M9 need a wider pitch than
-# pdngen's default to meet the kit's via spacing.
+# Cuts from V5 up need a wider pitch than pdngen's default to meet the kit's
+# via spacing.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid
 # The macros' horizontal M4 supply pins reach the M9 straps that cross them.
@@ -128,18 +141,6 @@ define_pdn_grid -name sram -macro -voltage_domains CORE \
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
 
 pdngen
-
-# M8 straps
-# With M8 in the first pass, pdngen takes it for the layer that must pick up
-# the parallel M2 rails and stops (PDN-0179). The M8 straps are added in a
-# second pass over the finished grid instead.
-pdngen -reset
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name existing -existing
-define_pdn_grid -name upper -voltage_domains CORE
-add_pdn_stripe -grid upper -layer M8 -width $strap_width -spacing 3.8 -pitch 21.6 -offset 5.4
-add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch {0.114 0.114}
-pdngen -skip_trim
 
 # The flow calls pdngen once more after this script, so nothing is left for it.
 pdngen -reset
