@@ -53,7 +53,10 @@
       "+test=busy",
       "+test=windows",
       "+test=schedule",
-      "+test=length"
+      "+test=length",
+      "+test=seed_queue",
+      "+test=handshake",
+      "+test=packet_resets"
     ]
   },
   "spec": "doc/specification.rst",

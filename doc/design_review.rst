@@ -154,3 +154,71 @@ step, and each finding below was fixed in the plan before the RTL was written.
      - The project's own models of all three macros, with full-word writes and
        an output that is unknown in every cycle that does not follow a read.
      - The rewrites of memory entries in ``registers``
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each was turned into a bench run and run on the RTL of the time, and the
+design was changed where the run failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - A seed write that finds the queue full waits in the receive FIFO. After
+       an abort with two seeds queued, or with three seeds written before the
+       first start, nothing frees a place, so the start and every later packet
+       wait forever. In a reseeding run an abort behind a waiting seed waits up
+       to a whole interval.
+     - serious
+     - A seed write to a full queue gets FULL at once, in a run or not, and
+       the abort of a run empties the queue.
+     - ``seed_queue`` (failed on the earlier RTL, passes now), ``registers``
+   * - R16
+     - The tile drops ``capture_ack`` and starts shifting at once. If the mask
+       of unload bit 1 were loaded from the fall of the acknowledge, it would
+       come one edge late and an unknown bit would enter a MISR.
+     - serious
+     - None needed. The return, mask and drive flops all follow the run
+       control's release, not the acknowledge. The specification now gives
+       the alignment edge by edge. The case as written (windows 0 to 0 and
+       1 to 5) breaks the minimum window spacing and is a schedule error.
+     - ``handshake`` with a tile that acknowledges at the first edge and
+       windows that open or close at unload bits 0 and 1
+   * - R17
+     - After a core reset in mid-handshake, a tile that answers the dropped
+       request late stops in the middle of phase 0 of the next run, or shifts
+       on past it, and pattern 0 is wrong.
+     - serious
+     - Phase 0, not only the request, waits until ``capture_ack`` has been
+       low for 64 cycles. The guard counted the reset value of its sample
+       flop as one of the 64, and now counts only real samples.
+     - ``handshake`` (acknowledges 50 and 63 cycles late) and ``core_reset``
+   * - R18
+     - A core reset alone leaves the fabric's sender in mid-packet. The rest of
+       the packet arrives after the reset and is decoded as a new packet, which
+       can start a run or write a register.
+     - serious
+     - A filter on the fabric side tracks whether the last accepted word
+       lacked ``last``. Only a fabric reset clears it. After a core reset with
+       a packet open, the words up to and including the next ``last`` are
+       discarded.
+     - ``packet_resets`` and ``core_reset`` (both failed on the earlier RTL)
+   * - R19
+     - A fabric reset leaves the packet engine in mid-packet, so the next
+       packet's header is taken as payload, and a half-sent response goes on
+       after the reset.
+     - serious
+     - A fabric reset returns the request decoder and the response sender to
+       idle and keeps the run and the registers. A request already taken in
+       full is still carried out, with its response dropped.
+     - ``packet_resets``. A response sender left busy is not seen at the
+       ports, because the FIFO reset lasts until it has finished.
+

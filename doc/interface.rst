@@ -386,8 +386,7 @@ the requests.
      - Start refused because K is above 64
    * - 6
      - FULL
-     - Seed write refused because the queue is full and no run with reseeding
-       is active to take a seed
+     - Seed write refused because the queue is full
    * - 15
      - RESET
      - Closing word of a response cut short by a core reset
@@ -401,16 +400,17 @@ a golden word write some of the four golden macros, because the macros are
 written two and four payload words at a time. The addressed mask word or golden
 word is then undefined and must be written again.
 
-A seed write that finds the queue full while a run with reseeding is active
-waits, and the words behind it wait in the receive FIFO, until a seed leaves
-the queue. Its response is sent once the seed is queued. If no such run is
-active, or the run ends while the write waits, the seed is dropped and the
-response is FULL, so a surplus seed never blocks the packets behind it.
+A seed write that finds the queue full is dropped at once and gets FULL, in a
+run or not, so a seed write never holds up the packets behind it. The fabric
+keeps a reseeding run fed by writing a seed whenever ``STATUS`` shows fewer
+than two queued, and writes a refused seed again later. The abort of a run
+empties the seed queue, so the next run starts only from seeds written after
+the abort.
 
 The start response is sent when the run has been started, before it ends. The
 abort response is sent when the run has stopped. If a capture handshake is in
 progress, abort first finishes it (request high until the acknowledge, then the
-request low). Abort with no run active gets OK and changes nothing.
+request low). Abort with no run active gets OK and changes nothing, the seed queue included.
 
 Registers
 ---------
@@ -552,6 +552,20 @@ aborted traffic and is dropped. After the reset ends, the first word that the
 fabric offers is accepted at the first edge with ``fabric_rx_ready`` high, and
 the fabric may hold it valid from the first cycle. No word is replayed.
 
+A core reset does not reset the fabric, which may be in the middle of a
+packet. If the last word accepted at the receive port before or during a core
+reset lacked ``last``, the words that follow the reset are discarded up to and
+including the next word with ``last``, with no response, and decoding starts
+at the word after it. The receive port tracks this itself and only a fabric
+reset clears it, because only a fabric reset also resets the sender.
+
+A fabric reset returns the request decoder and the response sender to their
+idle states while the run and the registers are kept. A request whose last
+word the core side has not taken is dropped with no response, so the first
+word after the fabric reset is decoded as a header. A response partly sent is
+abandoned, so the first word sent after the fabric reset is the header of a
+later response.
+
 After a core reset, phase 0 of the next run does not start until
 ``capture_ack`` has been low for ``CAPTURE_ACK_MAX`` consecutive core cycles,
 because the tile may still answer the request that the reset dropped. A start
@@ -568,8 +582,9 @@ Where requests meet
    * - A memory load, register write, signature read or log read in a run
      - BUSY, the memories and registers unchanged
    * - A seed write with the queue full
-     - Waits for space while a run with reseeding is active, then OK.
-       Otherwise FULL, the queue unchanged
+     - FULL, the queue unchanged
+   * - Abort in a run with seeds queued
+     - The queue is emptied
    * - A register read in a run
      - OK, with the value at the time of the read
    * - Start in a run

@@ -90,31 +90,45 @@ The signal values are those just before each edge.
 ====  ===  ===  ==================================  ==================================================
 Edge  req  ack  Tile at the edge                    Controller at the edge
 ====  ===  ===  ==================================  ==================================================
-1     0    0    shift 0 of phase s                  return flops take unload bit 0
+1     0    0    shift 0 of phase s                  return flops take unload bit 0, drive flops
+                                                    take drive bit 1
 2     0    0    shift 1                             return flops take bit 1, MISRs take bit 0
 3     0    0    shift 2                             return flops take bit 2, MISRs take bit 1
 4     0    0    shift 3, the last of the phase      raises ``capture_req``, return flops take bit 3,
-                                                    MISRs take bit 2
+                                                    MISRs take bit 2, drive flops take drive bit 0
+                                                    of phase s + 1
 5     1    0    sees the request and stops          MISRs take bit 3, the last of the phase
 6     1    0    capture                             compare starts if an interval ended
 7     1    0    raises ``capture_ack``
 8     1    1    holds                               acknowledge flop takes 1
 9     1    1    holds                               run control takes the acknowledge
-10    1    1    holds                               mask SRAM read, match flops set
-11    1    1    holds                               drops ``capture_req``
+10    1    1    holds                               sequencer requests the mask word
+11    1    1    holds                               drops ``capture_req``, mask SRAM read, match
+                                                    flops set
 12    0    1    shift 0 of phase s + 1, drops       return flops take unload bit 0 of phase s + 1,
-                ``capture_ack``                     active mask flops load the window's word
+                ``capture_ack``                     active mask flops load the window's word,
+                                                    drive flops take drive bit 1
 13    0    0    shift 1                             MISRs take masked bit 0
 ====  ===  ===  ==================================  ==================================================
 
 ``chain_drive`` shows drive bit k of the phase before shift edge k, so it must
-show drive bit 0 of phase s + 1 before edge 12. Edges 5 to 11 move nothing in
+show drive bit 0 of phase s + 1 before edge 12. The drive flops take drive bit
+k + 1 at shift edge k, so the last shift edge of a phase leaves drive bit 0 of
+the next phase on the pins through the gap, and the tile takes every drive bit
+exactly once. When a seed is taken in the gap, the PRPG loads it at least three
+edges before the next shift edge 0 and the drive flops take its drive bit 0 at
+the edge after. Edges 5 to 11 move nothing in
 the tile, and in this example edge 11 is the earliest at which the request can
 fall, because the acknowledge passes the pin flop and two stages of the run
 control before the request drops. With a tile that answers at once, the
-request is high before five edges (the tile sees it at the first, the
-acknowledge is registered at the second, and the request falls at the fifth).
-The interface sets no bound on this gap, and the bench assumes none.
+request is still high before six edges or more. The interface sets no bound on
+this gap, and the bench assumes none.
+
+Nothing in the controller is timed from the fall of ``capture_ack``. The return
+flops, the active mask flops and the drive flops all follow the release of the
+run control, which also drops ``capture_req``. A tile that keeps the contract
+drops its acknowledge exactly at shift edge 0 (edge 12 above), so the fastest
+tile only shortens the gap and leaves the alignment as in the table.
 
 With L = 1 the next request rises at the same edge at which the tile drops the
 old acknowledge, so the registered acknowledge is still high for one more
@@ -165,11 +179,11 @@ is empty at that point, the run waits between phases with ``capture_req`` high
 and ``STATUS.waiting`` set, so the arrival time of a seed never changes a
 signature.
 
-A seed write that finds the queue full waits in the receive FIFO, with every
-packet behind it, but only while a run with reseeding is active, because only
-such a run will free a place. Otherwise, or when the run ends during the wait,
-the seed is dropped with the status FULL, so a surplus seed can never hold up a
-start or an abort.
+A seed write that finds the queue full is dropped with the status FULL, in a
+run or not. Letting it wait for a place would hold every packet behind it in
+the receive FIFO, an abort included, for up to a whole interval, and forever
+when no run will take a seed. The abort of a run empties the queue, so stale
+seeds of an aborted run never seed the next one.
 
 Intervals on the drive and unload sides
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,10 +221,21 @@ values, and empties both FIFOs. A response that was partly sent is closed by
 one word with status RESET and ``last`` set, so the fabric never waits for a
 ``last`` that will not come. Because the tile may still answer the request that
 the reset dropped, phase 0 of the next run waits until ``capture_ack`` has been
-low for ``CAPTURE_ACK_MAX`` cycles.
+low for ``CAPTURE_ACK_MAX`` cycles. The guard counts only samples that the
+acknowledge's pin flop takes after the reset, and it holds back the seed load
+and the whole of phase 0, not only the next request.
 
-A fabric reset alone never stops a run. It empties both FIFOs, drops the
-request being decoded and the response being sent, and keeps every register.
+A fabric reset alone never stops a run. It empties both FIFOs, returns the
+packet engine's decoder and response sender to idle, so that the request being
+decoded and the response being sent are both abandoned, and keeps every
+register.
+
+A core reset leaves the fabric's sender as it was, possibly in the middle of a
+packet. The fabric side keeps a flag that is set by every accepted word
+without ``last`` and cleared by every word with it, and only a fabric reset
+resets the flag. When the FIFOs leave a core reset with the flag set, the
+receive side discards words up to and including the next one with ``last``,
+so the rest of the interrupted packet is never decoded as a new one.
 
 In both cases both sides of both FIFOs stay in reset, with ``fabric_rx_ready``
 and ``fabric_tx_valid`` low, until both domains have left reset and the zeroed
@@ -270,6 +295,11 @@ Units and pipeline
      - 2
      - Receive and transmit FIFOs between the clocks, 8 words of 65 bits, with
        Gray pointers
+   * - Receive discard filter
+     - ``rx_discard``
+     - 1
+     - Fabric-side flag of an open request packet, and the discarding of its
+       rest after a core reset
    * - Transmit closer
      - ``tx_closer``
      - 1
@@ -353,6 +383,13 @@ arrived. A load cut short therefore leaves some macros of the addressed word
 written and others not, and the word must be written again. Loads are refused
 with BUSY while a run is active, because the sequencer and the compare own the
 single-port macros then.
+
+While the FIFOs are held in reset, the engine takes no word. A request whose
+last word it has already taken is carried out, and its response is dropped
+when it would be sent. Any other request, and a response partly written, is
+abandoned, and the engine waits for a header. After a core reset the receive
+discard filter on the fabric side accepts the rest of an interrupted packet at
+the port and writes none of it into the FIFO.
 
 Memories
 --------
@@ -451,7 +488,8 @@ Mode        ``core_clk``   ``fabric_clk``  ``scan_en``
 ==========  =============  ==============  ===========
 
 Everything runs on ``core_clk`` except the fabric side of the two FIFOs, the
-transmit port register and the fabric half of the reset control. The clocks
+receive discard filter, the transmit port register and the fabric half of the
+reset control. The clocks
 are asynchronous to each other. The crossings are the Gray pointers of both
 FIFOs, the reset requests and acknowledges and ``core_rst_n`` into the fabric
 domain, each through a ``sync_cell``, and the FIFO data words. A data word is

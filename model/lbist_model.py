@@ -300,7 +300,7 @@ def validate(description):
         raise ModelError(f"the run takes {needed} seeds and only {len(description.seeds)} are given")
     if len(description.seeds) > needed + SEED_QUEUE_DEPTH:
         raise ModelError(f"{len(description.seeds)} seeds: the seed writes beyond {needed + SEED_QUEUE_DEPTH} "
-                         "would wait in the receive FIFO for ever")
+                         "would find the queue full and be refused")
 
     # Schedule memory
     read = min(description.schedule_length, SCHEDULE_DEPTH)

@@ -44,6 +44,9 @@ module lbist_ctrl #(
   logic core_fifo_clear;
   logic fabric_fifo_clear;
 
+  // Receive port after the discard filter
+  logic        rx_write_valid;
+
   // Receive and transmit streams on the core side
   logic [63:0] rx_data;
   logic        rx_last;
@@ -148,6 +151,16 @@ module lbist_ctrl #(
     .fabric_fifo_clear(fabric_fifo_clear)
   );
 
+  rx_discard u_rx_discard (
+    .clk(fabric_clk),
+    .rst(fabric_rst),
+    .fifo_rst(fabric_fifo_rst),
+    .port_valid(fabric_rx_valid),
+    .port_last(fabric_rx_last),
+    .port_ready(fabric_rx_ready),
+    .write_valid(rx_write_valid)
+  );
+
   async_fifo #(
     .WIDTH(65),
     .DEPTH(8)
@@ -157,7 +170,7 @@ module lbist_ctrl #(
     .write_clear(fabric_fifo_clear),
     .write_open(fabric_port_open),
     .write_data({fabric_rx_last, fabric_rx_data}),
-    .write_valid(fabric_rx_valid),
+    .write_valid(rx_write_valid),
     .write_ready(fabric_rx_ready),
     .read_clk(core_clk),
     .read_rst(core_fifo_rst),
@@ -252,6 +265,7 @@ module lbist_ctrl #(
     .seed_ready(seed_ready),
     .seed_data(seed_data),
     .take(prpg_load),
+    .flush(abort),
     .head_valid(seed_available),
     .head(seed_head),
     .count(seed_count)

@@ -3,7 +3,9 @@
 // registered and decoded in the next cycle, payload words are staged and written
 // to the memories as soon as a macro's part is complete, and the request is
 // executed once its last word has been checked. Exactly one response follows
-// each request, in order, through the transmit FIFO.
+// each request, in order, through the transmit FIFO. While the FIFOs are held in
+// reset, a request whose last word has been taken is still carried out and only
+// its response is dropped, and any other request or response is abandoned.
 module packet_engine (
   input  logic         clk,
   input  logic         rst,
@@ -119,6 +121,8 @@ module packet_engine (
   logic [3:0]  word_count;
   logic        final_word;
   logic        accept;
+  logic        words_pending;
+  logic        response_dropped;
 
   logic [63:0] stage [4];
   logic [1:0]  stage_select;
@@ -159,14 +163,15 @@ module packet_engine (
   assign writable_target = target <= REG_SCHEDULE_LENGTH;
   assign readable_target = writable_target | (target == REG_STATUS) | (target == REG_FAIL_VECTOR) | (target == REG_FIRST_FAIL);
 
-  assign rx_ready = (state == HEADER) | (state == PAYLOAD) | (state == DRAIN);
+  assign rx_ready = ~fifo_rst & ((state == HEADER) | (state == PAYLOAD) | (state == DRAIN));
+  assign words_pending = (state == HEADER) | (state == PAYLOAD) | (state == DRAIN) | ((state == DECODE) & ~header_last);
   assign accept = rx_valid & rx_ready;
   assign tx_slot_free = ~tx_valid | tx_ready;
   assign stage_select = pair_staging ? {1'b0, word_count[0]} : word_count[1:0];
 
   // Request sequence
   always_ff @(posedge clk) begin
-    if (rst || fifo_rst) begin
+    if (rst) begin
       state <= HEADER;
       tx_valid <= 1'b0;
       seed_valid <= 1'b0;
@@ -175,6 +180,7 @@ module packet_engine (
       sched_write <= 1'b0;
       mask_write <= '0;
       golden_write <= '0;
+      response_dropped <= 1'b0;
     end else begin
       start <= 1'b0;
       abort <= 1'b0;
@@ -299,17 +305,14 @@ module packet_engine (
           endcase
         end
 
-        // A seed that finds the queue full waits only while a reseeding run
-        // can still free a place, and is dropped with FULL otherwise.
+        // A seed never waits for a place, so that it cannot hold up the
+        // requests behind it.
         SEED: begin
-          if (seed_ready) begin
-            seed_valid <= 1'b0;
-            state <= RESPOND;
-          end else if (!run_active || !control_reseed) begin
-            seed_valid <= 1'b0;
+          seed_valid <= 1'b0;
+          if (!seed_ready) begin
             status <= STATUS_FULL;
-            state <= RESPOND;
           end
+          state <= RESPOND;
         end
 
         // The run side takes the abort pulse at the end of its cycle, so
@@ -321,7 +324,9 @@ module packet_engine (
         end
 
         RESPOND: begin
-          if (tx_slot_free) begin
+          if (response_dropped) begin
+            state <= HEADER;
+          end else if (tx_slot_free) begin
             tx_data <= {28'd0, status, index, target, opcode};
             tx_last <= ~response_has_data;
             tx_valid <= 1'b1;
@@ -374,10 +379,20 @@ module packet_engine (
             target <= rx_data[15:8];
             index <= rx_data[31:16];
             header_last <= rx_last;
+            response_dropped <= 1'b0;
             state <= DECODE;
           end
         end
       endcase
+
+      // FIFO reset
+      if (fifo_rst) begin
+        tx_valid <= 1'b0;
+        response_dropped <= 1'b1;
+        if (words_pending || (state == RESPOND) || (state == DATA)) begin
+          state <= HEADER;
+        end
+      end
     end
   end
 
@@ -394,7 +409,7 @@ module packet_engine (
       cfg_pattern_count <= '0;
       cfg_interval_length <= '0;
       schedule_length <= '0;
-    end else if (!fifo_rst && (state == EXECUTE) && (opcode == OP_REGISTER_WRITE) && !address_error && !busy) begin
+    end else if ((state == EXECUTE) && (opcode == OP_REGISTER_WRITE) && !address_error && !busy) begin
       case (target)
         REG_CONTROL: control_reseed <= stage[0][0];
         REG_SHIFT_LENGTH: cfg_shift_length <= stage[0][11:0];

@@ -272,9 +272,11 @@ module run_control #(
   // Capture handshake
   // An acknowledge counts only after it has been seen low under the current
   // request, because the tile drops the previous one at the first shift edge.
+  // The pin flop resets high, so that the guard counts only samples taken after
+  // the reset.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack_sampled <= 1'b0;
+      ack_sampled <= 1'b1;
       armed <= 1'b0;
       guard_count <= '0;
     end else begin

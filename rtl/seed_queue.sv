@@ -1,4 +1,4 @@
-// Queue of two whole PRPG seeds, written by the packet engine
+// Queue of two whole PRPG seeds, emptied when a run is aborted
 module seed_queue (
   input  logic         clk,
   input  logic         rst,
@@ -7,6 +7,7 @@ module seed_queue (
   output logic         seed_ready,
   input  logic [127:0] seed_data,
   input  logic         take,
+  input  logic         flush,
   output logic         head_valid,
   output logic [127:0] head,
   output logic [1:0]   count
@@ -32,7 +33,7 @@ module seed_queue (
   assign tail_load = push & head_valid & ~take;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || flush) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
     end else begin

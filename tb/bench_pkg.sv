@@ -211,7 +211,7 @@ package bench_pkg;
     request_t outstanding [$];
     int next_id = 1;
     longint words_sent = 0;
-    bit drop_requested = 0;
+    longint hold_at = -1;
 
     bit in_response = 0;
     bit [63:0] response_data [$];
@@ -284,12 +284,6 @@ package bench_pkg;
       return send_queue.size() == 0 && outstanding.size() == 0 && waiting_requests.size() == 0 && !in_response;
     endfunction
 
-    // The fabric gives up the packet it is sending at its next edge, as it
-    // does around a core reset
-    function void drop_traffic();
-      drop_requested = 1;
-    endfunction
-
     function void forget_outstanding();
       outstanding.delete();
     endfunction
@@ -328,6 +322,22 @@ package bench_pkg;
     task write_seed(seed_t seed);
       bit [63:0] data [$];
       transact(make_header(OP_SEED_WRITE), '{seed[63:0], seed[127:64]}, STATUS_OK, data);
+    endtask
+
+    // A full queue refuses a seed at once, so the fabric writes one only
+    // when STATUS shows a free place. Only the fabric adds seeds, so the
+    // place is still free when the write arrives.
+    task write_seed_when_room(seed_t seed, int polls = 2000);
+      bit [63:0] value;
+
+      for (int poll = 0; poll < polls; poll++) begin
+        read_register(REG_STATUS, value);
+        if (value[7:6] < 2) begin
+          write_seed(seed);
+          return;
+        end
+      end
+      bench_error($sformatf("seed queue still full after %0d STATUS reads", polls));
     endtask
 
     task write_schedule(int index, bit [63:0] entry, int status = STATUS_OK);

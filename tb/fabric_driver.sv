@@ -96,15 +96,15 @@ module fabric_driver
       end
     end
 
-    if (!fabric_rst_n || requests.drop_requested) begin
+    if (!fabric_rst_n) begin
       requests.send_queue.delete();
       requests.waiting_requests.delete();
       current_words.delete();
-      requests.drop_requested = 0;
       rx_valid <= 1'b0;
     end else if (rx_valid && !rx_ready && requests.send_queue.size() > 0) begin
       rx_valid <= 1'b1;
-    end else if (requests.send_queue.size() > 0 && $urandom_range(99) >= requests.rx_gap_percent) begin
+    end else if (requests.send_queue.size() > 0 && requests.words_sent != requests.hold_at
+                 && $urandom_range(99) >= requests.rx_gap_percent) begin
       rx_valid <= 1'b1;
       rx_data <= requests.send_queue[0][63:0];
       rx_last <= requests.send_queue[0][64];

@@ -234,9 +234,22 @@ module lbist_ctrl_tb;
     requests.load_plan(plan, seeds_now);
     start_run(plan);
     for (int seed = seeds_now; seed < plan.seeds_needed(); seed++)
-      requests.write_seed(plan.seeds[seed]);
+      requests.write_seed_when_room(plan.seeds[seed]);
     wait_run_end(what);
     requests.check_results(plan, what);
+  endtask
+
+  // Abort, which also empties the seed queue
+  task automatic abort_run();
+    int id;
+    int received;
+    bit [63:0] data [$];
+
+    id = requests.post(make_header(OP_ABORT), '{}, STATUS_OK);
+    u_tile.abort_sent();
+    requests.wait_response(id, received, data);
+    u_tile.disarm();
+    sent_seeds.delete();
   endtask
 
   // A plan with random seeds and no schedule
@@ -341,12 +354,12 @@ module lbist_ctrl_tb;
       u_tile.abort_sent();
       requests.wait_response(id, received, data);
       u_tile.disarm();
-      requests.expect_status(status_word(0, 0, 0, 0, 1, 0, 1, 0, 0), 64'hFB, "after a run of 64 intervals");
+      sent_seeds.delete();
+      requests.expect_status(status_word(0, 0, 0, 0, 1, 0, 0, 0, 0), 64'hFB, "after a run of 64 intervals");
     end
 
     // Every memory entry of the run is first written with other data
     plan = new_plan(13, 5, 2, 0);
-    plan.seeds[0] = queued_seeds[1];
     mask_a = random_mask(50);
     mask_b = random_mask(50);
     plan.set_mask(4, mask_a);
@@ -364,7 +377,7 @@ module lbist_ctrl_tb;
     requests.write_schedule(1, schedule_entry(0, 4, 0, 12, 4));
     requests.write_wide(OP_GOLDEN_WRITE, 1, random_word());
     requests.write_wide(OP_GOLDEN_WRITE, 2, ~plan.goldens[2]);
-    requests.load_plan(plan, 0);
+    requests.load_plan(plan, 1);
     start_run(plan);
     wait_run_end("first run");
     requests.check_results(plan, "first run");
@@ -400,16 +413,11 @@ module lbist_ctrl_tb;
     requests.load_plan(plan, 2);
     start_run(plan);
 
-    // Seed 2 fits once the start has taken seed 0. Seed 3 waits in the
-    // receive FIFO until interval 1 takes seed 1, and the STATUS read waits behind it.
+    // Seed 2 fits once the start has taken seed 0, and seed 3 goes in when
+    // interval 1 has taken seed 1
     ids.push_back(requests.post_seed(plan.seeds[2]));
-    ids.push_back(requests.post_seed(plan.seeds[3]));
-    ids.push_back(requests.post(make_header(OP_REGISTER_READ, REG_STATUS), '{}, STATUS_OK));
     requests.wait_response(ids[0], received, data);
-    requests.wait_response(ids[1], received, data);
-    if (u_tile.captures_in_run < 1)
-      bench_error("seed write to a full queue answered before the run took a seed");
-    requests.wait_response(ids[2], received, data);
+    requests.write_seed_when_room(plan.seeds[3]);
 
     // Late seeds: the run waits between phases with capture_req high
     for (int seed = 4; seed < 10; seed++) begin
@@ -426,7 +434,7 @@ module lbist_ctrl_tb;
                       $sformatf("waiting for seed %0d", seed));
         core_cycles(20);
       end
-      requests.write_seed(plan.seeds[seed]);
+      requests.write_seed_when_room(plan.seeds[seed]);
     end
     wait_run_end("one-pattern intervals");
     requests.check_results(plan, "one-pattern intervals");
@@ -451,7 +459,7 @@ module lbist_ctrl_tb;
       requests.write_seed(plan.seeds[seed]);
     end
 
-    // Two surplus seeds fill the queue, and a third waits until the run ends
+    // Two surplus seeds fill the queue, and a third is refused
     ids.delete();
     ids.push_back(requests.post_seed(random_seed()));
     ids.push_back(requests.post_seed(random_seed()));
@@ -522,13 +530,10 @@ module lbist_ctrl_tb;
       requests.write_seed(random_seed());
       start_cut_traffic(6);
       closed = requests.closing_words;
-      fork
-        pulse_core_reset(cycles, round != 2);
-        begin
-          fabric_cycles(2);
-          requests.drop_traffic();
-        end
-      join
+
+      // The fabric is not reset, so it finishes the cut mask write, and the
+      // port discards the rest of it
+      pulse_core_reset(cycles, round != 2);
       wait_core_reset_settled();
       requests.tx_ready_percent = 60;
       first_access_after_reset(64'h100 + round, what);
@@ -772,9 +777,21 @@ module lbist_ctrl_tb;
     wait_run_end("run with refused requests");
     requests.check_results(plan, "run with refused requests");
 
-    // Abort with no run changes nothing
+    // Abort with no run changes nothing. The interface also says that abort
+    // empties the seed queue, so the seed count is not judged here, and the
+    // bench takes whichever count STATUS shows.
     requests.simple_request(OP_ABORT, STATUS_OK);
-    requests.expect_status(status_word(0, 1, 0, 0, 0, 0, 1, 0, 0), 64'hFF, "abort with no run");
+    requests.expect_status(status_word(0, 1, 0, 0, 0, 0, 0, 0, 0), 64'h3F, "abort with no run");
+    begin
+      bit [63:0] value;
+
+      requests.read_register(REG_STATUS, value);
+      if (value[7:6] == 0)
+        sent_seeds.delete();
+      else if (value[7:6] != sent_seeds.size())
+        bench_error($sformatf("abort with no run: STATUS shows %0d seeds, %0d were queued", value[7:6],
+                              sent_seeds.size()));
+    end
 
     // Abort while the run waits for a seed before phase 0
     requests.write_register(REG_SCHEDULE_LENGTH, 64'h0);
@@ -801,6 +818,7 @@ module lbist_ctrl_tb;
       u_tile.abort_sent();
       requests.wait_response(id, received, data);
       u_tile.disarm();
+      sent_seeds.delete();
       requests.expect_status(status_word(0, 0, 0, 0, 1, 0, 0, 0, 0), 64'hFF, "after abort before phase 0");
     end
 
@@ -828,6 +846,7 @@ module lbist_ctrl_tb;
       if (!u_tile.handshake_idle() || capture_req)
         bench_error("abort in a phase answered with a capture handshake open");
       u_tile.disarm();
+      sent_seeds.delete();
     end
     requests.expect_status(status_word(0, 0, 0, 0, 1, 0, 0, 0, 0), 64'hFF, "after abort in a phase");
 
@@ -841,6 +860,7 @@ module lbist_ctrl_tb;
     requests.write_register(REG_SHIFT_LENGTH, 64'(plan.shift_length - 1));
     requests.write_register(REG_PATTERN_COUNT, 64'(plan.pattern_count - 1));
     requests.write_register(REG_INTERVAL_LENGTH, 64'(plan.interval_length - 1));
+    requests.write_seed(plan.seeds[0]);
     start_run(plan);
     begin
       int cycles = 0;
@@ -851,12 +871,15 @@ module lbist_ctrl_tb;
         @(posedge core_clk);
         cycles++;
       end
+      if (!u_tile.waiting_for_ack())
+        bench_error("run before the abort never reached a capture handshake");
       id = requests.post(make_header(OP_ABORT), '{}, STATUS_OK);
       u_tile.abort_sent();
       requests.wait_response(id, received, data);
       if (!u_tile.handshake_idle() || capture_req)
         bench_error("abort answered before the capture handshake ended");
       u_tile.disarm();
+      sent_seeds.delete();
     end
     requests.expect_status(status_word(0, 0, 0, 0, 1, 0, 0, 0, 0), 64'h3F, "after abort");
     core_cycles(300);
@@ -1192,6 +1215,478 @@ module lbist_ctrl_tb;
       bench_error("golden mismatch plan is not the intended one");
   endtask
 
+  // Until the tile has seen a given shift of a given phase
+  task automatic wait_tile_phase(int phase, int shift_count, string what);
+    int cycles = 0;
+
+    while (!(u_tile.phase > phase || (u_tile.phase == phase && u_tile.shift_count >= shift_count))
+           && cycles < 50000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (cycles >= 50000)
+      bench_error($sformatf("%s: the tile never reached shift %0d of phase %0d", what, shift_count, phase));
+  endtask
+
+  task automatic check_prompt(realtime begin_time, int limit_cycles, string what);
+    int cycles = int'(($realtime - begin_time) / core_period);
+
+    $display("%s: answered after %0d core cycles", what, cycles);
+    if (cycles > limit_cycles)
+      bench_error($sformatf("%s: answered after %0d core cycles, not within %0d", what, cycles, limit_cycles));
+  endtask
+
+  task automatic expect_signatures(run_plan plan, bit [63:0] data [$], string what);
+    int last = plan.signatures.size() - 1;
+
+    if (data.size() != MISR_COUNT) begin
+      bench_error($sformatf("%s: signature read returned %0d words", what, data.size()));
+      return;
+    end
+    for (int m = 0; m < MISR_COUNT; m++)
+      if (data[m] != plan.signatures[last][64 * m +: 64])
+        bench_error($sformatf("%s: MISR %0d reads %h, expected %h", what, m, data[m],
+                              plan.signatures[last][64 * m +: 64]));
+  endtask
+
+  // Refused seeds, abort with seeds queued, and surplus seeds
+  task automatic test_seed_queue();
+    run_plan plan;
+    int ids [$];
+    int received;
+    bit [63:0] data [$];
+    int full_id;
+    realtime begin_time;
+
+    u_tile.ack_delay_min = 1;
+    u_tile.ack_delay_max = 4;
+    requests.rx_gap_percent = 10;
+    requests.tx_ready_percent = 80;
+    power_on_reset();
+
+    // A third seed before the first start is refused, and the packets
+    // behind it are decoded at once
+    plan = new_plan(30, 8, 4, 1);
+    plan.set_mask(3, random_mask(40));
+    plan.add_window(0, 1, 6, 5, 20, 3);
+    plan.schedule_length = 1;
+    plan.compute();
+    requests.load_plan(plan, 0);
+    begin_time = $realtime;
+    ids.push_back(requests.post_seed(plan.seeds[0]));
+    ids.push_back(requests.post_seed(plan.seeds[1]));
+    ids.push_back(requests.post(make_header(OP_SEED_WRITE), '{64'h5, 64'h6}, STATUS_FULL));
+    ids.push_back(requests.post(make_header(OP_REGISTER_READ, REG_STATUS), '{}, STATUS_OK));
+    foreach (ids[i])
+      requests.wait_response(ids[i], received, data);
+    check_prompt(begin_time, 300, "three seeds and a STATUS read before a start");
+    if (data.size() != 1 || data[0][7:6] != 2)
+      bench_error($sformatf("STATUS after three seed writes reads %h, expected 2 seeds",
+                            (data.size() > 0) ? data[0] : '0));
+    start_run(plan);
+    wait_run_end("run after a refused third seed");
+    requests.check_results(plan, "run after a refused third seed");
+
+    // Abort of a reseeding run with two seeds queued
+    plan = new_plan(80, 12, 3, 1);
+    plan.compute();
+    requests.load_plan(plan, 2);
+    start_run(plan);
+    requests.write_seed_when_room(plan.seeds[2]);
+    wait_tile_phase(2, 5, "reseeding run to abort");
+    requests.expect_status(status_word(1, 0, 0, 0, 0, 0, 2, 0, 0), 64'hC1, "before abort with two seeds queued");
+    abort_run();
+    requests.expect_status(status_word(0, 0, 0, 0, 1, 0, 0, 0, 0), 64'hFF, "after abort with two seeds queued");
+
+    // The next run starts from the seed written after the abort
+    plan = new_plan(80, 12, 3, 1);
+    plan.compute();
+    requests.write_goldens(plan);
+    requests.write_seed(plan.seeds[0]);
+    start_run(plan);
+    requests.expect_status(status_word(1, 0, 0, 0, 0, 0, 0, 0, 0), 64'hC1, "run started after the abort");
+    for (int seed = 1; seed < plan.seeds_needed(); seed++)
+      requests.write_seed_when_room(plan.seeds[seed]);
+    wait_run_end("run after an abort with seeds queued");
+    requests.check_results(plan, "run after an abort with seeds queued");
+
+    // With the queue full in a reseeding run, a seed is refused at once and
+    // an abort behind it is answered long before the next seed is taken
+    plan = new_plan(200, 16, 8, 1);
+    plan.compute();
+    requests.load_plan(plan, 2);
+    start_run(plan);
+    requests.write_seed_when_room(random_seed());
+    wait_tile_phase(2, 50, "reseeding run with a full queue");
+    begin_time = $realtime;
+    full_id = requests.post(make_header(OP_SEED_WRITE), '{64'h7, 64'h8}, STATUS_FULL);
+    abort_run();
+    requests.wait_response(full_id, received, data);
+    check_prompt(begin_time, 300, "seed to a full queue and abort in a reseeding run");
+    if (u_tile.phase >= 8)
+      bench_error($sformatf("abort behind a refused seed answered in phase %0d, after interval 1 took a seed",
+                            u_tile.phase));
+    requests.expect_status(status_word(0, 0, 0, 0, 1, 0, 0, 0, 0), 64'hFF, "after abort behind a refused seed");
+
+    // A surplus seed at the end of a run does not block the result reads
+    plan = new_plan(20, 6, 3, 1);
+    plan.compute();
+    requests.load_plan(plan, 2);
+    start_run(plan);
+    requests.write_seed_when_room(random_seed());
+    wait_tile_phase(4, 1, "run with surplus seeds");
+    requests.write_seed_when_room(random_seed());
+    wait_tile_phase(6, 2, "last phase with the queue full");
+    begin_time = $realtime;
+    ids.delete();
+    ids.push_back(requests.post(make_header(OP_SEED_WRITE), '{64'h9, 64'hA}, STATUS_FULL));
+    ids.push_back(requests.post(make_header(OP_REGISTER_READ, REG_STATUS), '{}, STATUS_OK));
+    foreach (ids[i])
+      requests.wait_response(ids[i], received, data);
+    check_prompt(begin_time, 300, "surplus seed in the last phase");
+    wait_run_end("run with surplus seeds");
+    begin_time = $realtime;
+    ids.delete();
+    ids.push_back(requests.post(make_header(OP_SEED_WRITE), '{64'hB, 64'hC}, STATUS_FULL));
+    ids.push_back(requests.post(make_header(OP_SIGNATURE_READ), '{}, STATUS_OK));
+    ids.push_back(requests.post(make_header(OP_LOG_READ), '{}, STATUS_OK));
+    requests.wait_response(ids[0], received, data);
+    requests.wait_response(ids[1], received, data);
+    expect_signatures(plan, data, "signature read behind a surplus seed");
+    requests.wait_response(ids[2], received, data);
+    check_prompt(begin_time, 300, "surplus seed and result reads after a run");
+    requests.check_results(plan, "run with surplus seeds");
+  endtask
+
+  // Random data on every return bit that a plan blocks in the given cycles
+  function automatic void add_blocked_unknowns(run_plan plan, int last_cycle);
+    chain_word_t block [MAX_SHIFT_LENGTH];
+
+    for (int pattern = 0; pattern < plan.pattern_count; pattern++) begin
+      plan.block_words(pattern, block);
+      for (int cycle = 0; cycle <= last_cycle && cycle < plan.shift_length; cycle++)
+        for (int chain = 0; chain < CHAINS; chain++)
+          if (block[cycle][chain])
+            plan.unknowns.push_back(unknown_cell(pattern, chain, cycle));
+    end
+  endfunction
+
+  // The fastest tile the contract allows, and a late acknowledge after a core reset
+  task automatic test_handshake();
+    run_plan plan;
+    chain_word_t masks [4];
+
+    u_tile.ack_delay_min = 1;
+    u_tile.ack_delay_max = 1;
+    requests.rx_gap_percent = 0;
+    requests.tx_ready_percent = 100;
+    power_on_reset();
+
+    // Windows that open or close at unload bits 0 and 1, one group a pattern,
+    // since two windows of one group must start at least 4 cycles apart
+    plan = new_plan(8, 8, 2, 0);
+    for (int pointer = 1; pointer < 4; pointer++) begin
+      masks[pointer] = random_mask(50);
+      plan.set_mask(pointer, masks[pointer]);
+    end
+    plan.add_window(0, 0, 0, 0, 0, 1);
+    plan.add_window(1, 1, 1, 1, 5, 2);
+    plan.add_window(2, 2, 2, 0, 0, 2);
+    plan.add_window(3, 2, 2, 4, 5, 3);
+    plan.add_window(4, 3, 3, 1, 1, 1);
+    plan.add_window(5, 3, 3, 5, 7, 3);
+    plan.add_window(6, 4, 5, 0, 0, 3);
+    plan.add_window(7, 4, 5, 4, 7, 1);
+    plan.add_window(8, 6, 6, 1, 5, 1);
+    plan.add_window(9, 7, 7, 0, 7, 2);
+    plan.schedule_length = 10;
+    add_blocked_unknowns(plan, 7);
+    run_and_check(plan, "fastest tile, 8-cycle phases");
+    $display("fastest tile: %0d of %0d acknowledges at the first edge, capture_req high before %0d edges at least",
+             u_tile.immediate_acks, u_tile.captures_in_run, u_tile.shortest_request);
+    if (u_tile.immediate_acks != plan.pattern_count || u_tile.phases_checked != plan.pattern_count + 1)
+      bench_error($sformatf("fastest tile: %0d immediate acknowledges and %0d phases checked, expected %0d and %0d",
+                            u_tile.immediate_acks, u_tile.phases_checked, plan.pattern_count,
+                            plan.pattern_count + 1));
+
+    // Two-cycle phases, where bit 1 is also the last bit
+    plan = new_plan(2, 6, 3, 0);
+    for (int pointer = 1; pointer < 4; pointer++)
+      plan.set_mask(pointer, masks[pointer]);
+    plan.add_window(0, 0, 0, 0, 0, 1);
+    plan.add_window(1, 1, 1, 1, 1, 2);
+    plan.add_window(2, 2, 2, 0, 1, 3);
+    plan.add_window(3, 3, 3, 0, 0, 2);
+    plan.add_window(4, 4, 4, 1, 1, 1);
+    plan.schedule_length = 5;
+    add_blocked_unknowns(plan, 1);
+    run_and_check(plan, "fastest tile, 2-cycle phases");
+
+    // A late acknowledge after a core reset. With registers at their reset
+    // values the next run needs only a seed and a start, so the start
+    // arrives before an acknowledge at the latest edge the contract allows.
+    // The port opens about 40 cycles after a core reset, so a run that also
+    // needs register writes starts only around the time of the acknowledge.
+    plan = new_plan(1, 1, 1, 0);
+    plan.compute();
+    requests.write_goldens(plan);
+    late_ack_after_reset(plan, CAPTURE_ACK_MAX - 1, 1);
+
+    plan = new_plan(6, 4, 1, 0);
+    plan.compute();
+    requests.write_goldens(plan);
+    late_ack_after_reset(plan, 50, 0);
+  endtask
+
+  // A core reset 2 cycles after a request that the tile answers ack_delay
+  // cycles late, and a run set up and started at once after the reset
+  task automatic late_ack_after_reset(run_plan plan, int ack_delay, bit start_before_ack);
+    unknown_cell_t no_unknowns [$];
+    string what = $sformatf("run after a %0d-cycle late acknowledge", ack_delay);
+    int cycles = 0;
+    int ids [$];
+    int start_id;
+    int status_id;
+    int received;
+    bit [63:0] data [$];
+    longint request_edge;
+    longint release_edge;
+    longint start_edge;
+
+    requests.write_register(REG_SCHEDULE_LENGTH, 64'h0);
+    requests.write_register(REG_SHIFT_LENGTH, 64'd7);
+    requests.write_register(REG_PATTERN_COUNT, 64'd3);
+    requests.write_register(REG_INTERVAL_LENGTH, 64'd0);
+    requests.write_seed(random_seed());
+    u_tile.arm(8, 4, 1, 0, no_unknowns);
+    u_tile.late_ack_delay = ack_delay;
+    requests.simple_request(OP_START, STATUS_OK);
+    while (!u_tile.waiting_for_ack() && cycles < 20000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    request_edge = u_tile.request_seen_edge;
+
+    core_cycles(1);
+    #0.2;
+    core_rst_n = 1'b0;
+    core_cycles(2);
+    core_rst_n = 1'b1;
+    release_edge = u_tile.edge_index;
+
+    // The words are offered once the port has closed, and move when it opens
+    cycles = 0;
+    while (fabric_rx_ready && cycles < 20) begin
+      @(posedge fabric_clk);
+      cycles++;
+    end
+    u_tile.arm(plan.shift_length, plan.pattern_count, plan.interval_length, plan.reseed, plan.unknowns);
+    if (plan.shift_length != 1)
+      ids.push_back(requests.post(make_header(OP_REGISTER_WRITE, REG_SHIFT_LENGTH), '{64'(plan.shift_length - 1)},
+                                  STATUS_OK));
+    if (plan.pattern_count != 1)
+      ids.push_back(requests.post(make_header(OP_REGISTER_WRITE, REG_PATTERN_COUNT), '{64'(plan.pattern_count - 1)},
+                                  STATUS_OK));
+    ids.push_back(requests.post_seed(plan.seeds[0]));
+    start_id = requests.post(make_header(OP_START), '{}, STATUS_OK);
+    status_id = requests.post(make_header(OP_REGISTER_READ, REG_STATUS), '{}, STATUS_OK);
+    requests.wait_response(start_id, received, data);
+    start_edge = u_tile.edge_index;
+    foreach (ids[i])
+      requests.wait_response(ids[i], received, data);
+    requests.wait_response(status_id, received, data);
+    if (data.size() != 1 || !data[0][STATUS_ACTIVE] || !data[0][STATUS_WAITING])
+      bench_error($sformatf("%s: STATUS during the capture guard reads %h, expected active and waiting", what,
+                            (data.size() > 0) ? data[0] : '0));
+    wait_run_end(what);
+
+    $display("%s: request at edge %0d, reset released at %0d, start answered at %0d", what, request_edge,
+             release_edge, start_edge);
+    $display("%s: late acknowledge high at edge %0d, phase 0 began %0d cycles after it", what,
+             u_tile.delayed_ack_edge, u_tile.guard_margin);
+    if (u_tile.delayed_ack_edge != request_edge + ack_delay)
+      bench_error($sformatf("%s: the late acknowledge was high at edge %0d, not %0d", what, u_tile.delayed_ack_edge,
+                            request_edge + ack_delay));
+    if (start_before_ack && start_edge >= u_tile.delayed_ack_edge)
+      bench_error($sformatf("%s: the start was answered after the late acknowledge, so the guard was not tested",
+                            what));
+    requests.check_results(plan, what);
+  endtask
+
+  // A core reset with the fabric in the middle of a request. The fabric is
+  // not reset, so it holds the next word valid and finishes the packet.
+  task automatic core_reset_mid_packet(stream_word_t words [$], int accepted, bit [63:0] value, string what);
+    longint sent = requests.words_sent;
+    int cycles = 0;
+    bit [63:0] data [$];
+    int id;
+    int received;
+
+    requests.hold_at = sent + accepted;
+    void'(requests.post_words(words, STATUS_ANY));
+    while (requests.words_sent < sent + accepted && cycles < 2000) begin
+      @(posedge fabric_clk);
+      cycles++;
+    end
+    fabric_cycles(8);
+    if (requests.words_sent != sent + accepted)
+      bench_error($sformatf("%s: %0d words taken before the reset, expected %0d", what,
+                            requests.words_sent - sent, accepted));
+
+    @(posedge fabric_clk);
+    #(FABRIC_PERIOD - 0.4);
+    core_rst_n = 1'b0;
+    cycles = 0;
+    while (fabric_rx_ready && cycles < 20) begin
+      @(posedge fabric_clk);
+      cycles++;
+    end
+    requests.hold_at = -1;
+    core_cycles(4);
+    core_rst_n = 1'b1;
+    wait_core_reset_settled();
+    cycles = 0;
+    while (requests.words_sent < sent + words.size() && cycles < 2000) begin
+      @(posedge fabric_clk);
+      cycles++;
+    end
+    if (requests.words_sent != sent + words.size())
+      bench_error($sformatf("%s: the rest of the packet was not taken after the reset", what));
+
+    id = requests.post(make_header(OP_REGISTER_WRITE, REG_SHIFT_LENGTH), '{value}, STATUS_OK);
+    requests.wait_response(id, received, data);
+    requests.expect_register(REG_SHIFT_LENGTH, value & 64'hFFF, what);
+    requests.expect_register(REG_CONTROL, 64'h0, what);
+    requests.expect_register(REG_PATTERN_COUNT, 64'h0, what);
+    requests.expect_status('0, '1, what);
+    core_cycles(100);
+    if (capture_req)
+      bench_error($sformatf("%s: capture_req raised after the reset", what));
+  endtask
+
+  // Resets of one domain in the middle of a packet
+  task automatic test_packet_resets();
+    run_plan plan;
+    stream_word_t words [$];
+    longint sent;
+    int cut_id;
+    int id;
+    int received;
+    bit [63:0] data [$];
+
+    u_tile.ack_delay_min = 1;
+    u_tile.ack_delay_max = 4;
+    requests.rx_gap_percent = 0;
+    requests.tx_ready_percent = 100;
+    power_on_reset();
+
+    // Golden write cut after 15 payload words, the last word a start
+    words.delete();
+    words.push_back({1'b0, make_header(OP_GOLDEN_WRITE, 8'h00, 16'd33)});
+    for (int w = 0; w < 15; w++)
+      words.push_back({1'b0, 64'(w + 1)});
+    words.push_back({1'b1, make_header(OP_START)});
+    core_reset_mid_packet(words, 16, 64'h0611, "core reset after 15 golden payload words");
+
+    // Golden write cut after 14 payload words, the last two a register write
+    words.delete();
+    words.push_back({1'b0, make_header(OP_GOLDEN_WRITE, 8'h00, 16'd34)});
+    for (int w = 0; w < 14; w++)
+      words.push_back({1'b0, 64'(w + 1)});
+    words.push_back({1'b0, make_header(OP_REGISTER_WRITE, REG_CONTROL)});
+    words.push_back({1'b1, 64'h1});
+    core_reset_mid_packet(words, 15, 64'h0622, "core reset after 14 golden payload words");
+
+    // Register write cut after its header, the payload word a start
+    words.delete();
+    words.push_back({1'b0, make_header(OP_REGISTER_WRITE, REG_PATTERN_COUNT)});
+    words.push_back({1'b1, make_header(OP_START)});
+    core_reset_mid_packet(words, 1, 64'h0633, "core reset after a register write header");
+
+    // A clean core reset, so that the fabric reset cases below start from
+    // reset values whatever happened above
+    pulse_core_reset(4);
+    wait_core_reset_settled();
+    wait_fabric_idle();
+
+    // A run whose results the cut responses below carry
+    plan = new_plan(10, 6, 2, 0);
+    plan.set_mask(4, random_mask(30));
+    plan.add_window(0, 1, 4, 2, 6, 4);
+    plan.schedule_length = 1;
+    run_and_check(plan, "run before the fabric resets", 1);
+
+    // Fabric resets with a signature and a log read partly sent. The
+    // signature response is held by fabric_tx_ready after three data words,
+    // so that the rest of it fills the transmit FIFO and waits in the
+    // controller. The log response is cut while it flows.
+    for (int round = 0; round < 2; round++) begin
+      bit [7:0] opcode = (round == 0) ? OP_SIGNATURE_READ : OP_LOG_READ;
+      string what = (round == 0) ? "fabric reset in a held signature response" : "fabric reset in a log response";
+      int cycles = 0;
+
+      cut_id = requests.post(make_header(opcode), '{}, STATUS_ANY);
+      while (!(requests.in_response && requests.response_data.size() >= ((round == 0) ? 3 : 8)) && cycles < 2000) begin
+        @(posedge fabric_clk);
+        cycles++;
+      end
+      if (!requests.in_response)
+        bench_error($sformatf("%s: the response did not start", what));
+      if (round == 0) begin
+        requests.tx_ready_percent = 0;
+        fabric_cycles(20);
+      end
+      #0.9;
+      fabric_rst_n = 1'b0;
+      fabric_cycles(2);
+      fabric_rst_n = 1'b1;
+      requests.tx_ready_percent = 100;
+      id = requests.post(make_header(OP_REGISTER_READ, REG_SHIFT_LENGTH), '{}, STATUS_OK);
+      requests.wait_response(id, received, data);
+      if (data.size() != 1 || data[0] != 64'(plan.shift_length - 1))
+        bench_error($sformatf("%s: register read after it returned the wrong data", what));
+      if (requests.arrived(cut_id))
+        bench_error($sformatf("%s: the cut response was completed", what));
+    end
+    requests.check_results(plan, "results after fabric resets in responses");
+
+    // Fabric reset after the core side has taken 15 payload words of a
+    // golden write. The next packet, a start, must be decoded as a header.
+    plan.seeds[0] = random_seed();
+    plan.compute();
+    requests.write_goldens(plan);
+    requests.write_seed(plan.seeds[0]);
+    words.delete();
+    words.push_back({1'b0, make_header(OP_GOLDEN_WRITE, 8'h00, 16'd35)});
+    for (int w = 0; w < 16; w++)
+      words.push_back({w == 15, 64'(w + 1)});
+    sent = requests.words_sent;
+    requests.hold_at = sent + 16;
+    cut_id = requests.post_words(words, STATUS_ANY);
+    begin
+      int cycles = 0;
+      while (requests.words_sent < sent + 16 && cycles < 2000) begin
+        @(posedge fabric_clk);
+        cycles++;
+      end
+    end
+    fabric_cycles(10);
+    @(posedge fabric_clk);
+    #0.9;
+    fabric_rst_n = 1'b0;
+    requests.hold_at = -1;
+    fabric_cycles(2);
+    fabric_rst_n = 1'b1;
+    u_tile.arm(plan.shift_length, plan.pattern_count, plan.interval_length, plan.reseed, plan.unknowns);
+    id = requests.post(make_header(OP_START), '{}, STATUS_OK);
+    requests.wait_response(id, received, data);
+    if (requests.arrived(cut_id))
+      bench_error("golden write cut by a fabric reset was answered");
+    wait_run_end("run started after a fabric reset in a golden write");
+    requests.expect_register(REG_SHIFT_LENGTH, 64'(plan.shift_length - 1), "after a fabric reset in a golden write");
+    requests.check_results(plan, "run started after a fabric reset in a golden write");
+  endtask
+
   // Sustained workload from the reference model's vector files
   task automatic test_workload();
     string directory = "tb/vectors";
@@ -1301,8 +1796,16 @@ module lbist_ctrl_tb;
     u_tile.arm(sent_registers[REG_SHIFT_LENGTH][11:0] + 1, sent_registers[REG_PATTERN_COUNT][15:0] + 1,
                sent_registers[REG_INTERVAL_LENGTH][15:0] + 1, sent_registers[REG_CONTROL][0], unknowns);
     begin_time = $realtime;
-    for (int p = start_packet; p < packets.size(); p++)
-      ids.push_back(requests.post_words(packets[p], STATUS_OK));
+    for (int p = start_packet; p < packets.size(); p++) begin
+      if (p > start_packet && packets[p][0][7:0] == OP_SEED_WRITE && packets[p].size() == 3) begin
+        foreach (ids[i])
+          requests.wait_response(ids[i], received, data);
+        ids.delete();
+        requests.write_seed_when_room({packets[p][2][63:0], packets[p][1][63:0]});
+      end else begin
+        ids.push_back(requests.post_words(packets[p], STATUS_OK));
+      end
+    end
     foreach (ids[i])
       requests.wait_response(ids[i], received, data);
     wait_run_end("workload");
@@ -1361,6 +1864,9 @@ module lbist_ctrl_tb;
       "windows": test_windows();
       "schedule": test_schedule();
       "length": test_length();
+      "seed_queue": test_seed_queue();
+      "handshake": test_handshake();
+      "packet_resets": test_packet_resets();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -3,16 +3,17 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
-tests=${TESTS:-"workload registers reseed core_reset fabric_reset busy windows schedule length"}
+build=${BENCH_BUILD:-build/tb}
+rtl=${BENCH_RTL:-rtl}
+tests=${TESTS:-"workload registers reseed core_reset fabric_reset busy windows schedule length seed_queue handshake packet_resets"}
 period_ns=1.111
 
 # Build
 mkdir -p "$build"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-  --top-module lbist_ctrl_tb -Irtl -Itb --Mdir "$build/obj" -o bench -j 4 \
+  --top-module lbist_ctrl_tb -I"$rtl" -Itb --Mdir "$build/obj" -o bench -j 4 \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-  rtl/*.sv tb/sram/*.sv tb/cells/*.sv tb/bench_pkg.sv tb/fabric_driver.sv tb/tile_model.sv tb/lbist_ctrl_tb.sv \
+  "$rtl"/*.sv tb/sram/*.sv tb/cells/*.sv tb/bench_pkg.sv tb/fabric_driver.sv tb/tile_model.sv tb/lbist_ctrl_tb.sv \
   > "$build/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$build/obj/bench" ]; then
   grep -m 5 "%Error" "$build/build.log"

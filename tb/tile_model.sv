@@ -39,6 +39,12 @@ module tile_model
   bit previous_request = 0;
   bit previous_reset_low = 0;
 
+  // Handshake timing of the run
+  longint request_seen_edge = 0;
+  longint delayed_ack_edge = 0;
+  int shortest_request = 0;
+  int immediate_acks = 0;
+
   // Run being checked
   bit armed = 0;
   bit aborting = 0;
@@ -110,6 +116,8 @@ module tile_model
     captures_in_run = 0;
     phases_checked = 0;
     seed_loads = 0;
+    shortest_request = 0;
+    immediate_acks = 0;
     finished = 0;
     aborting = 0;
     armed = 1;
@@ -340,6 +348,7 @@ module tile_model
           if (!in_reset_window())
             reset_since_request = 0;
           begin_capture();
+          request_seen_edge = edge_index;
           if (late_ack_delay > 0) begin
             ack_countdown = late_ack_delay;
             late_ack_delay = 0;
@@ -349,6 +358,7 @@ module tile_model
           if (ack_countdown <= 1) begin
             capture_ack <= 1'b1;
             handshake = ACKNOWLEDGED;
+            immediate_acks++;
           end else begin
             ack_countdown--;
             handshake = CAPTURING;
@@ -368,6 +378,7 @@ module tile_model
         if (ack_countdown <= 0) begin
           capture_ack <= 1'b1;
           handshake = ACKNOWLEDGED;
+          delayed_ack_edge = edge_index + 1;
         end
       end
 
@@ -376,6 +387,8 @@ module tile_model
           capture_ack <= 1'b0;
           handshake = SHIFTING;
           shift = 1;
+          if (shortest_request == 0 || edge_index - request_seen_edge < shortest_request)
+            shortest_request = int'(edge_index - request_seen_edge);
         end
       end
     endcase
