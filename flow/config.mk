@@ -61,6 +61,9 @@ export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired to 30 ps, as room for the step from estimated to
+# extracted parasitics.
+export SETUP_SLACK_MARGIN = 30
 export CTS_SNAPSHOTS = 1
 
 # Routing

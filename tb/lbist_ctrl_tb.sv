@@ -704,6 +704,9 @@ module lbist_ctrl_tb;
     wait_run_end("run through fabric resets");
     requests.check_results(plan, "run through fabric resets");
 
+    // An abort that the core side has taken, reset before its response
+    abort_before_fabric_reset();
+
     // A fabric reset while a core reset is still being released
     for (int gap = 1; gap <= 16; gap++) begin
       pulse_core_reset(1);
@@ -729,6 +732,84 @@ module lbist_ctrl_tb;
     first_access_after_reset(64'h3C3, "both resets");
     requests.expect_register(REG_INTERVAL_LENGTH, 64'h0, "both resets");
     requests.expect_status('0, '1, "both resets");
+  endtask
+
+  // The tile acknowledges at the latest edge the contract allows, so the
+  // abort waits in the core for the handshake to end while the fabric is
+  // reset. The abort must still stop the run and empty the seed queue, and
+  // its response must be dropped, so the first response after the reset is
+  // the one to the next request.
+  task automatic abort_before_fabric_reset();
+    string what = "abort taken before a fabric reset";
+    run_plan plan;
+    int abort_id;
+    int status_id;
+    int received;
+    int cycles = 0;
+    longint sent;
+    bit [63:0] data [$];
+    bit [63:0] expected;
+
+    requests.rx_gap_percent = 0;
+    requests.tx_ready_percent = 100;
+    plan = new_plan(10, 6, 2, 0);
+    plan.compute();
+    requests.write_register(REG_SCHEDULE_LENGTH, 64'h0);
+    requests.write_register(REG_SHIFT_LENGTH, 64'(plan.shift_length - 1));
+    requests.write_register(REG_PATTERN_COUNT, 64'(plan.pattern_count - 1));
+    requests.write_register(REG_INTERVAL_LENGTH, 64'(plan.interval_length - 1));
+    requests.write_seed(plan.seeds[0]);
+    requests.write_seed(random_seed());
+    u_tile.late_ack_delay = CAPTURE_ACK_MAX;
+    start_run(plan);
+    while (!u_tile.waiting_for_ack() && cycles < 20000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (!u_tile.waiting_for_ack())
+      bench_error($sformatf("%s: the run never reached its first capture handshake", what));
+
+    // Abort moves at the port
+    sent = requests.words_sent;
+    abort_id = requests.post(make_header(OP_ABORT), '{}, STATUS_OK);
+    u_tile.abort_sent();
+    cycles = 0;
+    while (requests.words_sent == sent && cycles < 100) begin
+      @(posedge fabric_clk);
+      cycles++;
+    end
+    if (requests.words_sent == sent)
+      bench_error($sformatf("%s: the abort was not accepted", what));
+
+    // Fabric reset before the acknowledge
+    // Eight fabric cycles are about 18 core cycles, far more than the receive
+    // FIFO needs to hand the abort to the core, and the acknowledge is still
+    // about 40 core cycles away.
+    fabric_cycles(8);
+    if (!u_tile.waiting_for_ack())
+      bench_error($sformatf("%s: the acknowledge came before the fabric reset, so nothing was tested", what));
+    pulse_fabric_reset(1);
+    status_id = requests.post(make_header(OP_REGISTER_READ, REG_STATUS), '{}, STATUS_OK);
+    requests.wait_response(status_id, received, data);
+
+    // Effect kept, response dropped
+    if (requests.arrived(abort_id))
+      bench_error($sformatf("%s: the abort was answered after the fabric reset", what));
+    if (!u_tile.handshake_idle() || capture_req)
+      bench_error($sformatf("%s: STATUS was answered with the capture handshake open", what));
+    expected = status_word(0, 0, 0, 0, 1, 0, 0, 0, 0);
+    if (data.size() != 1 || (data[0] & 64'hFF) != expected)
+      bench_error($sformatf("%s: STATUS after the reset reads %h, expected %h under mask FF", what,
+                            (data.size() > 0) ? data[0] : '0, expected));
+    if (u_tile.phase != 1)
+      bench_error($sformatf("%s: the tile is in phase %0d, so the run went on after the abort", what,
+                            u_tile.phase));
+    u_tile.disarm();
+    sent_seeds.delete();
+    core_cycles(100);
+    if (u_tile.captures_in_run != 1)
+      bench_error($sformatf("%s: %0d capture requests in the aborted run, expected 1", what,
+                            u_tile.captures_in_run));
   endtask
 
   // Requests refused in a run, and abort
