@@ -611,12 +611,17 @@ horizontally like the cell rails and the macros' M4 supply pins, so a stack from
 a rail to M8 would form only where a strap happens to lie on the rail (finding
 R7 of the design review). The grid is therefore built as follows.
 
-- The standard-cell rails on M1 and M2 are joined by via stacks to vertical M9
-  straps, which cross every rail.
-- Horizontal M8 straps cross the M9 straps and spread the current sideways.
+- The standard-cell rails on M1 and M2 are joined to vertical M5 straps of
+  0.12 um, one under each M9 strap and of the same net.
+- Horizontal M8 straps cross the M5 and M9 straps and are joined to both, so
+  the current climbs from M5 to M9 at each crossing.
 - The macros' M4 supply pins reach M9 through stacks in a macro grid, with few
   stack columns over the golden macros.
 - The block's supply pins are the M9 straps.
+
+The rails are not stacked straight to M9. Such a stack has pads as wide as the
+1.6 um strap on every layer from M3 to M8 at each rail, which closes the
+columns under the straps to vertical routing.
 
 Every row segment in a channel, and every schedule macro, must get at least one
 VDD and one VSS strap. With the two nets alternating at half the pitch, this

@@ -54,3 +54,47 @@ What the same work found and led to:
   succession" loop is 0.911 ns long and ends on a core edge, so the core
   domain never registers it. That loop therefore tests a reset seen by the
   fabric side alone, which the ``fabric_reset`` run covers anyway.
+
+Second review
+-------------
+
+The five cases of the second review (R15 to R19 in the design review) added
+the runs ``seed_queue``, ``handshake`` and ``packet_resets`` and changed
+``registers``, ``reseed``, ``core_reset``, ``busy`` and the workload's seed
+feeding, since a seed write to a full queue no longer waits. On the RTL before
+the fixes, four of the twelve runs failed::
+
+   seed_queue     FAIL  the abort leaves a seed queued; the abort behind a
+                        refused seed waits 1,212 cycles
+   packet_resets  FAIL  the rest of a packet cut by a core reset is decoded
+                        as a start
+   registers      FAIL  abort does not empty the queue
+   core_reset     FAIL  the rest of the cut packet is decoded
+
+All twelve pass on the RTL of commit ``76770f8``. The same sign-off run on it
+gave:
+
+========  ==========================================================
+Check     Result
+========  ==========================================================
+bench     12 of 12 runs, 921.7 Gb/s in the workload (8,660 cycles)
+coverage  passed (3 of 3 items)
+mutants   28 of 30 and 18 of 20 caught
+========  ==========================================================
+
+The new survivor was ``rtl/packet_engine.sv:389``, the FIFO reset never
+setting ``response_dropped``. Only an abort waiting for a late acknowledge
+holds a request past its last word long enough for a fabric reset to meet it.
+``fabric_reset`` now posts such an abort, resets the fabric while the
+acknowledge is pending, and checks that the first response after the reset
+is that of the next request, and that the run stopped with the queue empty.
+It fails on the mutant with ``response header 000000000000000a does not echo
+request 0000000000000802`` and passes on the RTL. With it, the mutants came to
+29 of 30 and 19 of 20 (commit ``673863c``), and the two survivors are the ones
+above. A response sender left busy by a fabric reset is not seen at the ports,
+because the FIFO reset lasts until it has finished, so that fault stays
+unobserved by any run.
+
+The workload's vector file writes six seeds after the start. The bench now
+feeds each one when ``STATUS`` shows room, so the requests are no longer
+replayed word for word, and the vectors' expected signatures still match.
