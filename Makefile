@@ -106,9 +106,10 @@ signoff: final
 # nets that change. It writes the filled database of the flow variant eco,
 # whose final report and GDS the flow then makes as usual.
 ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 5
 
 eco: final
-	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # CI: the bench and the model, then the flow through global placement with the

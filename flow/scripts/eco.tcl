@@ -28,9 +28,11 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+source flow/scripts/pre_global_route.tcl
 global_route -start_incremental
 
 repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 5 -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
     */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
@@ -71,7 +73,8 @@ dict for {name net} $changed {
 utl::info FLW 990 "[dict size $changed] nets to reroute"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
