@@ -107,9 +107,10 @@ signoff: final
 # whose final report and GDS the flow then makes as usual.
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 5
+ECO_CLOCK_SLEW ?= 55
 
 eco: final
-	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # CI: the bench and the model, then the flow through global placement with the
