@@ -31,6 +31,27 @@ remove_fillers
 source flow/scripts/pre_global_route.tcl
 global_route -start_incremental
 
+# Input ports without a buffer
+# Hold repair can leave a scan input driving a flop directly. Each such port
+# gets a buffer of its own again.
+set port_buffers 0
+foreach port [get_ports -filter "direction==input"] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {![llength $net] || [get_full_name $port] in {core_clk fabric_clk}} continue
+    set bare 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {![regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        set name eco_port_[incr port_buffers]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] \
+            -buffer_name ${name}_buffer -net_name ${name}_net
+        utl::info FLW 993 "Buffer ${name}_buffer at port [get_full_name $port]"
+    }
+}
+
 # Register clock pins with slow edges
 # Sign-off holds the clock pins to 60 ps at the typical corner, which is about
 # 70 ps at the slow one. A leaf whose far registers see a slow edge gets a
