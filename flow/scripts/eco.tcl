@@ -136,8 +136,7 @@ dict for {name net} $changed {
 utl::info FLW 990 "[dict size $changed] nets to reroute"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
