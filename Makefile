@@ -113,15 +113,16 @@ eco: final
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# CI: the bench and the model, then the flow through global placement with the
-# sign-off tool's early checks and the floorplan check on the placed database
-# The function checks and the flow run side by side, four cores and eight.
+# CI: the model, the bench with its coverage and mutants, and beside them the
+# flow through global placement with the sign-off tool's early checks and the
+# floorplan check on the placed database. The function checks and the flow run
+# side by side, four cores and eight.
 ci: platform
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow BUILD=$(BUILD)
 
 ci-function: model-test platform
 	signoff run signoff/lbist_ctrl.toml -D build=$(BUILD) -j 4 \
-		--out $(BUILD)/signoff/lbist_ctrl.function --only lock,design,bench,mutants
+		--out $(BUILD)/signoff/lbist_ctrl.function --only lock,design,bench,mutants,coverage
 
 ci-flow: place-global
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-bad BUILD=$(BUILD)

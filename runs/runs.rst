@@ -13,7 +13,17 @@ Tree, first         clock tree          n/a       n/a  -59.3 ps    n/a       n/a
 Tree, second        global route        +6.4      0    +9.3 ps     0         n/a     24,648 um2
 Tree, second        detailed route,     n/a       n/a  n/a         0         26,906 n/a
                     first pass only
+M5 grid feed        detailed route,     +52.7     0    +4.0 ps     0         13,668 n/a
+(old RTL)           first pass only
+Second review RTL   global route        +49.5     0    +10.0 ps    0         n/a     24,555 um2
+Second review RTL   sign-off            +49.5     0    -1.3 ps     0         0       6,206 um2
 ==================  ==================  ========  ===  ==========  ========  ======  ==============
+
+The sign-off row is the first whole ``signoff run`` (``runs/signoff.csv``),
+at SS for setup and FF for hold, with extracted parasitics; its cell area
+excludes the SRAMs. Its DRC column counts the router's markers; the kit's
+deck found M6.W.2 and M7.W.2 faults on the grid's via pads
+(``runs/first_signoff.rst``).
 
 Slack is at the slow corner. Up to detailed placement the clocks are ideal
 and the parasitics come from placement; from the clock tree on the clocks

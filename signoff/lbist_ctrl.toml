@@ -170,7 +170,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Clock domain crossings (drafts, not yet judged on a routed layout)
+# Clock domain crossings
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
@@ -178,13 +178,14 @@ reason = "asynchronous reset ports: core_rst_n is sampled by sync_cell first sta
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*write_gray*", "*read_gray*"]
-reason = "Gray pointers of the receive and transmit FIFOs, each bit through a sync_cell"
+from = ["*write_gray*", "*read_gray*", "*read_binary[3]"]
+gated_by = ["u_reset_control.core_fifo_clear", "u_reset_control.fabric_fifo_clear"]
+reason = "Gray pointers of the receive and transmit FIFOs, each bit through a sync_cell that the FIFO clear of its own domain resets; synthesis merges the top Gray bit with the top binary bit of the read count, so that register carries the binary name"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*core_request*", "*fabric_request*", "*fabric_acknowledge*"]
-reason = "FIFO reset request and acknowledge, held until answered, each through a sync_cell"
+from = ["*core_request*", "*fabric_request*", "u_reset_control.fabric_fifo_clear"]
+reason = "FIFO reset request and acknowledge, held until answered, each through a sync_cell; the fabric side's acknowledge is its FIFO clear register"
 
 [[crossing]]
 scheme = "qualified"
