@@ -2,43 +2,52 @@
 
 `lbist_ctrl` is the logic self-test controller of one compute tile of a data-center AI accelerator. It loads the tile's 1,024 scan chains with pseudo-random patterns from a 128-bit reseedable PRPG, has the tile's clock controller capture each pattern, and compacts the responses into 16 MISRs of 64 bits while a per-chain mask, changed at exact shift cycles by a schedule in SRAM, blocks unknown values. After each interval the signatures are compared with golden ones and mismatching MISRs are logged. A test fabric drives it through packets on a 64-bit valid/ready stream. The block is implemented flat on ASAP7 without the SLVT cells, at 900 MHz, with 14 SRAM macros.
 
-![lbist_ctrl after the clock tree: the twelve mask and golden macros along the south edge, the schedule macros above the second golden macro, the chain pins along the north edge](runs/lbist_ctrl_cts.png)
+![lbist_ctrl routed: the twelve mask and golden macros along the south edge, the schedule macros above the second golden macro, the chain pins along the north edge, the fabric pins on the west edge](runs/layout.png)
 
 ## Targets and results
 
-The figures come from commit `6e2666a` and the runs named in the last column, at SS, 0.63 V, 100 C unless stated. They rest on placement or global-route parasitics and on the SRAMs' typical-only timing view, so every timing figure here is an estimate until the routed design is signed off.
+The figures come from the first whole sign-off run of the routed design (`runs/signoff.csv`, `runs/first_signoff.rst`), on the RTL of commit `76770f8` and the flow of commit `673863c`, with extracted parasitics. Setup is at SS (0.63 V), hold at FF, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV | +6.4 ps after global route, propagated clocks | runs/clock_tree_and_route.rst |
-| Hold, slow and fast corners | 8 ps uncertainty | +9.3 ps after global route | runs/clock_tree_and_route.rst |
-| Global route overflow | none | 0 on M2 to M7 | runs/clock_tree_and_route.rst |
+| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV | +49.5 ps in both modes | sign-off |
+| Hold, slow and fast corners | 8 ps uncertainty | **-1.3 ps** at FF on two scan inputs | sign-off |
+| Port skew at port registers | 5% of the period (55.6 ps) | **82.5 ps** at SS | sign-off |
+| Clock pin slew | 60 ps at TT | **122.3 ps** on nine pins | sign-off |
+| Slew | 320 ps | **366.7 ps**, 45 pins | sign-off |
+| Static IR drop | 3% per rail | **5.97%** VDD, **4.23%** VSS | sign-off |
+| DRC | no class beyond a stock block's | **M6.W.2, M7.W.2** on the grid's via pads | sign-off |
+| Routing | no marker | 0 markers, 0 overflow | sign-off, runs/first_signoff.rst |
 | Shift rate | 921.6 Gb/s each way | 921.7 Gb/s | bench run `workload` |
-| SLVT instances | 0, buffers included | 0 | checks/vt_mix.tcl on the placed design |
-| RVT share | at least 30% of cells | 97.4% | checks/vt_mix.tcl on the placed design |
-| Starting utilization | 50% | 50.5% at global placement | runs/first_synthesis.rst |
-| Size | about 48,000 instances | 30,854 cells at synthesis, 16 MISRs | runs/first_synthesis.rst |
+| SLVT instances | 0, buffers included | 0 | checks/vt_mix.tcl on the final netlist |
+| RVT share | at least 30% of cells | 97.4% | checks/vt_mix.tcl on the final netlist |
+| Starting utilization | 50% | 50.5% at global placement, 51.9% routed | runs/first_synthesis.rst, checks |
+| Size | about 48,000 instances | 30,795 cells at synthesis, 46,065 placed before fill | sign-off, flow |
+| Power | | 104.0 mW with 3 mW for each SRAM | sign-off |
 | Chain bit to MISR | at most 5 cycles | 2 cycles | doc/specification.rst |
-| Static IR drop | 3% per rail | not measured yet | |
-| Sign-off | SIGNOFF PASS | not run on a routed design yet | |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | sign-off |
 
 ## Status
 
+The RTL is frozen at commit `76770f8`. Later RTL changes need a reason from a report, a review row or a failing test. The routed block has a die of 338.364 x 146.07 um (49,425 um2) with the core at (2.16, 2.16) to (336.204, 143.91), and its outline is the rectangle of the die.
+
 Closed:
 
-- The specification, the interface and the design review table, with a run or check named for every finding.
+- The specification, the interface and the design review table (R1 to R19), with a run or check named for every finding.
 - The reference model and its tests, and the RTL at full size with 16 MISRs.
-- The testbench: nine runs pass, 29 of 30 and 19 of 20 mutants are caught, and the runs cover 100% of lines and 99.9% of branches.
-- Constraints by mode, and the flow through placement on the planned floorplan, with the early sign-off checks and the floorplan check passing in CI.
-- Scan (27 chains, checked by the scan shift simulation), the clock tree with the SRAMs hung on the register tree, and global routing with no overflow.
+- The testbench: twelve runs pass, 29 of 30 and 19 of 20 mutants are caught, and the coverage check passes in the sign-off run and now runs in CI.
+- Constraints by mode, floorplan, grid, scan (27 chains), clock tree, routing with no marker, fill and GDS.
+- In the whole sign-off run, every check that waited for a routed layout passes on its items: gate-level simulation, equivalence, structure, placement, macros, grid, routing, antenna, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints and exceptions.
+- The project's own checks on the final netlist and database: Vt mix, four-state reset, scan shift through every chain, utilization and pin order.
 
-Open:
+Open (`signoff/pending` lists each with its figure):
 
-- Detailed routing. Its first pass left 26,906 markers, mostly on M2 and M3, and the route was stopped in its second pass; the next one raises the M2 and M3 adjustments at global routing.
-- Fill, the GDS, the hand-off views and the whole sign-off run. The design is **not signed off**, and `signoff/pending` lists what has not been judged.
-- After hold repair, the fabric chains' `scan_in` ports are timed against `core_clk`, because the SDC's search for a chain's first register follows one buffer only.
-- The clock arrivals of the chain registers (drive registers behind clock gates, capture registers without) span about 100 ps after the tree, more than sign-off's port skew limit on ASAP7 allows, and need balancing.
-- Two mutants survive. Neither changes anything that the interface lets a test observe (runs/bench_and_mutants.rst).
+- Hold at FF (-1.3 ps on two scan inputs), 45 slew violations and four scan inputs without a port buffer. The ECO stage (`make eco`) repairs them and buffers nine slow clock pins; its result has not been signed off.
+- Port skew of 82.5 ps: the gated drive groups arrive early. The fix is a buffer in each early gated branch after the tree.
+- Static IR drop of 5.97%: the rows above the golden macros are fed through long M5 straps, because the macro grids cut the M8 straps over the macro row.
+- DRC M6.W.2 and M7.W.2 on the grid's via pads, which need a limit on the cut arrays.
+- The crossing list now names the merged Gray bit and the synchronizers' clears, and has not been judged again.
+- The design is **not signed off**.
 
 The block has one level, so its flat timing is its own timing and needs no separate flat run.
 
@@ -50,12 +59,13 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl.toml --only lock,design,bench,mutants`, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs |
-| `tb/run.sh` | Builds the bench with Verilator and runs its nine runs |
+| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl.toml --only lock,design,bench,mutants,coverage`, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs |
+| `tb/run.sh` | Builds the bench with Verilator and runs its twelve runs |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair |
 | `make cts` | Clock tree with the SRAMs hung on the register tree, and repair at both corners |
 | `make final` | Routing, fill and GDS |
-| `make picture-cts` | The picture above, from the database after the clock tree |
+| `make picture` | The picture above, from the final database |
+| `make eco` | The ECO stage on the routed database, written as the flow variant `eco` |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for the tile, in `build/views/` |
 | `make signoff` | Rebuilds to GDS, runs the whole sign-off and the project's own checks |
 
