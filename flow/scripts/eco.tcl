@@ -8,12 +8,12 @@ set eco_dir [file join [file dirname $::env(RESULTS_DIR)] eco]
 file mkdir $eco_dir
 set block [ord::get_db_block]
 
-# Extracted parasitics, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_dir/6_eco_input.spef
-read_spef -corner slow $eco_dir/6_eco_input.spef
-read_spef -corner fast $eco_dir/6_eco_input.spef
+# Extracted parasitics of the final report, read for each corner
+# Extracting here instead would drop the router's patches from the database,
+# and the detailed route below then found 760,448 markers by 40% of its first
+# pass.
+read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
 report_worst_slack -max -digits 1
