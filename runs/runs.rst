@@ -17,6 +17,8 @@ M5 grid feed        detailed route,     +52.7     0    +4.0 ps     0         13,
 (old RTL)           first pass only
 Second review RTL   global route        +49.5     0    +10.0 ps    0         n/a     24,555 um2
 Second review RTL   sign-off            +49.5     0    -1.3 ps     0         0       6,206 um2
+ECO, second run     repair only; route  +49.5     0    +5.1 ps     n/a       n/a     n/a
+                    stopped at 20%
 ==================  ==================  ========  ===  ==========  ========  ======  ==============
 
 The sign-off row is the first whole ``signoff run`` (``runs/signoff.csv``),

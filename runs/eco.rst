@@ -1,0 +1,55 @@
+ECO on the routed design
+========================
+
+The ECO stage (``flow/scripts/eco.tcl``, ``make eco``) works on the routed
+database of the first sign-off run to clear the misses that need no new
+placement: hold at FF, slew, the four scan inputs without a port buffer, and
+the nine clock pins over 60 ps at TT. Port skew, IR drop and the via pads
+need the flow itself and are not part of it.
+
+What the stage does
+-------------------
+
+It reads the final database with the SPEF of the final report for both
+corners, takes the fill out, opens an incremental global route, and then:
+
+- buffers each input port whose net reaches a cell other than a buffer or a
+  delay cell,
+- puts a ``BUFx4`` beside each group of register clock pins whose slew is
+  over 55 ps at the slow corner, on the same clock net,
+- repairs slew and capacitance, setup to 5 ps and hold to 5 ps,
+- legalizes only the new and resized cells, destroys the wires of every net
+  whose cells changed, and routes again.
+
+Its timing before the repair agreed with sign-off: setup +49.5 ps, the same
+worst slew pin (``place9994/A``, 366.7 ps) and hold at -4.2 ps where
+sign-off read -1.3 ps.
+
+Runs
+----
+
+The first run extracted parasitics in the ECO session itself. That drops the
+router's patches from the database, and the detailed route then found::
+
+    Completing 40% with 760448 violations.
+
+We stopped it and changed the stage to read ``6_final.spef`` instead. The
+second run gave::
+
+    [INFO FLW-0993] Buffer eco_port_1_buffer at port scan_in[21]
+    ...
+    [INFO FLW-0992] 9 clock buffers for slow clock pins
+    [INFO RSZ-0038] Inserted 17 buffers in 18 nets.
+    [INFO RSZ-0032] Inserted 73 hold buffers.
+    [INFO FLW-0990] 201 nets to reroute
+
+with hold at +5.1 ps after the repair, as the stage's own timer saw it. Its
+detailed route had reached 20% of the first pass after six minutes with no
+marker when we stopped it, because the session had no time left for the
+route, the final report, the GDS and a sign-off run.
+
+Not done
+--------
+
+The ECO's routed database, its GDS and its sign-off have not been made. The
+figures above come from the stage's log, not from sign-off.

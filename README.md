@@ -42,7 +42,7 @@ Closed:
 
 Open (`signoff/pending` lists each with its figure):
 
-- Hold at FF (-1.3 ps on two scan inputs), 45 slew violations and four scan inputs without a port buffer. The ECO stage (`make eco`) repairs them and buffers nine slow clock pins; its result has not been signed off.
+- Hold at FF (-1.3 ps on two scan inputs), 45 slew violations, four scan inputs without a port buffer and nine slow clock pins. The ECO stage (`make eco`) repairs them in its own timing (hold +5.1 ps), but its detailed route has not been run to the end, so it has no GDS or sign-off yet (runs/eco.rst).
 - Port skew of 82.5 ps: the gated drive groups arrive early. The fix is a buffer in each early gated branch after the tree.
 - Static IR drop of 5.97%: the rows above the golden macros are fed through long M5 straps, because the macro grids cut the M8 straps over the macro row.
 - DRC M6.W.2 and M7.W.2 on the grid's via pads, which need a limit on the cut arrays.
