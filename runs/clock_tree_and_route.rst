@@ -161,3 +161,8 @@ The same read shows the fabric chains' ``scan_in`` ports timed against
 ``core_clk`` once hold buffers sit on their nets, because the search for the
 first register of a chain follows at most one buffer. It needs a deeper
 search before the shift mode is signed off.
+
+The search now follows buffers and delay cells for up to 32 steps. On the
+globally routed database of this record it finds ``fabric_clk`` for
+``scan_in[0]``, ``scan_in[1]``, ``scan_out[0]`` and ``scan_out[1]``, the
+ends of the two fabric chains, and ``core_clk`` for the other 50 scan ports.
