@@ -105,8 +105,8 @@ signoff: final
 # ECO on the routed database: hold and electrical repair, rerouting only the
 # nets that change. It writes the filled database of the flow variant eco,
 # whose final report and GDS the flow then makes as usual.
-ECO_HOLD_MARGIN ?= 5
-ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 12
+ECO_SETUP_MARGIN ?= 15
 ECO_CLOCK_SLEW ?= 55
 
 eco: final

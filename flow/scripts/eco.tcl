@@ -1,5 +1,5 @@
-# ECO on the routed database: hold and electrical repair against extracted
-# parasitics, then rerouting of the nets that changed
+# ECO on the routed database: port register, clock pin, hold and electrical
+# repair against extracted parasitics, then rerouting of the nets that changed
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -16,10 +16,17 @@ read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
+# The mean clock arrival, which the SDC sources but the written SDC does not
+source /opt/signoff/sdc.tcl
+source flow/scripts/scan_common.tcl
+source flow/scripts/repair_common.tcl
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -violators -max_slew -max_capacitance -max_fanout
+set registers [port_registers $block]
+report_port_registers $registers
 
 # Cells before the repair
 set before {}
@@ -31,14 +38,16 @@ remove_fillers
 source flow/scripts/pre_global_route.tcl
 global_route -start_incremental
 
+# Nets whose loads change while their cells stay as they were
+set moved_loads [unstage_late_port_registers $block $registers 45e-12]
+
 # Input ports without a buffer
-source flow/scripts/repair_common.tcl
 buffer_bare_ports eco_port
 
 # Register clock pins with slow edges
 # Sign-off holds the clock pins to 60 ps at the typical corner, which is about
 # 70 ps at the slow one.
-buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW) eco_clock 0
+lappend moved_loads {*}[split_slow_clock_leaves $::env(ECO_CLOCK_SLEW) eco_clock]
 
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 5 -verbose
@@ -47,11 +56,39 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-# Only new, resized and moved cells may move in legalization.
+# Timing after the repair, with wire-load estimates on the changed nets
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_port_registers $registers
+
+# Only new, resized and moved cells may move in legalization, and each new or
+# resized cell keeps a site free on either side. In the third run, whose new
+# cells abutted routed neighbours, the detailed route kept about 1,440 M1 and
+# M2 spacing markers through its passes and then lost the access point of a
+# neighbour's pin (DRT-1231).
+set changed_insts {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed_insts $inst
     }
+}
+set padded {}
+foreach inst $changed_insts {
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] == 1} {
+        lappend padded $cell
+    } else {
+        utl::warn FLW 988 "No padding for [$inst getName]: the timer does not find it"
+    }
+}
+if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 1 -right 1
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -60,7 +97,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Nets to reroute
+# Supply pins of the new cells
+# Without this the new cells' supply pins belong to no net, and their rails
+# meet the grid's followpins as shapes of another net.
+global_connect
+
+# Nets to reroute: those of every new, resized or moved cell, and those whose
+# loads changed above
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -73,6 +116,12 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach name $moved_loads {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set changed $name $net
+    }
+}
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -82,7 +131,32 @@ dict for {name net} $changed {
 utl::info FLW 990 "[dict size $changed] nets to reroute"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# Detailed route
+# The router can stop on a pin without an access point on a net that the ECO
+# did not touch (DRT-1231). That net's wires are then destroyed too and the
+# route runs again, three times at most. The router writes the database only
+# at its end, so a stopped run leaves it as it was.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} result]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+        error $result
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "$result: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    utl::warn FLW 989 "Route $attempt stopped at $pin: net [$net getName] destroyed, route again"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,6 +1,7 @@
 # After the clock tree: SRAM clocks on the register tree, port budgets, timing repair
 
 source flow/scripts/scan_common.tcl
+source flow/scripts/repair_common.tcl
 
 set block [ord::get_db_block]
 
@@ -110,68 +111,18 @@ estimate_parasitics -placement
 set port_skew_target 25e-12
 set port_skew_rounds 4
 
-# Registers reached from a port through logic alone, forwards from inputs and
-# backwards from outputs, as a dict keyed by instance name. Clocks and the
-# scan enable are no port paths.
-proc port_registers {block} {
-    set found {}
-    set seen {}
-    foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        if {$name in {core_clk fabric_clk scan_en}} continue
-        set net [$bterm getNet]
-        if {$net eq "NULL"} continue
-        set nets [list $net]
-        set forward [expr {[$bterm getIoType] eq "INPUT"}]
-        while {[llength $nets]} {
-            set next {}
-            foreach net $nets {
-                if {[dict exists $seen $forward,[$net getName]]} continue
-                dict set seen $forward,[$net getName] 1
-                foreach iterm [$net getITerms] {
-                    set inst [$iterm getInst]
-                    if {[[$inst getMaster] isBlock]} continue
-                    if {$forward && ![$iterm isInputSignal]} continue
-                    if {!$forward && ![$iterm isOutputSignal]} continue
-                    if {[is_register $inst]} {
-                        dict set found [$inst getName] 1
-                        continue
-                    }
-                    foreach other [$inst getITerms] {
-                        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
-                            set other_net [$other getNet]
-                            if {$other_net ne "NULL"} { lappend next $other_net }
-                        }
-                    }
-                }
-            }
-            set nets $next
-        }
-    }
-    return $found
-}
-
 # {clock net name {register seconds ...}} of early port registers, the worst
 # deviation from the mean at any corner
 proc early_port_nets {block registers target} {
     set early {}
     set worst_early 0.0
     set worst_late 0.0
-    foreach clock {core_clk fabric_clk} {
-        lassign [::clock_arrival::measure $clock] name pins means
-        dict for {pin corners} $pins {
-            set iterm [sta::sta_to_db_pin $pin]
-            if {![dict exists $registers [[$iterm getInst] getName]]} continue
-            set deviation 0.0
-            dict for {corner time} $corners {
-                set off [expr {$time - [dict get $means $corner]}]
-                if {abs($off) > abs($deviation)} { set deviation $off }
-            }
-            set worst_early [expr {min($worst_early, $deviation)}]
-            set worst_late [expr {max($worst_late, $deviation)}]
-            if {$deviation < -$target} {
-                dict lappend early [[$iterm getNet] getName] $deviation
-            }
+    dict for {name entry} [port_register_deviations $registers] {
+        lassign $entry iterm deviation
+        set worst_early [expr {min($worst_early, $deviation)}]
+        set worst_late [expr {max($worst_late, $deviation)}]
+        if {$deviation < -$target} {
+            dict lappend early [[$iterm getNet] getName] $deviation
         }
     }
     utl::info FLW 962 [format "Port registers: earliest %.1f ps, latest %.1f ps from the mean, %d early clock nets" \
@@ -215,10 +166,9 @@ if {[dict size [early_port_nets $block $registers $port_skew_target]]} {
 # Sign-off holds the clock pins to 60 ps at the typical corner. The limit
 # here, at the slow corner with placement parasitics, is 50 ps, below the ECO
 # stage's 55, as room for the step to extracted parasitics. The balance's
-# buffers drive whole leaves, so this step follows it, and it sizes their
-# drivers up before it adds a stage: with a stage alone, a chain-head
-# register of misr_unit[3] ended 93.9 ps late at sign-off.
-source flow/scripts/repair_common.tcl
+# buffers drive whole leaves, so this step follows it. A stage that it adds
+# behind a balance buffer made two chain-head registers of misr_unit[3]
+# 93.9 ps late at sign-off; the ECO stage takes such a stage out again.
 if {[buffer_slow_clock_pins 50 cts_clock]} {
     detailed_placement
     estimate_parasitics -placement

@@ -1,15 +1,7 @@
 # Repairs shared by the clock tree stage and the ECO stage
 
-# Buffers for register clock pins with slow edges
-#
-# A buffer that drives slow clock pins is first sized up to BUFx12, which
-# makes its registers earlier, not later. A leaf whose far registers still
-# see a slow edge then gets a buffer beside each group of them, on the same
-# clock net. Groups are the pins within 10 um of the group's first pin
-# (Manhattan distance). The limit is in the session's time unit (ps), prefix
-# names the new buffers and nets, and estimate says whether placement
-# parasitics are estimated again after the resizing (not where a SPEF is
-# read).
+# Register clock pins with slow edges, as {clock net {pin ...}}; the limit is
+# in the session's time unit (ps)
 proc slow_clock_pins {limit} {
     set slow_pins {}
     foreach pin [sta::all_registers -clock_pins] {
@@ -21,43 +13,37 @@ proc slow_clock_pins {limit} {
     return $slow_pins
 }
 
-proc buffer_slow_clock_pins {limit prefix {estimate 1}} {
-    set resized 0
-    dict for {net pins} [slow_clock_pins $limit] {
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects [lindex $pins 0]] \
-            -filter "direction==output"]
-        if {[llength $driver] != 1} continue
-        set cell [get_cells -of_objects $driver]
-        if {[regexp {^BUFx(2|3|4|4f|5|6f|8)_ASAP7_75t_R$} [get_property $cell ref_name]]} {
-            replace_cell $cell BUFx12_ASAP7_75t_R
-            utl::info FLW 994 "Clock net $net: [get_full_name $cell] sized up to BUFx12"
-            incr resized
+# Pins in groups of those within 10 um of the group's first pin (Manhattan
+# distance), as {{x y {pin ...}} ...} in database units
+proc group_pins {pins} {
+    set groups {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set placed 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] group_x group_y members
+            if {abs($x - $group_x) + abs($y - $group_y) < 10000} {
+                lappend members $pin
+                lset groups $i [list $group_x $group_y $members]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list $pin]]
         }
     }
-    if {$resized && $estimate} {
-        estimate_parasitics -placement
-    }
-    set slow_pins [slow_clock_pins $limit]
+    return $groups
+}
+
+# Buffers for register clock pins with slow edges (clock tree stage)
+#
+# A leaf whose far registers see a slow edge gets a buffer beside each group
+# of them, on the same clock net. Prefix names the new buffers and nets.
+proc buffer_slow_clock_pins {limit prefix} {
     set clock_buffers 0
-    dict for {net pins} $slow_pins {
-        set groups {}
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            set placed 0
-            for {set i 0} {$i < [llength $groups]} {incr i} {
-                lassign [lindex $groups $i] group_x group_y members
-                if {abs($x - $group_x) + abs($y - $group_y) < 10000} {
-                    lappend members $pin
-                    lset groups $i [list $group_x $group_y $members]
-                    set placed 1
-                    break
-                }
-            }
-            if {!$placed} {
-                lappend groups [list $x $y [list $pin]]
-            }
-        }
-        foreach group $groups {
+    dict for {net pins} [slow_clock_pins $limit] {
+        foreach group [group_pins $pins] {
             lassign $group x y members
             set name ${prefix}_$clock_buffers
             insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $members \
@@ -67,8 +53,65 @@ proc buffer_slow_clock_pins {limit prefix {estimate 1}} {
             incr clock_buffers
         }
     }
-    utl::info FLW 992 "$resized clock buffers sized up, $clock_buffers clock buffers for slow clock pins"
-    return [expr {$resized + $clock_buffers}]
+    utl::info FLW 992 "$clock_buffers clock buffers for slow clock pins"
+    return $clock_buffers
+}
+
+# Leaves split for register clock pins with slow edges (ECO stage)
+#
+# A stage after a leaf, as the clock tree stage adds, makes its registers
+# later: on the second routed design such stages put two chain-head
+# registers of misr_unit[3] 93.9 ps late at sign-off, and in a trial of this
+# stage a stage on a mask-gate leaf of segment[2] put its registers 78 ps
+# late in the stage's own measure. Here the driver of a slow leaf is first
+# sized up to BUFx12, and each group of pins that is still slow then gets a
+# copy of that driver beside it, fed from the driver's own input net, so the
+# group stays at the leaf's depth. Returns the nets whose loads changed.
+proc split_slow_clock_leaves {limit prefix} {
+    set block [ord::get_db_block]
+    set resized 0
+    dict for {net pins} [slow_clock_pins $limit] {
+        lassign [net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] kind driver
+        if {$kind ne "inst"} continue
+        if {[regexp {^BUFx(2|3|4|4f|5|6f|8)_ASAP7_75t_R$} [[$driver getMaster] getName]]} {
+            replace_cell [get_cells [$driver getName]] BUFx12_ASAP7_75t_R
+            utl::info FLW 994 "Clock net $net: [$driver getName] sized up to BUFx12"
+            incr resized
+        }
+    }
+    set nets {}
+    set copies 0
+    dict for {net_name pins} [slow_clock_pins $limit] {
+        set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        lassign [net_driver $net] kind driver
+        if {$kind ne "inst" || ![string match BUF* [[$driver getMaster] getName]]} {
+            utl::warn FLW 995 "Clock net $net_name: slow pins, but no buffer drives it"
+            continue
+        }
+        set parent [[$driver findITerm A] getNet]
+        foreach group [group_pins $pins] {
+            lassign $group x y members
+            set name ${prefix}_$copies
+            set copy [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $parent
+            [$copy findITerm Y] connect $copy_net
+            foreach pin $members {
+                set iterm [sta::sta_to_db_pin $pin]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            utl::info FLW 996 "Clock net $net_name: [llength $members] pins on ${name}_buffer, a copy of [$driver getName]"
+            incr copies
+        }
+        dict set nets [$net getName] 1
+        dict set nets [$parent getName] 1
+    }
+    utl::info FLW 997 "$resized clock buffers sized up, $copies copies for slow clock pins"
+    return [dict keys $nets]
 }
 
 # A buffer at each input port that drives anything but buffers
@@ -95,4 +138,141 @@ proc buffer_bare_ports {prefix} {
         }
     }
     return $port_buffers
+}
+
+# Registers reached from a port through logic alone, forwards from inputs and
+# backwards from outputs, as a dict keyed by instance name. Clocks and the
+# scan enable are no port paths.
+proc port_registers {block} {
+    set found {}
+    set seen {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {$name in {core_clk fabric_clk scan_en}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set nets [list $net]
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                if {[dict exists $seen $forward,[$net getName]]} continue
+                dict set seen $forward,[$net getName] 1
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[[$inst getMaster] isBlock]} continue
+                    if {$forward && ![$iterm isInputSignal]} continue
+                    if {!$forward && ![$iterm isOutputSignal]} continue
+                    if {[is_register $inst]} {
+                        dict set found [$inst getName] 1
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+                            set other_net [$other getNet]
+                            if {$other_net ne "NULL"} { lappend next $other_net }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return $found
+}
+
+# {register {clock pin deviation}}: each port register's clock pin (odb) and
+# its largest deviation from its clock's mean arrival over the loaded
+# corners, in seconds. Needs the mean clock arrival of /opt/signoff/sdc.tcl,
+# which the SDC sources.
+proc port_register_deviations {registers} {
+    set found {}
+    foreach clock {core_clk fabric_clk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        dict for {pin corners} $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            set inst [[$iterm getInst] getName]
+            if {![dict exists $registers $inst]} continue
+            set deviation 0.0
+            dict for {corner time} $corners {
+                set off [expr {$time - [dict get $means $corner]}]
+                if {abs($off) > abs($deviation)} { set deviation $off }
+            }
+            dict set found $inst [list $iterm $deviation]
+        }
+    }
+    return $found
+}
+
+# Late port registers behind a clock-pin stage
+#
+# The clock-pin step of the clock tree stage can put a stage behind a port
+# balance buffer, and two chain-head registers of misr_unit[3] then ended
+# 93.9 ps late at sign-off, against 55.6. Each stage that such a step added
+# (prefix cts_clock) and that clocks a port register later than limit
+# (seconds) is taken out: its registers go back on the net that feeds
+# it. A register still late after that gets its driver sized up one step,
+# BUFx4 to BUFx8 to BUFx12, for two rounds at most. Returns the clock nets
+# whose loads changed, for rerouting.
+proc unstage_late_port_registers {block registers limit} {
+    set nets {}
+    set removed 0
+    dict for {name entry} [port_register_deviations $registers] {
+        lassign $entry iterm deviation
+        if {$deviation <= $limit} continue
+        set net [$iterm getNet]
+        lassign [net_driver $net] kind stage
+        if {$kind ne "inst" || ![regexp {^cts_clock_\d+_buffer} [$stage getName]]} continue
+        set parent [[$stage findITerm A] getNet]
+        foreach load [$net getITerms] {
+            if {[$load getInst] eq $stage} continue
+            $load disconnect
+            $load connect $parent
+        }
+        utl::info FLW 980 [format "Clock stage %s out, %s was %.1f ps late" [$stage getName] $name \
+            [expr {$deviation * 1e12}]]
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $net
+        dict set nets [$parent getName] 1
+        incr removed
+    }
+    for {set round 0} {$round < 2} {incr round} {
+        set sized 0
+        dict for {name entry} [port_register_deviations $registers] {
+            lassign $entry iterm deviation
+            if {$deviation <= $limit} continue
+            lassign [net_driver [$iterm getNet]] kind driver
+            if {$kind ne "inst"} continue
+            set sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+            set master [[$driver getMaster] getName]
+            if {![dict exists $sizes $master]} continue
+            set next [dict get $sizes $master]
+            replace_cell [get_cells [$driver getName]] $next
+            utl::info FLW 981 [format "Clock driver %s sized up to %s, %s was %.1f ps late" \
+                [$driver getName] $next $name [expr {$deviation * 1e12}]]
+            dict set nets [[$iterm getNet] getName] 1
+            incr sized
+        }
+        if {!$sized} break
+    }
+    utl::info FLW 982 "$removed late clock stages taken out"
+    return [dict keys $nets]
+}
+
+# The spread of the port registers around the mean, as a message, with the
+# three latest registers and their clock drivers
+proc report_port_registers {registers} {
+    set deviations [port_register_deviations $registers]
+    set order [lsort -real -decreasing -stride 2 -index {1 1} $deviations]
+    set earliest [lindex $order end 1]
+    set latest [lindex $order 1 1]
+    utl::info FLW 983 [format "Port registers: earliest %.1f ps, latest %.1f ps from the mean" \
+        [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
+    foreach {name entry} [lrange $order 0 5] {
+        lassign $entry iterm deviation
+        lassign [net_driver [$iterm getNet]] kind driver
+        utl::info FLW 984 [format "  %s %.1f ps, clock driver %s" $name [expr {$deviation * 1e12}] \
+            [expr {$kind eq "inst" ? [$driver getName] : $kind}]]
+    }
+    return [list $earliest $latest]
 }
