@@ -7,6 +7,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(BUILD)/platform/asap7
 WORK := $(BUILD)/orfs
 RESULTS := $(WORK)/results/asap7/lbist_ctrl/base
+# The design that is handed over: the ECO variant of the routed database
+FINAL := $(WORK)/results/asap7/lbist_ctrl/eco
 LOGS := $(WORK)/logs/asap7/lbist_ctrl/base
 
 # The platform's config.mk sets DONT_USE_CELLS with '=', so the list is passed
@@ -67,8 +69,8 @@ gds: platform
 	$(ORFS) gds
 
 # Layout picture of the whole block, about 1,000 pixels wide
-picture: final
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(RESULTS) PICTURE=runs/layout.png \
+picture: eco
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FINAL) PICTURE=runs/layout.png \
 		openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
 # The same picture after the clock tree
@@ -81,35 +83,42 @@ picture-cts: cts
 # session of its own, so no corner's figures leak into another's model.
 VIEWS := $(BUILD)/views
 
-views: final
+views: eco
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/lbist_ctrl.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/lbist_ctrl.v
+	cp $(FINAL)/6_final.gds $(VIEWS)/lbist_ctrl.gds
+	cp $(FINAL)/6_final.v $(VIEWS)/lbist_ctrl.v
 	cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/interfaces.sdc \
 		flow/pin_order.txt $(VIEWS)/
 	for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		VIEW_CORNER=$$corner RESULTS_DIR=$(FINAL) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl \
 		> $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	ls -l $(VIEWS)
 
-# Sign-off of the routed block in both modes, then the project's own checks
+# Sign-off of the block after its ECO stage in both modes, then the project's
+# own checks on the same database and netlist
 SIGNOFF_OUT ?= $(BUILD)/signoff/lbist_ctrl
 SIGNOFF_ARGS ?=
 
-signoff: final
-	signoff run signoff/lbist_ctrl.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory checks BUILD=$(BUILD)
+signoff: eco
+	signoff run signoff/lbist_ctrl.toml -D build=$(BUILD) -D variant=eco -j $(NUM_CORES) \
+		--out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory checks BUILD=$(BUILD) \
+		CHECKS_DB=$(FINAL)/6_final.odb CHECKS_NETLIST=$(FINAL)/6_final.v
 
-# ECO on the routed database: hold and electrical repair, rerouting only the
-# nets that change. It writes the filled database of the flow variant eco,
-# whose final report and GDS the flow then makes as usual.
+# ECO on the routed database: port register, clock pin, setup, hold and
+# electrical repair, rerouting only the nets that change. It writes the
+# filled database of the flow variant eco, whose final report and GDS the
+# flow then makes as usual.
 ECO_HOLD_MARGIN ?= 12
 ECO_SETUP_MARGIN ?= 15
 ECO_CLOCK_SLEW ?= 55
 
 eco: final
+	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
+
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/repair_common.tcl
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

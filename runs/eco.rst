@@ -2,10 +2,11 @@ ECO on the routed design
 ========================
 
 The ECO stage (``flow/scripts/eco.tcl``, ``make eco``) works on the routed
-database of the first sign-off run to clear the misses that need no new
-placement: hold at FF, slew, the four scan inputs without a port buffer, and
-the nine clock pins over 60 ps at TT. Port skew, IR drop and the via pads
-need the flow itself and are not part of it.
+database to clear the misses that need no new placement: setup, hold, slew,
+scan inputs without a port buffer, slow clock pins and late port registers.
+IR drop and the grid need the flow itself and are not part of it. Its first
+three runs are kept below as they ran; the stage as it stands is the one of
+the fifth run.
 
 What the stage does
 -------------------
@@ -13,17 +14,26 @@ What the stage does
 It reads the final database with the SPEF of the final report for both
 corners, takes the fill out, opens an incremental global route, and then:
 
+- takes out a clock-pin stage of the clock tree stage that makes a port
+  register late, and sizes up the driver of a port register that is still
+  late (over 45 ps from the mean),
 - buffers each input port whose net reaches a cell other than a buffer or a
   delay cell,
-- puts a ``BUFx4`` beside each group of register clock pins whose slew is
-  over 55 ps at the slow corner, on the same clock net,
-- repairs slew and capacitance, setup to 5 ps and hold to 5 ps,
-- legalizes only the new and resized cells, destroys the wires of every net
-  whose cells changed, and routes again.
+- sizes up the driver of each leaf with clock pins over 55 ps at the slow
+  corner, and gives each group of pins that is still slow a copy of that
+  driver beside it, fed from the same net as the driver,
+- repairs slew and capacitance, setup to ``ECO_SETUP_MARGIN`` and hold to
+  ``ECO_HOLD_MARGIN`` (15 ps and 12 ps by default),
+- legalizes only the new and resized cells, with a free site on either side
+  of each, and ties their supply pins,
+- closes the global route for the changed nets, destroys every signal wire,
+  routes the whole block again along the global routes, and repairs
+  antennas as the route stage does.
 
-Its timing before the repair agreed with sign-off: setup +49.5 ps, the same
-worst slew pin (``place9994/A``, 366.7 ps) and hold at -4.2 ps where
-sign-off read -1.3 ps.
+In its first run, on the first routed design, its timing before the repair
+agreed with sign-off: setup +49.5 ps, the same worst slew pin
+(``place9994/A``, 366.7 ps) and hold at -4.2 ps where sign-off read
+-1.3 ps.
 
 Runs
 ----
@@ -33,7 +43,7 @@ router's patches from the database, and the detailed route then found::
 
     Completing 40% with 760448 violations.
 
-We stopped it and changed the stage to read ``6_final.spef`` instead. The
+The run was stopped and the stage changed to read ``6_final.spef``. The
 second run gave::
 
     [INFO FLW-0993] Buffer eco_port_1_buffer at port scan_in[21]
@@ -45,7 +55,7 @@ second run gave::
 
 with hold at +5.1 ps after the repair, as the stage's own timer saw it. Its
 detailed route had reached 20% of the first pass after six minutes with no
-marker when we stopped it, because the session had no time left for the
+marker when it was stopped, because the session had no time left for the
 route, the final report, the GDS and a sign-off run.
 
 Third run, on the second routed design
@@ -85,8 +95,116 @@ well and route again, or to destroy every signal wire and keep the guides;
 neither was run, because a new route, the final report, the GDS and a
 sign-off run would not have fitted in the session.
 
+Fourth run: port registers, split leaves, padding
+-------------------------------------------------
+
+The stage changed before this run:
+
+- a port register later than 45 ps behind a stage that the clock tree
+  stage's clock-pin step added goes back on the net that feeds the stage,
+  the stage is taken out, and a driver whose register is still late is
+  sized up one step (``unstage_late_port_registers``);
+- a leaf with slow clock pins gets its driver sized up to ``BUFx12``, and a
+  group of pins that is still slow gets a copy of that driver beside it, fed
+  from the driver's own input net, instead of a stage after the leaf
+  (``split_slow_clock_leaves``); a trial with stages had put a mask-gate
+  register of ``segment[2]`` 78.1 ps late in the stage's own measure;
+- new and resized cells keep a free site on either side in legalization, and
+  ``global_connect`` ties their supply pins before routing;
+- the route runs again after a DRT-1231 stop, with that pin's net destroyed;
+- margins of 15 ps for setup and 12 ps for hold.
+
+With ``ECO_HOLD_MARGIN=12``, ``ECO_SETUP_MARGIN=15`` and
+``ECO_CLOCK_SLEW=55`` its log reads::
+
+    [INFO FLW-0983] Port registers: earliest -30.5 ps, latest 93.9 ps from the mean
+    [INFO FLW-0980] Clock stage cts_clock_1_buffer13651 out, misr_unit\[3\].u_misr.group\[1\].bits\[13\]$_SDFF_PP0_ was 93.9 ps late
+    [INFO FLW-0981] Clock driver port_skew_buffer_0_213641 sized up to BUFx8_ASAP7_75t_R, misr_unit\[3\].u_misr.group\[1\].bits\[13\]$_SDFF_PP0_ was 46.6 ps late
+    [INFO FLW-0997] 3 clock buffers sized up, 4 copies for slow clock pins
+    [INFO RSZ-0038] Inserted 23 buffers in 21 nets.
+    [INFO RSZ-0032] Inserted 287 hold buffers.
+    worst slack max 39.3
+    worst slack min 12.0
+    [INFO FLW-0983] Port registers: earliest -30.4 ps, latest 46.9 ps from the mean
+    [INFO FLW-0990] 647 nets to reroute
+
+The port-register figures are the stage's own measure, the mean clock
+arrival of the SDC's helper over both loaded corners, with wire-load
+estimates on the changed nets after the edits. Three more drivers of late
+registers were sized up; the stage's set of port registers (2,711) counts
+chain heads that sign-off's port skew check in ``func`` mode may not count.
+
+Its detailed route gave the third run's picture again, with four times the
+new cells: 2,518 markers after the first pass, among them 507 M1 and 946
+M2 spacing markers, against 515 and 943 in the third run. Those counts did
+not follow the ECO's size, so they come from the reloaded wires rather than
+from the new cells. The run was stopped 30% into the second pass.
+
+Fifth run: the whole block routed again
+---------------------------------------
+
+The same repair, then every signal wire destroyed (42,381 nets) and the
+whole block routed along the global routes, which the unchanged nets keep
+from the route stage. The first pass left 14,512 markers in 24 minutes,
+against 14,530 in 33 minutes for the route stage's own first pass on the
+same design, with 13 M1 spacing markers instead of 507.
+
+The route took 1 h 29 min at 14 threads (peak 32.9 GB) and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 14512.
+    [INFO DRT-0199]   Number of violations = 1560.
+    [INFO DRT-0199]   Number of violations = 928.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The whole stage took 96 minutes. The final report of the variant
+(``FLOW_VARIANT=eco do-6_report do-gds``, 9 minutes with the GDS), with
+the SPEF read again for each corner, gives::
+
+    [INFO FLW-0970] Worst setup slack at the slow corner: 20.2 ps
+    [INFO FLW-0970] Worst hold slack at the slow corner: 18.6 ps
+    [INFO FLW-0970] Worst setup slack at the fast corner: 363.6 ps
+    [INFO FLW-0970] Worst hold slack at the fast corner: 3.0 ps
+    Design area 24633 um^2 52% utilization.
+
+Setup lost 19 ps and hold at the fast corner 9 ps against the stage's own
+timing before the route, which had wire-load estimates on the changed nets.
+
+The whole ``signoff run`` of the variant (``-D variant=eco --record``, 23
+minutes at 12 jobs, ``runs/signoff.csv``) ended::
+
+    SIGNOFF FAIL lbist_ctrl (not signed off): 25 passed; failed: slack, clocks; open: electrical
+
+slack and clocks failed only because the pending list still named them:
+every timing and clock item passed. Its figures:
+
+- setup +20.2 ps at SS (``u_packet_engine.stage[0][51]`` to the write data
+  of ``golden_bank[3]``); hold +19.1 ps at SS, +11.0 at TT and +3.0 at FF;
+- port skew 48.7 ps at SS, 36.0 at TT and 32.7 at FF against 55.6, no port
+  register over; clock pin slew 39.4 ps at TT against 60;
+- static drop 1.25% on VDD and 1.12% on VSS; power 104.2 mW; routing, DRC,
+  LVS, equivalence and gate-level simulation pass;
+- electrical open: 9 pins over the 320 ps slew limit at SS (4 at TT), worst
+  508.1 ps at ``place11700/A``, and ``wire16790/Y`` at 26.71 to 27.25 fF
+  against 23.04.
+
+The slew and capacitance misses lie on four nets, three of them made by the
+stage's own slew repair: ``wire16790``, a ``HB1xp67`` delay cell, drives a
+net of about 100 um to three buffers, and ``load_slew16789`` and
+``load_slew16791`` drive the others. The stage's timer had extracted
+parasitics for the old nets and only wire-load estimates for the nets that
+its repairs made (``EST-0027``), so it took those nets for short ones. A
+trial that estimated every net from placement first and then read the SPEF
+again stopped the resizer (``EST-0104 inconsistent parasitics state``).
+
+The project's own checks (``make checks`` on the variant's netlist and
+database) passed: no SLVT cell, RVT 97.4% of 40,389 logic cells, reset,
+scan shift through all 27 chains, utilization 52.0%, pin order and layers.
+
 Not done
 --------
 
-No ECO run has yet given a routed database, a GDS or a sign-off. The
-figures above come from the stage's logs, not from sign-off.
+The electrical misses above are open. The fix that follows from them, a
+slew and capacitance repair with every net estimated from placement after
+the timing repairs, has not been run through the route and sign-off.

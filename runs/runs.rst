@@ -25,13 +25,22 @@ Fourth grid, port   global route        +30.3     0    +9.4 ps     0         n/a
 balance
 Fourth grid, port   detailed route      n/a       n/a  n/a         0         0       n/a
 balance
+ECO, third run      repair; route       +12.8     0    +8.0 ps     n/a       1,465   n/a
+                    stopped (DRT-1231)
+ECO, fourth run     repair; route       +39.3     0    +12.0 ps    n/a       2,518   n/a
+                    stopped in pass 2
+ECO, fifth run      final report        +20.2     0    +3.0 ps     0         0       24,633 um2
+ECO, fifth run      sign-off            +20.2     0    +3.0 ps     0         0       6,284 um2
 ==================  ==================  ========  ===  ==========  ========  ======  ==============
 
-The sign-off row is the first whole ``signoff run`` (``runs/signoff.csv``),
-at SS for setup and FF for hold, with extracted parasitics; its cell area
-excludes the SRAMs. Its DRC column counts the router's markers; the kit's
-deck found M6.W.2 and M7.W.2 faults on the grid's via pads
-(``runs/first_signoff.rst``).
+The sign-off rows are whole ``signoff run`` results at SS for setup and FF
+for hold, with extracted parasitics; their cell area excludes the SRAMs.
+The first (``Second review RTL``) is recorded in ``runs/first_signoff.rst``;
+its DRC column counts the router's markers, and the kit's deck found M6.W.2
+and M7.W.2 faults on the grid's via pads. The last (``ECO, fifth run``,
+``runs/eco.rst``) wrote ``runs/signoff.csv``. The ECO rows before it give
+the stage's own timing after its repair, with wire-load estimates on the
+changed nets, and the router's markers where its route stopped.
 
 Slack is at the slow corner. Up to detailed placement the clocks are ideal
 and the parasitics come from placement; from the clock tree on the clocks

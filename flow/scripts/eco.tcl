@@ -62,10 +62,8 @@ report_worst_slack -min -digits 1
 report_port_registers $registers
 
 # Only new, resized and moved cells may move in legalization, and each new or
-# resized cell keeps a site free on either side. In the third run, whose new
-# cells abutted routed neighbours, the detailed route kept about 1,440 M1 and
-# M2 spacing markers through its passes and then lost the access point of a
-# neighbour's pin (DRT-1231).
+# resized cell keeps a site free on either side for its pin access. (With
+# this padding and without it, the markers named below stayed the same.)
 set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -102,8 +100,7 @@ foreach inst [$block getInsts] {
 # meet the grid's followpins as shapes of another net.
 global_connect
 
-# Nets to reroute: those of every new, resized or moved cell, and those whose
-# loads changed above
+# Nets whose cells or loads changed, for the global route and the log
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -128,35 +125,66 @@ dict for {name net} $changed {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 990 "[dict size $changed] nets to reroute"
+utl::info FLW 990 "[dict size $changed] nets changed"
 
 global_route -end_incremental
+
+# Every signal wire goes, and the router routes the whole block again along
+# the global routes, which the unchanged nets keep from the route stage. A
+# route of the changed nets alone, in the third and fourth runs on the second
+# routed design, kept about 500 M1 and 950 M2 spacing markers through its
+# passes whatever the ECO had changed, and the third stopped on a pin without
+# an access point (DRT-1231).
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+utl::info FLW 987 "$destroyed nets to route again"
 
 # Detailed route
 # The router can stop on a pin without an access point on a net that the ECO
 # did not touch (DRT-1231). That net's wires are then destroyed too and the
 # route runs again, three times at most. The router writes the database only
 # at its end, so a stopped run leaves it as it was.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} result]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-        error $result
+proc route_eco {block} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+            -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1} result]
+        set output [utl::teeStringEnd]
+        if {!$failed} return
+        if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+            error $result
+        }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "$result: no instance for $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        utl::warn FLW 989 "Route $attempt stopped at $pin: net [$net getName] destroyed, route again"
     }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "$result: no instance for $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    utl::warn FLW 989 "Route $attempt stopped at $pin: net [$net getName] destroyed, route again"
 }
+route_eco $block
+
+# Antenna rules on the rerouted nets
+# Rerouted long nets can break the antenna rules again. As in the route
+# stage, diodes go in and the router runs again, three rounds at most.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    global_connect
+    route_eco $block
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect

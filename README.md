@@ -6,26 +6,27 @@
 
 ## Targets and results
 
-The figures come from the whole sign-off run of the second routed design (`runs/signoff.csv`, `runs/second_routed_pass.rst`), on the RTL of commit `76770f8` and the flow of commit `40c5c38`, with extracted parasitics. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
+The figures come from the whole sign-off run of the ECO variant (`runs/signoff.csv`, `runs/eco.rst`, fifth run): the second routed design (`runs/second_routed_pass.rst`, flow of commit `40c5c38`) after the ECO stage (`flow/scripts/eco.tcl` as committed with these figures, margins of 15 ps setup and 12 ps hold), on the RTL of commit `76770f8`, with extracted parasitics. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV | **-13.5 ps** at SS, 2 endpoints on the log read path | sign-off |
-| Hold, every corner | 8 ps uncertainty | **-23.2 ps** at SS, -15.3 at TT, -12.1 at FF, 5 scan inputs | sign-off |
-| Port skew at port registers | 5% of the period (55.6 ps) | **93.9 ps** at SS, 59.2 at TT, on one late register | sign-off |
-| Clock pin slew | 60 ps at TT | **89.7 ps** on 22 pins | sign-off |
-| Slew | 320 ps | **378.1 ps**, 60 pins | sign-off |
-| Static IR drop | 3% per rail | 1.26% VDD, 1.12% VSS | sign-off |
+| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV | +20.2 ps at SS | sign-off |
+| Hold, every corner | 8 ps uncertainty | +3.0 ps at FF, +11.0 at TT, +19.1 at SS | sign-off |
+| Port skew at port registers | 5% of the period (55.6 ps) | 48.7 ps at SS, 36.0 at TT, 32.7 at FF | sign-off |
+| Clock pin slew | 60 ps at TT | 39.4 ps | sign-off |
+| Slew | 320 ps | **508.1 ps**, 9 pins at SS, 4 at TT | sign-off |
+| Capacitance | Liberty's limits | **27.25 fF** against 23.04 on one output | sign-off |
+| Static IR drop | 3% per rail | 1.25% VDD, 1.12% VSS | sign-off |
 | DRC | no class beyond a stock block's | passes | sign-off |
-| Routing | no marker | 0 markers, 0 overflow | sign-off, runs/second_routed_pass.rst |
+| Routing | no marker | 0 markers | sign-off, runs/eco.rst |
 | Shift rate | 921.6 Gb/s each way | 921.7 Gb/s | bench run `workload` |
 | SLVT instances | 0, buffers included | 0 | checks/vt_mix.tcl on the final netlist |
-| RVT share | at least 30% of cells | 97.4% of 40,076 logic cells | checks/vt_mix.tcl on the final netlist |
-| Starting utilization | 50% | 51% at detailed placement, 52% at global route | flow logs, runs/second_routed_pass.rst |
+| RVT share | at least 30% of cells | 97.4% of 40,389 logic cells | checks/vt_mix.tcl on the final netlist |
+| Starting utilization | 50% | 51% at detailed placement, 52% at global route and after the ECO | flow logs, checks/final_layout.tcl |
 | Size | about 48,000 instances | 30,795 cells at synthesis | sign-off |
 | Power | | 104.2 mW with 3 mW for each SRAM | sign-off |
 | Chain bit to MISR | at most 5 cycles | 2 cycles | doc/specification.rst |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (see below) | sign-off |
 
 ## Status
 
@@ -37,15 +38,13 @@ Closed:
 - The reference model and its tests, and the RTL at full size with 16 MISRs.
 - The testbench: twelve runs pass, 29 of 30 and 19 of 20 mutants are caught, and the coverage check passes in the sign-off run and runs in CI.
 - Constraints by mode, floorplan, grid, scan (27 chains), clock tree, routing with no marker, fill and GDS.
-- The power grid: static drop 1.26% and 1.12%, and no DRC fault on its via pads (runs/power_grid_fourth_pass.rst).
-- In the whole sign-off run, 23 checks pass, among them gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints and exceptions.
-- The project's own checks on the final netlist and database: Vt mix, four-state reset, scan shift through every chain, utilization and pin order.
+- The power grid: static drop 1.25% and 1.12% after the ECO (1.26% and 1.12% on the second routed design, runs/power_grid_fourth_pass.rst).
+- Setup, hold at every corner, port skew and clock pin slew pass in the sign-off run of the ECO variant, and 25 checks pass, among them gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints and exceptions.
+- The project's own checks on the final netlist and database of the ECO variant: Vt mix, four-state reset, scan shift through every chain, utilization and pin order.
 
 Open (`signoff/pending` lists each with its figure):
 
-- Setup -13.5 ps on the log read path, hold -23.2 ps on five scan inputs and 60 slew violations. The ECO stage (`make eco`) repaired them in its own timing (setup +12.8 ps, hold +8.0 ps), but its detailed route stopped in the third pass on a pin without an access point (DRT-1231), so it has no database or sign-off (runs/eco.rst).
-- Port skew: one chain-head register of `misr_unit[3]` is 93.9 ps late, behind three clock-pin slew buffers that the flow added after the port balance's own buffer on that leaf. The flow now sizes such a buffer up instead of adding stages; on the tree snapshot that left no slow clock pin and the port registers within -22.5 and +50.7 ps of the mean, but it has not been run through routing and sign-off (runs/second_routed_pass.rst).
-- Clock pin slew of 89.7 ps at TT on 22 pins.
+- Electrical: 9 pins over the 320 ps slew limit at SS (worst 508.1 ps) and one buffer output at 27.25 fF against 23.04, on four nets that the ECO stage's slew repair made. Its timer read the extracted parasitics for the old nets but wire-load estimates for new ones, and so took a 100 um net driven by a delay cell for a short one. The verdict of that run reads SIGNOFF FAIL because the pending list still named slack and clocks, which then passed; with the list as committed here, electrical is its only open item.
 - The design is **not signed off**.
 
 The block has one level, so its flat timing is its own timing and needs no separate flat run.
@@ -63,10 +62,10 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair |
 | `make cts` | Clock tree with the SRAMs hung on the register tree, and repair at both corners |
 | `make final` | Routing, fill and GDS |
-| `make picture` | The picture above, from the final database |
-| `make eco` | The ECO stage on the routed database, written as the flow variant `eco` |
+| `make picture` | The picture above, from the final database of the ECO variant |
+| `make eco` | The ECO stage on the routed database: repair against the extracted parasitics and a whole-block reroute, written as the flow variant `eco` |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for the tile, in `build/views/` |
-| `make signoff` | Rebuilds to GDS, runs the whole sign-off and the project's own checks |
+| `make signoff` | Rebuilds to GDS through the ECO stage, runs the whole sign-off on the ECO variant and the project's own checks |
 
 `build/` holds everything that is built. A clean checkout rebuilds from the repository and the installed tools.
 
