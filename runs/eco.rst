@@ -4,9 +4,8 @@ ECO on the routed design
 The ECO stage (``flow/scripts/eco.tcl``, ``make eco``) works on the routed
 database to clear the misses that need no new placement: setup, hold, slew,
 scan inputs without a port buffer, slow clock pins and late port registers.
-IR drop and the grid need the flow itself and are not part of it. Its first
-three runs are kept below as they ran; the stage as it stands is the one of
-the fifth run.
+IR drop and the grid need the flow itself and are not part of it. Its runs are
+kept below as they ran; the stage as it stands is the one of the sixth run.
 
 What the stage does
 -------------------
@@ -23,7 +22,8 @@ corners, takes the fill out, opens an incremental global route, and then:
   corner, and gives each group of pins that is still slow a copy of that
   driver beside it, fed from the same net as the driver,
 - repairs slew and capacitance, setup to ``ECO_SETUP_MARGIN`` and hold to
-  ``ECO_HOLD_MARGIN`` (15 ps and 12 ps by default),
+  ``ECO_HOLD_MARGIN`` (15 ps and 12 ps by default), then slew and
+  capacitance once more with every net estimated from placement,
 - legalizes only the new and resized cells, with a free site on either side
   of each, and ties their supply pins,
 - closes the global route for the changed nets, destroys every signal wire,
@@ -201,6 +201,32 @@ again stopped the resizer (``EST-0104 inconsistent parasitics state``).
 The project's own checks (``make checks`` on the variant's netlist and
 database) passed: no SLVT cell, RVT 97.4% of 40,389 logic cells, reset,
 scan shift through all 27 chains, utilization 52.0%, pin order and layers.
+
+Sixth run: slew and capacitance on placement estimates
+------------------------------------------------------
+
+The stage now ends its repair with every net estimated from placement and
+one more slew and capacitance repair. A first trial also repaired hold again
+on those estimates; it found 1,159 endpoints under the 12 ps margin, put in
+1,182 buffers, and measured the port registers up to 79.8 ps late (46.9 ps
+with the extracted clock nets), so it was stopped before its route and hold
+is repaired on the extracted parasitics only. The run's log::
+
+    worst slack max 39.3
+    worst slack min 12.0
+    [INFO FLW-0983] Port registers: earliest -30.4 ps, latest 46.9 ps from the mean
+    place11700/A                          320.00  483.44 -163.44 (VIOLATED)
+    wire16790/Y                           320.00  472.64 -152.64 (VIOLATED)
+    place10109/A                          320.00  352.20  -32.20 (VIOLATED)
+    wire16790/Y                            23.04   25.47   -2.43 (VIOLATED)
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0039] Resized 2 instances.
+    [INFO RSZ-0038] Inserted 1 buffers in 2 nets.
+    [INFO FLW-0990] 648 nets changed
+    [INFO FLW-0987] 42381 nets to route again
+
+On placement estimates the two nets that sign-off had found read 483 and
+352 ps, and after the repair no pin is over a limit on those estimates.
 
 Not done
 --------

@@ -61,6 +61,21 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_port_registers $registers
 
+# Slew and capacitance once more, on placement estimates
+# Up to here the timer reads the extracted parasitics for the old nets but has
+# only wire-load estimates for the nets that the repairs make (EST-0027), and
+# a mix of placement estimates and the SPEF stops the resizer (EST-0104). In
+# the fifth run that left a delay cell driving a net of about 100 um: 508 ps
+# of slew at SS and 27.25 fF against 23.04 at sign-off. Every net is now
+# estimated from placement for one more slew and capacitance repair. Hold is
+# not repaired again on these estimates: a trial found 1,159 endpoints under
+# the margin there and put in 1,182 buffers, and its port registers read up
+# to 79.8 ps late, against 46.9 with the extracted clock nets.
+estimate_parasitics -placement
+report_check_types -violators -max_slew -max_capacitance
+repair_design
+report_check_types -violators -max_slew -max_capacitance
+
 # Only new, resized and moved cells may move in legalization, and each new or
 # resized cell keeps a site free on either side for its pin access. (With
 # this padding and without it, the markers named below stayed the same.)

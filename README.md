@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-The figures come from the whole sign-off run of the ECO variant (`runs/signoff.csv`, `runs/eco.rst`, fifth run): the second routed design (`runs/second_routed_pass.rst`, flow of commit `40c5c38`) after the ECO stage (`flow/scripts/eco.tcl` as committed with these figures, margins of 15 ps setup and 12 ps hold), on the RTL of commit `76770f8`, with extracted parasitics. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
+The figures come from the whole sign-off run of the ECO variant (`runs/signoff.csv`, `runs/eco.rst`, fifth run): the second routed design (`runs/second_routed_pass.rst`, flow of commit `40c5c38`) after the ECO stage of commit `86c0cc8` (fifth run, margins of 15 ps setup and 12 ps hold), on the RTL of commit `76770f8`, with extracted parasitics. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,6 +45,7 @@ Closed:
 Open (`signoff/pending` lists each with its figure):
 
 - Electrical: 9 pins over the 320 ps slew limit at SS (worst 508.1 ps) and one buffer output at 27.25 fF against 23.04, on four nets that the ECO stage's slew repair made. Its timer read the extracted parasitics for the old nets but wire-load estimates for new ones, and so took a 100 um net driven by a delay cell for a short one. The verdict of that run reads SIGNOFF FAIL because the pending list still named slack and clocks, which then passed; with the list as committed here, electrical is its only open item.
+- The ECO stage now ends with one more slew and capacitance repair on placement estimates (runs/eco.rst, sixth run), which on those estimates leaves no pin over a limit; its route and sign-off had not been run when this was written.
 - The design is **not signed off**.
 
 The block has one level, so its flat timing is its own timing and needs no separate flat run.
