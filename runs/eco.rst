@@ -228,9 +228,37 @@ is repaired on the extracted parasitics only. The run's log::
 On placement estimates the two nets that sign-off had found read 483 and
 352 ps, and after the repair no pin is over a limit on those estimates.
 
+The route took 1 h 39 min (five passes to 0 markers, antennas clean), the
+whole stage 106 minutes. The final report of the variant gives setup
++48.5 ps and hold +18.0 ps at the slow corner, hold +2.4 ps at the fast
+one. (The stage's log ends on ``invalid command name "tamp"`` after its last
+command, ``write_sdc``, had written its file: the script's header comment
+was edited while the run was reading it.)
+
+The whole ``signoff run`` of the variant (``--record``, 27 minutes,
+``runs/signoff.csv``), made with an empty pending list, ended::
+
+    SIGNOFF FAIL lbist_ctrl (not signed off): 27 passed; failed: electrical
+
+- setup +48.5 ps at SS (``u_packet_engine.log_select[0]`` to
+  ``u_signature_compare.signature_word[33]``); hold +19.9 ps at SS, +10.1
+  at TT and +2.4 at FF;
+- port skew 48.2 ps at SS, 36.7 at TT, 33.3 at FF against 55.6; clock pin
+  slew 39.4 ps at TT;
+- no capacitance miss; 9 pins over the 320 ps slew limit at SS, worst
+  325.9 ps at ``place13265/A`` and 324.8 ps at ``_29269_/B``, none at TT or
+  FF;
+- static drop 1.26% and 1.12%, power 104.2 mW; routing, DRC, LVS,
+  equivalence, gate-level simulation and crossings pass.
+
+The project's own checks passed on the variant's netlist and database (RVT
+97.4% of 40,390 logic cells, no SLVT cell, 27 chains shifted, utilization
+52.0%).
+
 Not done
 --------
 
-The electrical misses above are open. The fix that follows from them, a
-slew and capacitance repair with every net estimated from placement after
-the timing repairs, has not been run through the route and sign-off.
+Nine pins at SS stay up to 6 ps over the slew limit: the last slew repair
+reads placement estimates, which put them under it. A repair of those pins
+against the extracted parasitics of this run, followed by the same
+whole-block route, has not been run.

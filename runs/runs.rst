@@ -31,13 +31,15 @@ ECO, fourth run     repair; route       +39.3     0    +12.0 ps    n/a       2,5
                     stopped in pass 2
 ECO, fifth run      final report        +20.2     0    +3.0 ps     0         0       24,633 um2
 ECO, fifth run      sign-off            +20.2     0    +3.0 ps     0         0       6,284 um2
+ECO, sixth run      final report        +48.5     0    +2.4 ps     0         0       n/a
+ECO, sixth run      sign-off            +48.5     0    +2.4 ps     0         0       6,284 um2
 ==================  ==================  ========  ===  ==========  ========  ======  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF
 for hold, with extracted parasitics; their cell area excludes the SRAMs.
 The first (``Second review RTL``) is recorded in ``runs/first_signoff.rst``;
 its DRC column counts the router's markers, and the kit's deck found M6.W.2
-and M7.W.2 faults on the grid's via pads. The last (``ECO, fifth run``,
+and M7.W.2 faults on the grid's via pads. The last (``ECO, sixth run``,
 ``runs/eco.rst``) wrote ``runs/signoff.csv``. The ECO rows before it give
 the stage's own timing after its repair, with wire-load estimates on the
 changed nets, and the router's markers where its route stopped.

@@ -1,5 +1,6 @@
-# ECO on the routed database: port register, clock pin, hold and electrical
-# repair against extracted parasitics, then rerouting of the nets that changed
+# ECO on the routed database: port register, clock pin, setup, hold and
+# electrical repair against extracted parasitics, then the whole block routed
+# again along the global routes
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc

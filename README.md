@@ -6,27 +6,27 @@
 
 ## Targets and results
 
-The figures come from the whole sign-off run of the ECO variant (`runs/signoff.csv`, `runs/eco.rst`, fifth run): the second routed design (`runs/second_routed_pass.rst`, flow of commit `40c5c38`) after the ECO stage of commit `86c0cc8` (fifth run, margins of 15 ps setup and 12 ps hold), on the RTL of commit `76770f8`, with extracted parasitics. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
+The figures come from the whole sign-off run of the ECO variant (`runs/signoff.csv`, `runs/eco.rst`, sixth run): the second routed design (`runs/second_routed_pass.rst`, flow of commit `40c5c38`) after the ECO stage as committed with these figures (margins of 15 ps setup and 12 ps hold), on the RTL of commit `76770f8`, with extracted parasitics. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV | +20.2 ps at SS | sign-off |
-| Hold, every corner | 8 ps uncertainty | +3.0 ps at FF, +11.0 at TT, +19.1 at SS | sign-off |
-| Port skew at port registers | 5% of the period (55.6 ps) | 48.7 ps at SS, 36.0 at TT, 32.7 at FF | sign-off |
+| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV | +48.5 ps at SS | sign-off |
+| Hold, every corner | 8 ps uncertainty | +2.4 ps at FF, +10.1 at TT, +19.9 at SS | sign-off |
+| Port skew at port registers | 5% of the period (55.6 ps) | 48.2 ps at SS, 36.7 at TT, 33.3 at FF | sign-off |
 | Clock pin slew | 60 ps at TT | 39.4 ps | sign-off |
-| Slew | 320 ps | **508.1 ps**, 9 pins at SS, 4 at TT | sign-off |
-| Capacitance | Liberty's limits | **27.25 fF** against 23.04 on one output | sign-off |
-| Static IR drop | 3% per rail | 1.25% VDD, 1.12% VSS | sign-off |
+| Slew | 320 ps | **325.9 ps**, 9 pins at SS; none at TT or FF | sign-off |
+| Capacitance | Liberty's limits | passes | sign-off |
+| Static IR drop | 3% per rail | 1.26% VDD, 1.12% VSS | sign-off |
 | DRC | no class beyond a stock block's | passes | sign-off |
 | Routing | no marker | 0 markers | sign-off, runs/eco.rst |
 | Shift rate | 921.6 Gb/s each way | 921.7 Gb/s | bench run `workload` |
 | SLVT instances | 0, buffers included | 0 | checks/vt_mix.tcl on the final netlist |
-| RVT share | at least 30% of cells | 97.4% of 40,389 logic cells | checks/vt_mix.tcl on the final netlist |
+| RVT share | at least 30% of cells | 97.4% of 40,390 logic cells | checks/vt_mix.tcl on the final netlist |
 | Starting utilization | 50% | 51% at detailed placement, 52% at global route and after the ECO | flow logs, checks/final_layout.tcl |
 | Size | about 48,000 instances | 30,795 cells at synthesis | sign-off |
 | Power | | 104.2 mW with 3 mW for each SRAM | sign-off |
 | Chain bit to MISR | at most 5 cycles | 2 cycles | doc/specification.rst |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (see below) | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, electrical only (see below) | sign-off |
 
 ## Status
 
@@ -38,14 +38,13 @@ Closed:
 - The reference model and its tests, and the RTL at full size with 16 MISRs.
 - The testbench: twelve runs pass, 29 of 30 and 19 of 20 mutants are caught, and the coverage check passes in the sign-off run and runs in CI.
 - Constraints by mode, floorplan, grid, scan (27 chains), clock tree, routing with no marker, fill and GDS.
-- The power grid: static drop 1.25% and 1.12% after the ECO (1.26% and 1.12% on the second routed design, runs/power_grid_fourth_pass.rst).
-- Setup, hold at every corner, port skew and clock pin slew pass in the sign-off run of the ECO variant, and 25 checks pass, among them gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints and exceptions.
+- The power grid: static drop 1.26% and 1.12% after the ECO, as on the second routed design (runs/power_grid_fourth_pass.rst).
+- Setup, hold at every corner, port skew, clock pin slew and capacitance pass in the sign-off run of the ECO variant, and 27 checks pass, among them gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints and exceptions.
 - The project's own checks on the final netlist and database of the ECO variant: Vt mix, four-state reset, scan shift through every chain, utilization and pin order.
 
 Open (`signoff/pending` lists each with its figure):
 
-- Electrical: 9 pins over the 320 ps slew limit at SS (worst 508.1 ps) and one buffer output at 27.25 fF against 23.04, on four nets that the ECO stage's slew repair made. Its timer read the extracted parasitics for the old nets but wire-load estimates for new ones, and so took a 100 um net driven by a delay cell for a short one. The verdict of that run reads SIGNOFF FAIL because the pending list still named slack and clocks, which then passed; with the list as committed here, electrical is its only open item.
-- The ECO stage now ends with one more slew and capacitance repair on placement estimates (runs/eco.rst, sixth run), which on those estimates leaves no pin over a limit; its route and sign-off had not been run when this was written.
+- Electrical: 9 pins over the 320 ps slew limit at SS, worst 325.9 ps at `place13265/A`; none at TT or FF. The ECO stage's last slew repair runs on placement estimates, which read these pins under the limit; the extracted parasitics put them up to 6 ps over. The sign-off run was made with an empty pending list, so it printed SIGNOFF FAIL with electrical as its only failed check; with the list as committed, that item is open.
 - The design is **not signed off**.
 
 The block has one level, so its flat timing is its own timing and needs no separate flat run.
