@@ -114,12 +114,13 @@ signoff: eco
 ECO_HOLD_MARGIN ?= 12
 ECO_SETUP_MARGIN ?= 15
 ECO_CLOCK_SLEW ?= 55
+ECO_SLEW_MARGIN ?= 10
 
 eco: final
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
 
 $(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/repair_common.tcl
-	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
+	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # CI: the model, the bench with its coverage and mutants, and beside them the

@@ -50,7 +50,13 @@ buffer_bare_ports eco_port
 # 70 ps at the slow one.
 lappend moved_loads {*}[split_slow_clock_leaves $::env(ECO_CLOCK_SLEW) eco_clock]
 
-repair_design
+# Slew is repaired with a margin (ECO_SLEW_MARGIN, in percent of the limit):
+# the whole-block route that follows changes the wires, and in the sixth run a
+# net of 93 loads that read under the limit here read 321.2 ps at SS on the
+# extracted parasitics of the new route.
+set masters [instance_masters $block]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+strengthen_repair_buffers $block $masters
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 5 -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
     */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
@@ -74,7 +80,9 @@ report_port_registers $registers
 # to 79.8 ps late, against 46.9 with the extracted clock nets.
 estimate_parasitics -placement
 report_check_types -violators -max_slew -max_capacitance
-repair_design
+set masters [instance_masters $block]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+strengthen_repair_buffers $block $masters
 report_check_types -violators -max_slew -max_capacitance
 
 # Only new, resized and moved cells may move in legalization, and each new or

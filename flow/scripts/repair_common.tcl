@@ -276,3 +276,38 @@ proc report_port_registers {registers} {
     }
     return [list $earliest $latest]
 }
+
+# Instance masters by name, for strengthen_repair_buffers
+proc instance_masters {block} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Buffers that repair_design put in or resized since the masters were taken,
+# whose master is a hold delay cell, become BUFx2 of the same Vt
+# In the sixth ECO run the stage's repair_design calls put in 15 of their 24
+# buffers as HB1xp67 (names load_slew* and wire*), although the delay cells
+# were barred, and one of them drove a net of 68 um at 325.9 ps of slew at SS
+# against the limit of 320. BUFx2 has the same pins and is one site wider.
+proc strengthen_repair_buffers {block before} {
+    set db [ord::get_db]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^HB\d+xp67_ASAP7_75t_([RL])$} [$master getName] -> vt]} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [$master getName]} continue
+        set buffer [$db findMaster BUFx2_ASAP7_75t_$vt]
+        if {$buffer eq "NULL"} {
+            error "strengthen_repair_buffers: no master BUFx2_ASAP7_75t_$vt"
+        }
+        $inst swapMaster $buffer
+        utl::info FLW 979 "Repair buffer $name: [$master getName] to BUFx2_ASAP7_75t_$vt"
+        incr count
+    }
+    utl::info FLW 978 "$count repair buffers changed from delay cells to BUFx2"
+    return $count
+}
