@@ -108,19 +108,27 @@ signoff: eco
 		CHECKS_DB=$(FINAL)/6_final.odb CHECKS_NETLIST=$(FINAL)/6_final.v
 
 # ECO on the routed database: port register, clock pin, setup, hold and
-# electrical repair, rerouting only the nets that change. It writes the
-# filled database of the flow variant eco, whose final report and GDS the
-# flow then makes as usual.
+# electrical repair, then the whole block routed again. It writes the filled
+# database of the flow variant eco, whose final report the flow then makes.
+# On that report's extracted parasitics the drivers of nets still near the
+# slew limit become LVT cells of the same size (no wire changes), and the
+# final report and the GDS are made again.
 ECO_HOLD_MARGIN ?= 12
 ECO_SETUP_MARGIN ?= 15
 ECO_CLOCK_SLEW ?= 55
 ECO_SLEW_MARGIN ?= 10
+ECO_VT_SLEW_MARGIN ?= 3
+ECO_VT_HOLD_MARGIN ?= 2
 
 eco: final
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
 
-$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/repair_common.tcl
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/repair_common.tcl \
+		flow/scripts/eco_vt.tcl
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt \
+		ECO_VT_SLEW_MARGIN=$(ECO_VT_SLEW_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # CI: the model, the bench with its coverage and mutants, and beside them the

@@ -84,6 +84,6 @@ Supply and power
 The block draws its supply from the tile's grid through its M9 straps. The
 static drop limit of 3% per rail is shared with the tile, since the two drops
 add, so the tile's own share of the drop must be planned with the block's
-figure: 1.26% on VDD and 1.12% on VSS at TT with the workload's activity, fed
-at every M9 strap, in the sign-off run of the design after its ECO stage
-(``runs/eco.rst``, sixth run).
+figure: 1.25% on VDD and 1.11% on VSS at TT with the workload's activity, fed
+at every M9 strap, in the sign-off run of the design after its ECO and Vt
+stages (``runs/eco.rst``, seventh run and Vt stage).

@@ -5,7 +5,7 @@ The ECO stage (``flow/scripts/eco.tcl``, ``make eco``) works on the routed
 database to clear the misses that need no new placement: setup, hold, slew,
 scan inputs without a port buffer, slow clock pins and late port registers.
 IR drop and the grid need the flow itself and are not part of it. Its runs are
-kept below as they ran; the stage as it stands is the one of the sixth run.
+kept below as they ran; the stage as it stands is the one of the seventh run.
 
 What the stage does
 -------------------
@@ -21,9 +21,12 @@ corners, takes the fill out, opens an incremental global route, and then:
 - sizes up the driver of each leaf with clock pins over 55 ps at the slow
   corner, and gives each group of pins that is still slow a copy of that
   driver beside it, fed from the same net as the driver,
-- repairs slew and capacitance, setup to ``ECO_SETUP_MARGIN`` and hold to
+- repairs slew (to ``ECO_SLEW_MARGIN``, 10% by default, under the limit)
+  and capacitance, setup to ``ECO_SETUP_MARGIN`` and hold to
   ``ECO_HOLD_MARGIN`` (15 ps and 12 ps by default), then slew and
-  capacitance once more with every net estimated from placement,
+  capacitance once more with every net estimated from placement; a buffer
+  of either slew repair that comes out as a ``HB1xp67`` delay cell becomes
+  ``BUFx2`` of the same Vt,
 - legalizes only the new and resized cells, with a free site on either side
   of each, and ties their supply pins,
 - closes the global route for the changed nets, destroys every signal wire,
@@ -255,10 +258,128 @@ The project's own checks passed on the variant's netlist and database (RVT
 97.4% of 40,390 logic cells, no SLVT cell, 27 chains shifted, utilization
 52.0%).
 
+Seventh run: slew margin and no delay cells as repair buffers
+-------------------------------------------------------------
+
+The sixth run's worst slew pin sat on ``load_slew16791``, a ``HB1xp67``
+delay cell that the stage's first ``repair_design`` had put in as a buffer
+on a net of 68 um (15 of the 24 buffers of its two slew repairs were such
+cells, although the delay cells are barred); the other pins were on a
+``BUFx6f`` net of 93 loads at 321.2 ps. The stage now repairs slew to 10%
+under the limit (``ECO_SLEW_MARGIN``) in both repairs, and a repair buffer
+that comes out as a delay cell becomes ``BUFx2`` of the same Vt. The run's
+log::
+
+    [INFO RSZ-0034] Found 42 slew violations.
+    [INFO RSZ-0039] Resized 12 instances.
+    [INFO RSZ-0038] Inserted 38 buffers in 40 nets.
+    [INFO FLW-0978] 31 repair buffers changed from delay cells to BUFx2
+    [INFO RSZ-0032] Inserted 287 hold buffers.
+    worst slack max 16.8
+    worst slack min 12.0
+    [INFO RSZ-0034] Found 3 slew violations.
+    [INFO RSZ-0038] Inserted 5 buffers in 3 nets.
+    [INFO FLW-0978] 0 repair buffers changed from delay cells to BUFx2
+    [INFO FLW-0990] 728 nets changed
+    [INFO FLW-0987] 42320 nets to route again
+
+The route reached 0 markers in seven passes (1 h 53 min at 14 threads, peak
+32.2 GB, antennas clean); the whole stage took 2 h 1 min. The final report of the variant
+gives setup +24.1 ps at the slow corner and hold -3.0 ps at the fast one.
+
+The whole ``signoff run`` of the variant (``--record``, 25 minutes), made
+with an empty pending list, ended::
+
+    SIGNOFF FAIL lbist_ctrl (not signed off): 26 passed; failed: slack, electrical
+
+- hold: one endpoint of 18,361 at FF, -3.0 ps, the chain hop from
+  ``misr_unit[6].u_misr.group[1].bits[8]`` straight into the scan input of
+  ``segment[3].u_segment.group[1].mask_bits[14]``; +0.7 ps at SS and
+  +0.5 ps at TT on the same path. The stage's timer had read every endpoint
+  at its 12 ps margin before the whole-block route, which moves the clock
+  wires too;
+- slew: 29 pins at SS of one net of 68 loads driven by ``place10217``
+  (``BUFx5`` RVT), worst 329.1 ps; none at TT or FF;
+- setup +24.1 ps at SS; port skew 49.1 ps at SS against 55.6; clock pin
+  slew 39.5 ps at TT; static drop 1.25% and 1.11%; power 104.2 mW; routing,
+  DRC, LVS, equivalence, gate-level simulation and crossings pass.
+
+Vt stage on the routed variant
+------------------------------
+
+Both misses of the seventh run are a few picoseconds, on cells whose RVT
+and LVT views share outline, pins and metal (their LEF macros differ only in
+the threshold layer of the obstruction, as read for ``BUFx5``, ``BUFx6f``,
+``BUFx8``, ``ICGx1`` and ``SDFHx1``). ``flow/scripts/eco_vt.tcl`` runs after
+the variant's final report, on its extracted parasitics for both corners:
+
+- the driver of each net with a pin over the slew limit less
+  ``ECO_VT_SLEW_MARGIN`` (3%) at the slow corner becomes the LVT cell of
+  the same size;
+- while the worst hold slack is under ``ECO_VT_HOLD_MARGIN`` (2 ps), the
+  cells of its endpoint's capture clock path, from the register towards the
+  root, eight at most, are tried as LVT one at a time; a swap stays if it
+  raises the worst hold slack of the whole block, leaves setup at zero or
+  above, and moves no port register further than before (or 45 ps) from
+  its clock's mean;
+- the stage stops with an error where a driver is already LVT, where no
+  swap raises a hold miss, or where setup or hold end under their margins.
+
+No wire changes, so the flow makes the final report and the GDS again and
+nothing is routed. On the sixth run's database the stage stopped, as it
+should, on the net of ``load_slew16791``::
+
+    eco_vt: net net16790 (325.9 ps) is driven by HB1xp67_ASAP7_75t_L, which has no faster cell of its size
+
+Its first versions on the seventh run stopped on the hold endpoint (the
+candidates were tried from the root first, and a cell turned down once was
+not tried again after other swaps); the stage as committed gives::
+
+    [INFO FLW-0970] Before: worst setup slack 24.1 ps, worst hold slack -3.0 ps
+    [INFO FLW-0973] Net net10216 (329.1 ps): place10217 BUFx5_ASAP7_75t_R to BUFx5_ASAP7_75t_L
+    [INFO FLW-0975] After the slew swaps: worst setup slack 40.0 ps, worst hold slack -3.0 ps
+    [INFO FLW-0966] Port registers up to 49.1 ps from the mean
+    [INFO FLW-0967] Hold at segment[3]...mask_bits[14]/SI: delaybuf_26_core_clk BUFx8 R to L, worst hold -3.0 to 0.4 ps
+    [INFO FLW-0967] Hold at u_signature_compare.signature_word[11]/SI: clkbuf_leaf_30_core_clk_regs BUFx8 R to L, worst hold 0.4 to 1.8 ps
+    [INFO FLW-0967] Hold at segment[3]...mask_bits[14]/SI: clkbuf_1_0__f_segment[3]...gated_clk BUFx8 R to L, worst hold 1.8 to 4.3 ps
+    [INFO FLW-0969] After: worst setup slack 40.0 ps, worst hold slack 4.3 ps
+    [INFO FLW-0983] Port registers: earliest -28.4 ps, latest 48.2 ps from the mean
+
+(The FLW-0967 lines are shortened here.) Four cells changed Vt; the stage
+took about 3 minutes at 2 threads.
+
+The final report of the variant, made again (``FLOW_VARIANT=eco do-6_report
+do-gds``, 12 minutes), gives setup +40.0 ps and hold +14.5 ps at the slow
+corner, hold +4.3 ps at the fast one. The whole ``signoff run`` of the
+variant (``--record``, 28 minutes, ``runs/signoff.csv``), made with an empty
+pending list, ended::
+
+    SIGNOFF PASS lbist_ctrl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- setup +40.0 ps at SS (``u_packet_engine.log_select[0]`` to
+  ``u_signature_compare.signature_word[43]``); hold +19.6 ps at SS, +14.9
+  at TT and +4.3 at FF (``misr_unit[4].u_misr.group[0].bits[7]`` to the
+  scan input of ``u_signature_compare.signature_word[11]``);
+- slew: no pin over, worst 308.6 ps at SS, 296.8 at TT, 305.3 at FF; no
+  capacitance miss (worst 10.9 fF against 23.04);
+- port skew 48.2 ps at SS, 36.2 at TT, 32.7 at FF against 55.6; clock pin
+  slew 39.5 ps at TT against 60;
+- static drop 1.25% on VDD and 1.11% on VSS; power 104.2 mW; routing, DRC,
+  LVS, equivalence, gate-level simulation, crossings and the rest pass.
+
+The project's own checks (``make checks`` on the variant's netlist and
+database) passed: no SLVT cell, RVT 97.3% of 40,409 logic cells, reset,
+scan shift through all 27 chains, utilization 52.0%, pin order and layers.
+
 Not done
 --------
 
-Nine pins at SS stay up to 6 ps over the slew limit: the last slew repair
-reads placement estimates, which put them under it. A repair of those pins
-against the extracted parasitics of this run, followed by the same
-whole-block route, has not been run.
+The whole flow was not rebuilt from a clean checkout through the ECO and Vt
+stages in one run: the seventh run started from the second routed design
+that the committed flow makes (the clock tree stage as at ``40c5c38``), and
+the Vt stage ran, as committed, on the seventh run's final report. The
+whole-block route moves hold by several picoseconds against the ECO stage's
+own timer (12 ps margin: +2.4 ps at FF after the sixth run, -3.0 ps after
+the seventh), so a rebuild can end with other few-picosecond misses, which
+the Vt stage repairs only where a swap on a capture clock path or a driver
+serves; otherwise it stops with an error.

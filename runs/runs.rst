@@ -33,14 +33,18 @@ ECO, fifth run      final report        +20.2     0    +3.0 ps     0         0  
 ECO, fifth run      sign-off            +20.2     0    +3.0 ps     0         0       6,284 um2
 ECO, sixth run      final report        +48.5     0    +2.4 ps     0         0       n/a
 ECO, sixth run      sign-off            +48.5     0    +2.4 ps     0         0       6,284 um2
+ECO, seventh run    final report        +24.1     0    -3.0 ps     0         0       24,636 um2
+ECO, seventh run    sign-off            +24.1     0    -3.0 ps     0         0       6,286 um2
+Vt stage            final report        +40.0     0    +4.3 ps     0         0       24,636 um2
+Vt stage            sign-off            +40.0     0    +4.3 ps     0         0       6,286 um2
 ==================  ==================  ========  ===  ==========  ========  ======  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF
 for hold, with extracted parasitics; their cell area excludes the SRAMs.
 The first (``Second review RTL``) is recorded in ``runs/first_signoff.rst``;
 its DRC column counts the router's markers, and the kit's deck found M6.W.2
-and M7.W.2 faults on the grid's via pads. The last (``ECO, sixth run``,
-``runs/eco.rst``) wrote ``runs/signoff.csv``. The ECO rows before it give
+and M7.W.2 faults on the grid's via pads. The last (``Vt stage``,
+``runs/eco.rst``) wrote ``runs/signoff.csv`` and printed SIGNOFF PASS. The ECO rows before it give
 the stage's own timing after its repair, with wire-load estimates on the
 changed nets, and the router's markers where its route stopped.
 

@@ -6,27 +6,27 @@
 
 ## Targets and results
 
-The figures come from the whole sign-off run of the ECO variant (`runs/signoff.csv`, `runs/eco.rst`, sixth run): the second routed design (`runs/second_routed_pass.rst`, flow of commit `40c5c38`) after the ECO stage as committed with these figures (margins of 15 ps setup and 12 ps hold), on the RTL of commit `76770f8`, with extracted parasitics. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
+The figures come from the whole sign-off run of the ECO variant (`runs/signoff.csv`, `runs/eco.rst`, seventh run and Vt stage): the second routed design (`runs/second_routed_pass.rst`, flow of commit `40c5c38`) after the ECO stage and the Vt stage as committed with these figures (margins of 15 ps setup, 12 ps hold and 10% slew in the ECO stage), on the RTL of commit `76770f8`, with extracted parasitics. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV | +48.5 ps at SS | sign-off |
-| Hold, every corner | 8 ps uncertainty | +2.4 ps at FF, +10.1 at TT, +19.9 at SS | sign-off |
-| Port skew at port registers | 5% of the period (55.6 ps) | 48.2 ps at SS, 36.7 at TT, 33.3 at FF | sign-off |
-| Clock pin slew | 60 ps at TT | 39.4 ps | sign-off |
-| Slew | 320 ps | **325.9 ps**, 9 pins at SS; none at TT or FF | sign-off |
-| Capacitance | Liberty's limits | passes | sign-off |
-| Static IR drop | 3% per rail | 1.26% VDD, 1.12% VSS | sign-off |
+| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV | +40.0 ps at SS | sign-off |
+| Hold, every corner | 8 ps uncertainty | +4.3 ps at FF, +14.9 at TT, +19.6 at SS | sign-off |
+| Port skew at port registers | 5% of the period (55.6 ps) | 48.2 ps at SS, 36.2 at TT, 32.7 at FF | sign-off |
+| Clock pin slew | 60 ps at TT | 39.5 ps | sign-off |
+| Slew | 320 ps | 308.6 ps at SS, 296.8 at TT, 305.3 at FF | sign-off |
+| Capacitance | Liberty's limits | 10.9 fF at most, against 23.04 | sign-off |
+| Static IR drop | 3% per rail | 1.25% VDD, 1.11% VSS | sign-off |
 | DRC | no class beyond a stock block's | passes | sign-off |
 | Routing | no marker | 0 markers | sign-off, runs/eco.rst |
 | Shift rate | 921.6 Gb/s each way | 921.7 Gb/s | bench run `workload` |
 | SLVT instances | 0, buffers included | 0 | checks/vt_mix.tcl on the final netlist |
-| RVT share | at least 30% of cells | 97.4% of 40,390 logic cells | checks/vt_mix.tcl on the final netlist |
+| RVT share | at least 30% of cells | 97.3% of 40,409 logic cells | checks/vt_mix.tcl on the final netlist |
 | Starting utilization | 50% | 51% at detailed placement, 52% at global route and after the ECO | flow logs, checks/final_layout.tcl |
 | Size | about 48,000 instances | 30,795 cells at synthesis | sign-off |
 | Power | | 104.2 mW with 3 mW for each SRAM | sign-off |
 | Chain bit to MISR | at most 5 cycles | 2 cycles | doc/specification.rst |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, electrical only (see below) | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off |
 
 ## Status
 
@@ -38,14 +38,15 @@ Closed:
 - The reference model and its tests, and the RTL at full size with 16 MISRs.
 - The testbench: twelve runs pass, 29 of 30 and 19 of 20 mutants are caught, and the coverage check passes in the sign-off run and runs in CI.
 - Constraints by mode, floorplan, grid, scan (27 chains), clock tree, routing with no marker, fill and GDS.
-- The power grid: static drop 1.26% and 1.12% after the ECO, as on the second routed design (runs/power_grid_fourth_pass.rst).
-- Setup, hold at every corner, port skew, clock pin slew and capacitance pass in the sign-off run of the ECO variant, and 27 checks pass, among them gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints and exceptions.
+- The power grid: static drop 1.25% and 1.11% after the ECO, as on the second routed design (runs/power_grid_fourth_pass.rst).
+- The ECO stage on the routed database (repair against the extracted parasitics and a whole-block reroute) and the Vt stage after it (same-size LVT cells for the last slew and hold misses, no wire change), `runs/eco.rst`.
+- Sign-off: the whole `signoff run` of the ECO variant, in both modes at SS, TT and FF, printed SIGNOFF PASS with 28 checks passed, among them slack, electrical, clocks, gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints and exceptions. The pending list holds no item.
 - The project's own checks on the final netlist and database of the ECO variant: Vt mix, four-state reset, scan shift through every chain, utilization and pin order.
 
-Open (`signoff/pending` lists each with its figure):
+Open:
 
-- Electrical: 9 pins over the 320 ps slew limit at SS, worst 325.9 ps at `place13265/A`; none at TT or FF. The ECO stage's last slew repair runs on placement estimates, which read these pins under the limit; the extracted parasitics put them up to 6 ps over. The sign-off run was made with an empty pending list, so it printed SIGNOFF FAIL with electrical as its only failed check; with the list as committed, that item is open.
-- The design is **not signed off**.
+- A rebuild from a clean checkout through the ECO and Vt stages in one run has not been made: the signed-off design is the committed flow's second routed design, run through the ECO stage and the Vt stage as committed. The whole-block route of the ECO stage moves hold by a few picoseconds from run to run (`runs/eco.rst`), so a rebuild can end with small misses that the Vt stage cannot repair, and it then stops with an error.
+- The SRAMs have a typical timing view only, so paths through them are estimates.
 
 The block has one level, so its flat timing is its own timing and needs no separate flat run.
 
@@ -63,7 +64,7 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `make cts` | Clock tree with the SRAMs hung on the register tree, and repair at both corners |
 | `make final` | Routing, fill and GDS |
 | `make picture` | The picture above, from the final database of the ECO variant |
-| `make eco` | The ECO stage on the routed database: repair against the extracted parasitics and a whole-block reroute, written as the flow variant `eco` |
+| `make eco` | The ECO stage on the routed database: repair against the extracted parasitics and a whole-block reroute, written as the flow variant `eco`, then the Vt stage on its final report |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for the tile, in `build/views/` |
 | `make signoff` | Rebuilds to GDS through the ECO stage, runs the whole sign-off on the ECO variant and the project's own checks |
 
