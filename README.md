@@ -68,7 +68,7 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for the tile, in `build/views/` |
 | `make signoff` | Rebuilds to GDS through the ECO stage, runs the whole sign-off on the ECO variant and the project's own checks |
 
-`build/` holds everything that is built. A clean checkout rebuilds from the repository and the installed tools. The recorded runs of the routing, ECO and Vt stages used 14 threads (`make signoff NUM_CORES=14`; the default is 8); detailed routing repeats exactly only at the same thread count.
+`build/` holds everything that is built. A clean checkout rebuilds from the repository and the installed tools. The recorded route and ECO runs used 14 threads (`make signoff NUM_CORES=14`; the default is 8); detailed routing repeats exactly only at the same thread count.
 
 ## Layout
 
