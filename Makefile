@@ -1,6 +1,12 @@
 # lbist_ctrl: platform, implementation flow, checks and sign-off
 
+# Jobs for the sign-off command and the project's checks
 NUM_CORES ?= 8
+# Threads of the flow's stages. Global placement, the clock tree, global and
+# detailed routing and the ECO route give results that depend on the thread
+# count, so it is fixed here: every recorded run used 14 threads on a machine
+# of 15 cores.
+FLOW_THREADS := 14
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -22,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(WORK) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: all platform synth floorplan place place-global cts route final gds picture picture-cts views \
@@ -78,23 +84,8 @@ picture-cts: cts
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(RESULTS)/4_cts.odb PICTURE=runs/lbist_ctrl_cts.png \
 		openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
-# Hand-off views: GDS, LEF abstract, Liberty and SPEF for each corner, the
-# final netlist, the constraints and the north pin order. Each corner has a
-# session of its own, so no corner's figures leak into another's model.
-VIEWS := $(BUILD)/views
-
-views: eco
-	mkdir -p $(VIEWS)
-	cp $(FINAL)/6_final.gds $(VIEWS)/lbist_ctrl.gds
-	cp $(FINAL)/6_final.v $(VIEWS)/lbist_ctrl.v
-	cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/interfaces.sdc \
-		flow/pin_order.txt $(VIEWS)/
-	for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner RESULTS_DIR=$(FINAL) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
-		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl \
-		> $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done
-	ls -l $(VIEWS)
+# Hand-off views (make views)
+-include flow/views.mk
 
 # Sign-off of the block after its ECO stage in both modes, then the project's
 # own checks on the same database and netlist
@@ -108,17 +99,21 @@ signoff: eco
 		CHECKS_DB=$(FINAL)/6_final.odb CHECKS_NETLIST=$(FINAL)/6_final.v
 
 # ECO on the routed database: port register, clock pin, setup, hold and
-# electrical repair, then the whole block routed again. It writes the filled
-# database of the flow variant eco, whose final report the flow then makes.
-# On that report's extracted parasitics the drivers of nets still near the
-# slew limit become LVT cells of the same size (no wire changes), and the
-# final report and the GDS are made again.
-ECO_HOLD_MARGIN ?= 12
-ECO_SETUP_MARGIN ?= 15
+# electrical repair against the extracted parasitics, then a route of the
+# changed nets only; with nothing to repair it passes the routed database on
+# unchanged. It writes the filled database of the flow variant eco, whose
+# final report the flow then makes. On that report's extracted parasitics
+# the drivers of nets still near the slew limit, and capture clock cells of
+# hold misses, become LVT cells of the same size (no wire changes), and the
+# final report and the GDS are made again. The margins follow the
+# specification's sign-off margins: hold +5 ps at FF, setup +20 ps at SS,
+# slew 95% of the limit.
+ECO_HOLD_MARGIN ?= 8
+ECO_SETUP_MARGIN ?= 25
 ECO_CLOCK_SLEW ?= 55
-ECO_SLEW_MARGIN ?= 10
-ECO_VT_SLEW_MARGIN ?= 3
-ECO_VT_HOLD_MARGIN ?= 2
+ECO_SLEW_MARGIN ?= 7
+ECO_VT_SLEW_MARGIN ?= 5
+ECO_VT_HOLD_MARGIN ?= 5
 
 eco: final
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds

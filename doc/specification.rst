@@ -693,6 +693,39 @@ FF. Port budgets count from the mean clock arrival at the port registers.
      - 8 ps uncertainty, and the SRAM inputs' own hold time
      - At SS and FF
 
+Sign-off margins
+----------------
+
+The block's sign-off must leave room for the tile. These margins are the
+specification's own, on top of the sign-off limits; a miss is listed as an
+open item with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Margin
+     - Reason
+   * - Hold slack at FF
+     - At least +5 ps, beyond the 8 ps hold uncertainty
+     - Flat timing of the tile reads a block's own hold paths 4 to 6 ps worse
+       than the block timed alone, as the kit's sign-off notes record for a
+       flat top of about 160,000 cells.
+   * - Setup slack at SS
+     - At least +20 ps
+     - The tile's own routing over the block and the SRAMs' typical-only
+       views, which the 10% derate only estimates.
+   * - Slew at every corner
+     - At most 95% of the limit (304 ps against 320 ps)
+     - Extraction in the tile, with its own wires over the block, can add a
+       few percent to a long net's slew.
+
+The flow repairs to tighter targets than these where its estimates are
+known to move before sign-off: slew to 290 ps and fanout to 32 from
+placement on, setup to +60 ps and hold to +20 ps after global route (+65 ps
+on the scan inputs), and +25 ps, +8 ps and 93% of the slew limit in the ECO
+stage on the extracted parasitics.
+
 Vt policy
 ---------
 

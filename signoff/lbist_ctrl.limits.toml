@@ -114,3 +114,10 @@ macro_mw.fakeram7_64x256 = 3.0
 [[goal]]
 figure = "bench_shift_gbps"
 min = 921.6
+
+# Outline at RTL freeze: 50% starting utilization (cells, taps and scan flops
+# at first placement plus the macros' LEF footprints) gives a core of about
+# 47,400 um2 and a die of 49,425 um2 with its 2.16 um ring
+[[goal]]
+figure = "die_area_um2"
+max = 49500

@@ -1,6 +1,7 @@
 # ECO on the routed database: port register, clock pin, setup, hold and
-# electrical repair against extracted parasitics, then the whole block routed
-# again along the global routes
+# electrical repair against the extracted parasitics, then a route of the
+# changed nets only. When the routed design needs none of these repairs the
+# stage changes nothing, says so, and passes the routed database on as it is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -8,6 +9,10 @@ load_design 6_final.odb 6_final.sdc
 set eco_dir [file join [file dirname $::env(RESULTS_DIR)] eco]
 file mkdir $eco_dir
 set block [ord::get_db_block]
+
+# The routed database goes on unchanged unless a repair below changes it
+file copy -force $::env(RESULTS_DIR)/6_final.odb $eco_dir/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_dir/6_1_fill.sdc
 
 # Extracted parasitics of the final report, read for each corner
 # Extracting here instead would drop the router's patches from the database,
@@ -38,6 +43,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 source flow/scripts/pre_global_route.tcl
 global_route -start_incremental
+set fillers_removed 1
 
 # Nets whose loads change while their cells stay as they were
 set moved_loads [unstage_late_port_registers $block $registers 45e-12]
@@ -50,10 +56,8 @@ buffer_bare_ports eco_port
 # 70 ps at the slow one.
 lappend moved_loads {*}[split_slow_clock_leaves $::env(ECO_CLOCK_SLEW) eco_clock]
 
-# Slew is repaired with a margin (ECO_SLEW_MARGIN, in percent of the limit):
-# the whole-block route that follows changes the wires, and in the sixth run a
-# net of 93 loads that read under the limit here read 321.2 ps at SS on the
-# extracted parasitics of the new route.
+# Slew is repaired with a margin (ECO_SLEW_MARGIN, in percent of the limit),
+# the specification's 5% by default.
 set masters [instance_masters $block]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 strengthen_repair_buffers $block $masters
@@ -67,6 +71,23 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_port_registers $registers
+
+# Nothing to do: no cell added, resized or moved, and no load moved by the
+# repairs on the extracted parasitics
+set changed_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER* [[$inst getMaster] getName]]} continue
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        incr changed_count
+    }
+}
+if {$changed_count == 0 && ![llength $moved_loads]} {
+    utl::info FLW 986 "Nothing to do: the routed design meets every repair target on its extracted parasitics, and goes on unchanged"
+    exit
+}
+utl::info FLW 985 "$changed_count cells added, resized or moved; [llength $moved_loads] clock nets with moved loads"
 
 # Slew and capacitance once more, on placement estimates
 # Up to here the timer reads the extracted parasitics for the old nets but has
@@ -153,27 +174,18 @@ utl::info FLW 990 "[dict size $changed] nets changed"
 
 global_route -end_incremental
 
-# Every signal wire goes, and the router routes the whole block again along
-# the global routes, which the unchanged nets keep from the route stage. A
-# route of the changed nets alone, in the third and fourth runs on the second
-# routed design, kept about 500 M1 and 950 M2 spacing markers through its
-# passes whatever the ECO had changed, and the third stopped on a pin without
-# an access point (DRT-1231).
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-utl::info FLW 987 "$destroyed nets to route again"
+# Only the changed nets are routed again. The whole block was routed again
+# in the fifth to seventh runs (1 h 29 min to 1 h 53 min at 14 threads),
+# because a route of the changed nets alone in the third and fourth runs
+# kept about 500 M1 and 950 M2 spacing markers through its passes and the
+# third stopped on a pin without an access point (DRT-1231); runs/eco.rst
+# keeps those runs. The route stage now leaves far fewer misses for this
+# stage, and a stop on such a pin is handled below.
 
 # Detailed route
 # The router can stop on a pin without an access point on a net that the ECO
 # did not touch (DRT-1231). That net's wires are then destroyed too and the
-# route runs again, three times at most. The router writes the database only
+# route runs again, five times at most. The router writes the database only
 # at its end, so a stopped run leaves it as it was.
 proc route_eco {block} {
     for {set attempt 1} {1} {incr attempt} {
@@ -182,7 +194,7 @@ proc route_eco {block} {
             -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1} result]
         set output [utl::teeStringEnd]
         if {!$failed} return
-        if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+        if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
             error $result
         }
         set slash [string last / $pin]

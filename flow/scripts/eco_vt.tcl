@@ -7,9 +7,9 @@
 # the threshold layer, so no cell moves and no wire changes; the flow then
 # makes the final report and the GDS of the variant again. Hold misses get
 # LVT cells on their capture clock paths (below). A net whose driver is
-# already LVT, a hold miss that no swap raises, and setup or hold left under
-# their margins stop the stage with an error: those need the ECO stage's
-# resizing and route instead.
+# already LVT, a hold miss that no swap raises, and hold or slew left under
+# their margins are logged as warnings, and sign-off judges the result; only
+# a setup slack that the swaps made worse stops the stage with an error.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_1_fill.sdc
@@ -63,7 +63,8 @@ dict for {name slew} $nets {
     set inst [sta::sta_to_db_inst [[lindex $driver 0] instance]]
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)R$} $master -> stem]} {
-        error "eco_vt: net $name ([format %.1f $slew] ps) is driven by $master, which has no faster cell of its size"
+        utl::warn FLW 813 "Net $name ([format %.1f $slew] ps) is driven by $master, which has no faster cell of its size"
+        continue
     }
     set faster [$db findMaster ${stem}L]
     if {$faster eq "NULL"} {
@@ -152,7 +153,8 @@ while {[worst min] < $::env(ECO_VT_HOLD_MARGIN)} {
         $inst swapMaster [$db findMaster $master]
     }
     if {!$kept} {
-        error [format "eco_vt: no swap on the capture clock path of %s raises hold (%.1f ps)" $endpoint $hold_now]
+        utl::warn FLW 812 [format "No swap on the capture clock path of %s raises hold (%.1f ps)" $endpoint $hold_now]
+        break
     }
 }
 utl::info FLW 968 "$hold_swaps clock path cells swapped to LVT for hold"
@@ -162,12 +164,15 @@ set hold_after [worst min]
 utl::info FLW 969 "After: worst setup slack [format %.1f $setup_after] ps, worst hold slack [format %.1f $hold_after] ps"
 report_port_registers $registers
 report_check_types -violators -max_slew -max_capacitance
-if {$setup_after < min($setup_before, 0) || $hold_after < $::env(ECO_VT_HOLD_MARGIN)} {
-    error "eco_vt: the swaps leave setup at $setup_after ps and hold at $hold_after ps"
+if {$setup_after < min($setup_before, 0)} {
+    error "eco_vt: the swaps leave setup at $setup_after ps, under its $setup_before ps before"
+}
+if {$hold_after < $::env(ECO_VT_HOLD_MARGIN)} {
+    utl::warn FLW 811 "Hold stays at [format %.1f $hold_after] ps, under the margin of $::env(ECO_VT_HOLD_MARGIN) ps"
 }
 set over [sta::max_slew_violation_count]
 if {$over > 0} {
-    error "eco_vt: $over pins still over the slew limit"
+    utl::warn FLW 810 "$over pins stay over the slew limit"
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
