@@ -88,11 +88,12 @@ picture-cts: cts
 -include flow/views.mk
 
 # Sign-off of the block after its ECO stage in both modes, then the project's
-# own checks on the same database and netlist
+# own checks on the same database and netlist. The views are made first,
+# because sign-off compares the committed ones with them.
 SIGNOFF_OUT ?= $(BUILD)/signoff/lbist_ctrl
 SIGNOFF_ARGS ?=
 
-signoff: eco
+signoff: views
 	signoff run signoff/lbist_ctrl.toml -D build=$(BUILD) -D variant=eco -j $(NUM_CORES) \
 		--out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) \
@@ -131,7 +132,7 @@ $(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/r
 # floorplan check on the placed database. The function checks and the flow run
 # side by side, four cores and eight.
 ci: platform
-	$(MAKE) --no-print-directory -j 2 ci-function ci-flow BUILD=$(BUILD)
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow BUILD=$(BUILD) FLOW_THREADS=8
 
 ci-function: model-test platform
 	signoff run signoff/lbist_ctrl.toml -D build=$(BUILD) -j 4 \

@@ -1,20 +1,139 @@
 # Hand-off views of lbist_ctrl, included by the Makefile
 
-# Hand-off views: GDS, LEF abstract, Liberty and SPEF for each corner, the
-# final netlist, the constraints and the north pin order. Each corner has a
-# session of its own, so no corner's figures leak into another's model.
-VIEWS := $(BUILD)/views
+# The views are written from one routed database: the ECO variant for the
+# hand-off, or any other folder of an ORFS result given as VIEWS_DB_DIR.
+# Each corner's model is written in a session with only that corner loaded,
+# because with several corners the fast model gets the slow clock-to-output.
+VIEWS_DB_DIR ?= $(FINAL)
+VIEWS ?= $(BUILD)/views
+VIEWS_LOGS = $(VIEWS)/logs
+VIEWS_THREADS ?= 4
+VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+VIEWS_STA = sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+VIEWS_ENV = VIEWS_DB_DIR=$(VIEWS_DB_DIR) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR)
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+
+# Runs a step with its log, and shows the log's end when it fails
+views_step = $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 || { tail -30 $(VIEWS_LOGS)/$(1).log; echo "views: step $(1) failed"; exit 1; }
+
+# Views made as prerequisites are kept.
+.SECONDARY: $(VIEWS)/lbist_ctrl.v $(VIEWS)/lbist_ctrl.lef $(VIEWS_CORNERS:%=$(VIEWS)/lbist_ctrl_%.lib) \
+	$(VIEWS_MODES:%=$(VIEWS)/lbist_ctrl_%.sdc)
+
+.PHONY: views views-from-db views-commit views-check-lef-bad views-compare views-compare-bad
 
 views: eco
-	mkdir -p $(VIEWS)
-	cp $(FINAL)/6_final.gds $(VIEWS)/lbist_ctrl.gds
-	cp $(FINAL)/6_final.v $(VIEWS)/lbist_ctrl.v
-	cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/interfaces.sdc \
-		flow/pin_order.txt $(VIEWS)/
-	for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner RESULTS_DIR=$(FINAL) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
-		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/views.tcl \
-		> $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done
+	$(MAKE) --no-print-directory views-from-db BUILD=$(BUILD)
+
+# Every view is made again, two sessions at a time.
+views-from-db:
+	test -s $(VIEWS_DB_DIR)/6_final.odb
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS_LOGS)
+	$(MAKE) --no-print-directory -j 2 $(VIEWS_LOGS)/views.done
 	ls -l $(VIEWS)
 
+$(VIEWS_LOGS)/views.done: $(VIEWS_LOGS)/lef_check.log $(VIEWS_MODES:%=$(VIEWS_LOGS)/sdc_check_%.log) \
+		$(VIEWS)/lbist_ctrl.gds $(VIEWS)/pin_order.txt
+	echo "views of $(VIEWS_DB_DIR)" > $@
+
+# Layout, netlist and north pin order
+$(VIEWS)/lbist_ctrl.gds:
+	$(call views_step,copy_gds,cp -v $(VIEWS_DB_DIR)/6_final.gds $@)
+
+$(VIEWS)/lbist_ctrl.v:
+	$(call views_step,copy_netlist,cp -v $(VIEWS_DB_DIR)/6_final.v $@)
+
+$(VIEWS)/pin_order.txt:
+	$(call views_step,copy_pin_order,cp -v flow/pin_order.txt $@)
+
+# LEF abstract and its check against the pin order
+$(VIEWS)/lbist_ctrl.lef:
+	$(call views_step,lef,$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/scripts/views_lef.tcl)
+
+$(VIEWS_LOGS)/lef_check.log: $(VIEWS)/lbist_ctrl.lef
+	tclsh flow/scripts/views_check_lef.tcl $< flow/pin_order.txt > $@ 2>&1 || { cat $@; exit 1; }
+
+# Parasitics and timing model of each corner
+$(VIEWS)/lbist_ctrl_%.lib:
+	$(call views_step,corner_$*,VIEWS_CORNER=$* $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/scripts/views.tcl)
+
+# Constraints of each mode, then each read alone in sta. Any warning from
+# the SDC on fails the check, but for the note that the functional clocks
+# have no common period.
+$(VIEWS)/lbist_ctrl_%.sdc: $(VIEWS_CORNERS:%=$(VIEWS)/lbist_ctrl_%.lib)
+	$(call views_step,sdc_$*,VIEWS_MODE=$* $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/scripts/views_sdc.tcl)
+
+$(VIEWS_LOGS)/sdc_check_%.log: $(VIEWS)/lbist_ctrl_%.sdc $(VIEWS)/lbist_ctrl.v
+	VIEWS_MODE=$* $(VIEWS_ENV) $(VIEWS_STA) flow/scripts/views_sdc_check.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
+	! sed -n '/^views_sdc_check: reading/,$$p' $@ | grep -E "^(Warning|Error)|\[(WARNING|ERROR)" \
+		| grep -v "No common period was found between clocks"
+
+# The LEF check must fail on an abstract with two north pins swapped and an
+# obstruction on M9.
+views-check-lef-bad:
+	mkdir -p $(VIEWS_LOGS)/bad
+	sed -e 's/chain_return\[700\]/SWAPPED/g; s/chain_drive\[701\]/chain_return[700]/g; s/SWAPPED/chain_drive[701]/g' \
+		-e 's/^    LAYER M8 ;/    LAYER M9 ;/' $(VIEWS)/lbist_ctrl.lef > $(VIEWS_LOGS)/bad/lbist_ctrl.lef
+	tclsh flow/scripts/views_check_lef.tcl $(VIEWS_LOGS)/bad/lbist_ctrl.lef flow/pin_order.txt \
+		> $(VIEWS_LOGS)/bad/lef_check.log 2>&1; test $$? -ne 0
+	grep "^FAIL: north pin 1404 from the west is chain_drive\[701\], the order has chain_return\[700\]" $(VIEWS_LOGS)/bad/lef_check.log
+	grep "^FAIL: an obstruction on M9" $(VIEWS_LOGS)/bad/lef_check.log
+
+# Committed views: the abstract and the three models, each with its header
+# line. They must come from the signed-off database, since sign-off compares
+# them with the views that make views builds.
+VIEWS_COMMITTED := lbist_ctrl.lef $(VIEWS_CORNERS:%=lbist_ctrl_%.lib)
+
+views-commit:
+	test -s $(VIEWS_LOGS)/views.done
+	mkdir -p views
+	cp $(VIEWS_COMMITTED:%=$(VIEWS)/%) views/
+
+# Model against block
+# Each model is timed at its ports against the routed block (netlist, SPEF
+# and the written func SDC) at SS and FF, one corner a session, and the
+# table fails on a difference over the tolerance.
+VIEWS_COMPARE = $(VIEWS)/compare
+VIEWS_COMPARE_CORNERS := SS FF
+VIEWS_COMPARE_TOLERANCE ?= 4
+VIEWS_COMPARE_FIGURES = $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(VIEWS_COMPARE)/block_$(corner).txt $(VIEWS_COMPARE)/model_$(corner).txt)
+
+views-compare:
+	rm -rf $(VIEWS_COMPARE)
+	mkdir -p $(VIEWS_COMPARE)
+	$(MAKE) --no-print-directory -j 2 $(VIEWS_COMPARE)/table.txt
+
+$(VIEWS_COMPARE)/table.txt: $(VIEWS_COMPARE_FIGURES)
+	tclsh flow/scripts/views_compare_table.tcl $(VIEWS_COMPARE_TOLERANCE) $@ $^ > $(VIEWS_COMPARE)/table.log 2>&1 \
+		|| { cat $(VIEWS_COMPARE)/table.log; exit 1; }
+	cat $(VIEWS_COMPARE)/table.log
+
+$(VIEWS_COMPARE)/block_%.txt:
+	COMPARE_SIDE=block COMPARE_CORNER=$* COMPARE_OUT=$@ $(VIEWS_ENV) \
+		$(VIEWS_STA) flow/scripts/views_compare.tcl > $(VIEWS_COMPARE)/block_$*.log 2>&1 \
+		|| { tail -30 $(VIEWS_COMPARE)/block_$*.log; exit 1; }
+
+$(VIEWS_COMPARE)/model_%.txt:
+	COMPARE_SIDE=model COMPARE_CORNER=$* COMPARE_OUT=$@ COMPARE_MODEL=$(VIEWS)/lbist_ctrl_$*.lib $(VIEWS_ENV) \
+		$(VIEWS_STA) flow/scripts/views_compare.tcl > $(VIEWS_COMPARE)/model_$*.log 2>&1 \
+		|| { tail -30 $(VIEWS_COMPARE)/model_$*.log; exit 1; }
+
+# The table must fail on an SS model whose chain_drive[0] rise arc is 10 ps
+# late, against the block's figures of the last views-compare.
+VIEWS_COMPARE_BAD = $(VIEWS_COMPARE)/bad
+
+views-compare-bad:
+	test -s $(VIEWS_COMPARE)/block_SS.txt
+	rm -rf $(VIEWS_COMPARE_BAD)
+	mkdir -p $(VIEWS_COMPARE_BAD)
+	tclsh flow/scripts/views_bad_model.tcl $(VIEWS)/lbist_ctrl_SS.lib $(VIEWS_COMPARE_BAD)/lbist_ctrl_SS.lib
+	cp $(VIEWS_COMPARE)/block_SS.txt $(VIEWS_COMPARE_BAD)/
+	COMPARE_SIDE=model COMPARE_CORNER=SS COMPARE_OUT=$(VIEWS_COMPARE_BAD)/model_SS.txt \
+		COMPARE_MODEL=$(VIEWS_COMPARE_BAD)/lbist_ctrl_SS.lib $(VIEWS_ENV) \
+		$(VIEWS_STA) flow/scripts/views_compare.tcl > $(VIEWS_COMPARE_BAD)/model_SS.log 2>&1
+	tclsh flow/scripts/views_compare_table.tcl $(VIEWS_COMPARE_TOLERANCE) $(VIEWS_COMPARE_BAD)/table.txt \
+		$(VIEWS_COMPARE_BAD)/block_SS.txt $(VIEWS_COMPARE_BAD)/model_SS.txt > $(VIEWS_COMPARE_BAD)/table.log 2>&1; \
+		test $$? -ne 0
+	grep "^FAIL: SS chain_drive\[0\] clock to output, late: model" $(VIEWS_COMPARE_BAD)/table.log

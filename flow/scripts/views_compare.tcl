@@ -1,0 +1,193 @@
+# Port timing of the routed block or of its timing model at one corner, for the model-against-block table
+# Usage: sta -no_init -no_splash -exit flow/scripts/views_compare.tcl, with COMPARE_SIDE (block or model),
+# COMPARE_CORNER, COMPARE_OUT, VIEWS_DIR, PLATFORM_DIR and, for the model, COMPARE_MODEL
+
+source flow/scripts/views_libraries.tcl
+set side $::env(COMPARE_SIDE)
+set corner $::env(COMPARE_CORNER)
+set views $::env(VIEWS_DIR)
+set platform $::env(PLATFORM_DIR)
+set netlist $views/lbist_ctrl.v
+set sdc $views/lbist_ctrl_func.sdc
+
+foreach path [list $netlist $sdc] {
+    if {![file readable $path]} {
+        puts "FAIL: $path cannot be read"
+        exit 1
+    }
+}
+
+# Port declarations of the final netlist
+set handle [open $netlist]
+set declarations {}
+set inside 0
+while {[gets $handle line] >= 0} {
+    if {[regexp {^module lbist_ctrl\M} $line]} {
+        set inside 1
+    } elseif {$inside && [regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\S+);} $line -> direction range name]} {
+        lappend declarations [list $direction [string trim $range] $name]
+    } elseif {$inside && [regexp {^endmodule} $line]} {
+        break
+    }
+}
+close $handle
+
+# Compared ports: a few of each group, and the first and last scan chains
+set chains 0
+foreach declaration $declarations {
+    lassign $declaration direction range name
+    if {$name eq "scan_in" && [regexp {\[(\d+):0\]} $range -> top]} {
+        set chains [expr {$top + 1}]
+    }
+}
+if {$chains == 0} {
+    puts "FAIL: $netlist has no scan_in bus"
+    exit 1
+}
+set last [expr {$chains - 1}]
+set compared [list chain_drive\[0\] chain_drive\[511\] chain_drive\[1023\] \
+    chain_return\[0\] chain_return\[512\] chain_return\[1023\] capture_req capture_ack \
+    fabric_rx_data\[0\] fabric_rx_valid fabric_tx_ready fabric_rx_ready fabric_tx_data\[63\] fabric_tx_valid \
+    scan_in\[0\] scan_in\[$last\] scan_out\[0\] scan_out\[$last\]]
+
+# Written constraints, one command a line
+set handle [open $sdc]
+set commands {}
+set pending ""
+foreach line [split [read $handle] \n] {
+    if {[string index $line end] eq "\\"} {
+        append pending [string range $line 0 end-1] " "
+        continue
+    }
+    append pending $line
+    if {[string trim $pending] ne "" && [string index [string trim $pending] 0] ne "#"} {
+        lappend commands [string trim $pending]
+    }
+    set pending ""
+}
+close $handle
+
+# Each compared port keeps the clock of its budget in the written SDC.
+foreach command $commands {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]$} $command -> - clock port]} {
+        set port_clock($port) $clock
+    }
+}
+foreach port $compared {
+    if {![info exists port_clock($port)]} {
+        puts "FAIL: $sdc gives $port no clock"
+        exit 1
+    }
+}
+
+# Design
+suppress_msg 1212
+if {$side eq "block"} {
+    foreach library [views_corner_libraries $platform $corner [file rootname $::env(COMPARE_OUT)]_liberty] {
+        read_liberty $library
+    }
+    read_verilog $netlist
+    link_design lbist_ctrl
+} elseif {$side eq "model"} {
+    read_liberty $::env(COMPARE_MODEL)
+    set wrapper [file rootname $::env(COMPARE_OUT)].v
+    set handle [open $wrapper w]
+    puts $handle "module lbist_ctrl_tile ([join [lmap declaration $declarations {lindex $declaration 2}] {, }]);"
+    foreach declaration $declarations {
+        lassign $declaration direction range name
+        puts $handle "  $direction $range $name;"
+    }
+    puts $handle "  lbist_ctrl u_block ([join [lmap declaration $declarations {
+        set name [lindex $declaration 2]
+        string cat .$name ($name)
+    }] {, }]);"
+    puts $handle "endmodule"
+    close $handle
+    read_verilog $wrapper
+    link_design lbist_ctrl_tile
+} else {
+    puts "FAIL: COMPARE_SIDE is $side, not block or model"
+    exit 1
+}
+
+# Constraints
+# The block reads the written SDC without its driving cells and port delays,
+# as the model was written. The model takes the commands that name only
+# ports, clocks and the whole design.
+set kept $::env(COMPARE_OUT).sdc
+set handle [open $kept w]
+foreach command $commands {
+    set name [lindex [split $command] 0]
+    if {$name in {current_design set_driving_cell set_input_delay set_output_delay}} {
+        continue
+    }
+    if {$side eq "model" && ([regexp {get_pins|get_cells|get_lib_cells|get_nets} $command] ||
+                             $name in {set_max_delay set_false_path set_max_transition set_max_fanout})} {
+        continue
+    }
+    puts $handle $command
+}
+close $handle
+read_sdc $kept
+
+# A load set after the SPEF is read is timed wrongly, so the SPEF comes last.
+if {$side eq "block"} {
+    read_spef $views/lbist_ctrl_$corner.spef
+}
+
+# Port delays of 0 at the clock's edge, and no uncertainty, so that each
+# figure is the port's own: the time after the clock edge at core_clk or
+# fabric_clk for an output, and the setup or hold time for an input.
+set_clock_uncertainty 0 [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+foreach port $compared {
+    if {[get_property [get_ports $port] direction] eq "input"} {
+        set_input_delay 0 -clock $port_clock($port) [get_ports $port]
+    } else {
+        set_output_delay 0 -clock $port_clock($port) [get_ports $port]
+    }
+}
+
+# A path found is read at once: the next search frees it.
+proc worst_slack {args} {
+    set path [lindex [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] 0]
+    return [expr {$path eq "" ? "none" : [get_property $path slack]}]
+}
+
+proc worst_arrival {args} {
+    set path [lindex [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] 0]
+    return [expr {$path eq "" ? "none" : [get_property [lindex [get_property $path points] end] arrival]}]
+}
+
+proc measure {label} {
+    global compared port_clock figures
+    foreach port $compared {
+        set clock [get_clocks $port_clock($port)]
+        if {[get_property [get_ports $port] direction] eq "input"} {
+            set period [get_property $clock period]
+            set late [worst_slack -from [get_ports $port] -to $clock -path_delay max]
+            set early [worst_slack -from [get_ports $port] -to $clock -path_delay min]
+            lappend figures $port setup $label [expr {$late eq "none" ? "none" : $period - $late}]
+            lappend figures $port hold $label [expr {$early eq "none" ? "none" : -$early}]
+        } else {
+            lappend figures $port late $label [worst_arrival -from $clock -to [get_ports $port] -path_delay max]
+            lappend figures $port early $label [worst_arrival -from $clock -to [get_ports $port] -path_delay min]
+        }
+    }
+}
+
+# With the SDC's derates, then without, which is how the model was written
+set figures {}
+measure ocv
+unset_timing_derate
+measure bare
+
+set handle [open $::env(COMPARE_OUT) w]
+foreach {port figure label value} $figures {
+    if {$value ne "none"} {
+        set value [format %.2f $value]
+    }
+    puts $handle "$port $figure $label $value"
+}
+close $handle
+puts "views_compare: $side at $corner, [expr {[llength $figures] / 4}] figures in $::env(COMPARE_OUT)"

@@ -1,0 +1,229 @@
+Hand-off views and the model against the block
+===============================================
+
+The views and the table below come from the stand-in database: the routed
+design of the base flow, ``build/orfs/results/asap7/lbist_ctrl/base/6_final.odb``
+(routed and filled, no ECO or Vt stage). It is not the signed-off design, so
+the views built from it were not committed, and the table must be made again
+on the final database of the ECO variant.
+
+What was run
+------------
+
+All runs used 4 threads a session and two sessions at a time::
+
+    make views-from-db VIEWS_DB_DIR=build/orfs/results/asap7/lbist_ctrl/base VIEWS=<folder>
+    make views-compare VIEWS=<folder>
+    make views-compare-bad VIEWS=<folder>
+    make views-check-lef-bad VIEWS=<folder>
+
+``views-from-db`` is the recipe of ``make views`` without its ``eco``
+prerequisite. ``make views`` itself was not run, because its prerequisite
+rebuilds the ECO variant. A whole build of the views took about 8 minutes
+(8 min 3 s for the second), and the comparison 38 s.
+
+What the first builds showed
+----------------------------
+
+The first build's check of the ``shift`` SDC failed in ``check_setup``::
+
+    Warning: There are 6656 unconstrained endpoints.
+      chain_drive[0]
+      chain_drive[1000]
+
+The kit's ``ICGx1`` has the condition ``(ENA) + (!ENA * SE)`` on its falling
+``CLK`` to ``GCLK`` arc. With ``scan_en`` held at 1, OpenSTA passes no rising
+edge through the gate, so every gated register, the chain drive flops among
+them, was unclocked. The views steps now read copies of the SEQ libraries
+without that condition, as the sign-off tool does. Both SDCs then read clean.
+
+The first comparison put every model's late clock-to-output 12 to 14 ps after
+the block's at SS and 5 to 6 ps after it at FF, with setup and hold equal.
+With no load at the tile, the model gave the block's figure with 4 fF. The
+model keeps the delay to each output as timed in its session, where the
+SDC's ``set_load 4`` still applied, and adds the tile's load through the last
+driver's table, so the 4 fF was counted twice. The models are now written
+with no load on the outputs.
+
+==================  =======================  ====================  ====================
+Port                Figure                   SS, model - block     FF, model - block
+==================  =======================  ====================  ====================
+``chain_drive[0]``  clock to output, late    +13.0 ps, now -0.8    +5.4 ps, now -0.7
+``capture_req``     clock to output, late    +13.0 ps, now -2.8    +5.4 ps, now -2.8
+``scan_out[0]``     clock to output, late    +12.9 ps, now -3.5    +5.3 ps, now -3.3
+==================  =======================  ====================  ====================
+
+Model against block
+-------------------
+
+``flow/scripts/views_compare.tcl`` times a few ports of each group twice at
+SS and at FF, one corner a session: the block (final netlist, SPEF and the
+written ``func`` SDC without driving cells, as the model was written) and the
+model (a wrapper of the one cell, with the SDC's clocks, case analysis and
+loads). Each port gets a delay of 0 at its clock's edge and the clock no
+uncertainty, so an output's figure is its arrival after the edge at the
+block's clock pin, and an input's figures are its setup and hold times. The
+compared figures are without derates, which is how ``write_timing_model``
+writes the model. The OCV columns repeat each figure with the SDC's 5%
+derates, which in the model's session reach only its delay arcs.
+
+The table fails on a late clock-to-output, setup or hold that differs by more
+than 4 ps. All figures are in picoseconds.
+
+SS corner (stand-in)::
+
+    Port                 Figure                      Block    Model Difference  Block OCV  Model OCV
+    chain_drive[0]       clock to output, late       584.6    583.7       -0.8      613.8      612.9
+    chain_drive[0]       clock to output, early      555.5    576.2      +20.7      527.7      547.4
+    chain_drive[511]     clock to output, late       579.2    578.7       -0.5      608.1      607.6
+    chain_drive[511]     clock to output, early      552.1    575.3      +23.1      524.5      546.5
+    chain_drive[1023]    clock to output, late       587.7    587.3       -0.4      617.1      616.6
+    chain_drive[1023]    clock to output, early      558.2    579.5      +21.2      530.3      550.5
+    chain_return[0]      setup                      -133.8   -133.8       +0.0      -98.7     -133.8
+    chain_return[0]      hold                        212.5    212.5       +0.0      245.6      212.5
+    chain_return[512]    setup                      -241.9   -241.9       +0.0     -213.9     -241.9
+    chain_return[512]    hold                        293.8    293.8       +0.0      320.9      293.8
+    chain_return[1023]   setup                      -229.5   -229.5       +0.0     -202.6     -229.5
+    chain_return[1023]   hold                        285.1    285.1       +0.0      311.1      285.1
+    capture_req          clock to output, late       588.6    585.9       -2.8      618.1      615.2
+    capture_req          clock to output, early      556.0    576.1      +20.1      528.2      547.3
+    capture_ack          setup                      -152.5   -152.5       +0.0     -120.2     -152.5
+    capture_ack          hold                        205.0    205.0       +0.0      236.6      205.0
+    fabric_rx_data[0]    setup                       -15.9    -15.9       +0.0       -5.3      -15.9
+    fabric_rx_data[0]    hold                         69.2     69.2       +0.0       80.3       69.2
+    fabric_rx_valid      setup                       559.8    559.8       +0.0      599.7      559.8
+    fabric_rx_valid      hold                        -11.6    -11.6       +0.0        3.4      -11.6
+    fabric_tx_ready      setup                       635.0    635.0       +0.0      678.2      635.0
+    fabric_tx_ready      hold                         17.8     17.8       +0.0       31.5       17.8
+    fabric_rx_ready      clock to output, late       404.0    403.3       -0.7      424.2      423.5
+    fabric_rx_ready      clock to output, early      313.5    394.9      +81.5      297.8      375.2
+    fabric_tx_data[63]   clock to output, late       333.1    330.4       -2.7      349.8      346.9
+    fabric_tx_data[63]   clock to output, early      304.0    319.4      +15.4      288.8      303.4
+    fabric_tx_valid      clock to output, late       388.5    388.0       -0.6      407.9      407.4
+    fabric_tx_valid      clock to output, early      313.5    371.8      +58.3      297.8      353.2
+    scan_in[0]           setup                       -16.7    -16.7       +0.0       -6.8      -16.7
+    scan_in[0]           hold                         78.5     78.5       +0.0       88.6       78.5
+    scan_in[26]          setup                      -207.0   -207.0       +0.0     -179.1     -207.0
+    scan_in[26]          hold                        260.9    260.9       +0.0      289.5      260.9
+    scan_out[0]          clock to output, late       327.1    323.6       -3.5      343.5      339.8
+    scan_out[0]          clock to output, early      305.5    319.7      +14.2      290.2      303.7
+    scan_out[26]         clock to output, late       602.3    599.9       -2.3      632.4      629.9
+    scan_out[26]         clock to output, early      583.2    598.5      +15.2      554.1      568.6
+
+FF corner (stand-in)::
+
+    Port                 Figure                      Block    Model Difference  Block OCV  Model OCV
+    chain_drive[0]       clock to output, late       304.8    304.0       -0.7      320.0      319.2
+    chain_drive[0]       clock to output, early      293.5    303.2       +9.7      278.9      288.0
+    chain_drive[511]     clock to output, late       306.7    306.2       -0.5      322.0      321.5
+    chain_drive[511]     clock to output, early      294.9    305.4      +10.5      280.2      290.2
+    chain_drive[1023]    clock to output, late       311.9    311.5       -0.4      327.5      327.1
+    chain_drive[1023]    clock to output, early      300.5    310.8      +10.3      285.4      295.2
+    chain_return[0]      setup                      -109.5   -109.5       +0.0      -91.1     -109.5
+    chain_return[0]      hold                        141.8    141.8       +0.0      159.9      141.8
+    chain_return[512]    setup                      -147.8   -147.8       +0.0     -133.0     -147.8
+    chain_return[512]    hold                        171.6    171.6       +0.0      186.7      171.6
+    chain_return[1023]   setup                      -148.9   -148.9       +0.0     -134.5     -148.9
+    chain_return[1023]   hold                        172.3    172.3       +0.0      186.6      172.3
+    capture_req          clock to output, late       317.9    315.1       -2.8      333.8      330.9
+    capture_req          clock to output, early      304.4    313.4       +9.0      289.2      297.8
+    capture_ack          setup                      -112.9   -112.9       +0.0      -95.6     -112.9
+    capture_ack          hold                        139.4    139.4       +0.0      156.5      139.4
+    fabric_rx_data[0]    setup                       -13.3    -13.3       +0.0       -7.6      -13.3
+    fabric_rx_data[0]    hold                         38.5     38.5       +0.0       44.6       38.5
+    fabric_rx_valid      setup                       283.2    283.2       +0.0      303.6      283.2
+    fabric_rx_valid      hold                         -2.0     -2.0       +0.0        5.9       -2.0
+    fabric_tx_ready      setup                       329.2    329.2       +0.0      352.1      329.2
+    fabric_tx_ready      hold                         13.3     13.3       +0.0       20.3       13.3
+    fabric_rx_ready      clock to output, late       198.6    197.9       -0.6      208.5      207.8
+    fabric_rx_ready      clock to output, early      160.1    196.8      +36.7      152.1      187.0
+    fabric_tx_data[63]   clock to output, late       167.8    165.2       -2.6      176.2      173.5
+    fabric_tx_data[63]   clock to output, early      158.5    163.7       +5.2      150.5      155.5
+    fabric_tx_valid      clock to output, late       191.8    191.2       -0.5      201.3      200.8
+    fabric_tx_valid      clock to output, early      160.1    185.0      +24.9      152.1      175.8
+    scan_in[0]           setup                       -20.2    -20.2       +0.0      -15.0      -20.2
+    scan_in[0]           hold                         45.2     45.2       +0.0       50.6       45.2
+    scan_in[26]          setup                      -125.0   -125.0       +0.0     -110.4     -125.0
+    scan_in[26]          hold                        152.6    152.6       +0.0      167.5      152.6
+    scan_out[0]          clock to output, late       166.8    163.6       -3.3      175.2      171.8
+    scan_out[0]          clock to output, early      157.6    162.2       +4.7      149.7      154.1
+    scan_out[26]         clock to output, late       311.3    309.4       -1.9      326.9      324.8
+    scan_out[26]         clock to output, early      302.7    309.1       +6.4      287.6      293.7
+
+The table ended::
+
+    views_compare_table: PASS, every late clock-to-output, setup and hold figure within 4 ps
+
+Differences over a few picoseconds
+----------------------------------
+
+Setup and hold agree to 0.1 ps on every input. The late clock-to-output is
+0.4 to 3.5 ps early in the model. The model re-times each output's last
+driver on a lumped load, which leaves out the resistance of the wire between
+that driver and the pin, and the 4 fF load then comes out early by up to
+3.5 ps on the longest of these wires (``scan_out[0]``, at SS). The
+tolerance is 4 ps to cover this, and the model is that much optimistic for
+setup at the tile.
+
+The early clock-to-output is not modelled. ``write_timing_model`` writes one
+arc per output and edge, with the late arrival, so the block's early figure
+is 20 to 23 ps below the model's on the chain and handshake pins at SS (9 to
+11 ps at FF). Outputs fed by logic from several registers differ more, up to
+82 ps on ``fabric_rx_ready`` at SS. The tile's hold checks on the block's
+outputs must come from flat timing, or allow for these figures.
+
+The models carry no OCV. With the tile's 5% derate on the model's cells, the
+delay arcs follow the block's derated figures to within 3.7 ps. The setup
+and hold constraints are not derated, so they read better than the block's
+own derated checks, by up to 43 ps for setup (``fabric_tx_ready``) and
+33 ps for hold (``chain_return[0]``) at SS, and by up to 23 ps and 18 ps at
+FF.
+
+Failing on bad inputs
+---------------------
+
+``make views-compare-bad`` writes a copy of the SS model whose
+``chain_drive[0]`` rise table is 10 ps later, times it, and builds the table
+against the block's figures of the last comparison. The table failed as
+required::
+
+    FAIL: SS chain_drive[0] clock to output, late: model 593.7 ps, block 584.6 ps, 9.2 ps apart, over 4 ps
+    views_compare_table: 1 figures over 4 ps or missing
+
+``make views-check-lef-bad`` swaps ``chain_return[700]`` and
+``chain_drive[701]`` in a copy of the abstract and moves its M8 obstruction
+to M9. The LEF check failed as required::
+
+    FAIL: north pin 1404 from the west is chain_drive[701], the order has chain_return[700]
+    FAIL: an obstruction on M9
+    FAIL: M8 is not obstructed over the whole outline
+
+Two builds from one database
+----------------------------
+
+Sign-off compares committed views with the built ones: the LEF word for word,
+the Liberty files within 1% or 0.5 ps with their ``date`` and ``comment``
+left out. The header line of each generated file names the make target and
+script and holds no date or path. Two builds from the stand-in database
+(the second and the third) were compared with ``cmp``:
+
+- ``lbist_ctrl.lef``, the three models, both SDC files, the netlist, the
+  GDS and the pin order are byte for byte the same;
+- the three SPEF files differ only in the ``*DATE`` line that
+  ``write_spef`` writes. They are not committed.
+
+The committed views will therefore equal a later build from the same
+database, and sign-off's check of them stands or falls with the database.
+
+Not done
+--------
+
+- The views and the table were not made on the final database, which did
+  not exist yet. Both must be made again there, and the abstract and models
+  committed with ``make views-commit`` only then.
+- ``make views`` itself, with its ``eco`` prerequisite, was not run.
+- The sign-off check of the committed views (``[[rebuilt]]``) was not run,
+  because no views are committed yet.
+- The comparison covers the ``func`` mode only, the mode the models are
+  written in. The ``shift`` SDC was read and checked, but no model of it
+  exists.

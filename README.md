@@ -64,11 +64,13 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `make cts` | Clock tree with the SRAMs hung on the register tree, and repair at both corners |
 | `make final` | Routing, fill and GDS |
 | `make picture` | The picture above, from the final database of the ECO variant |
-| `make eco` | The ECO stage on the routed database: repair against the extracted parasitics and a whole-block reroute, written as the flow variant `eco`, then the Vt stage on its final report |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for the tile, in `build/views/` |
-| `make signoff` | Rebuilds to GDS through the ECO stage, runs the whole sign-off on the ECO variant and the project's own checks |
+| `make eco` | The ECO stage on the routed database: repair against the extracted parasitics and a route of the changed nets only (nothing when the routed design needs no repair), written as the flow variant `eco`, then the Vt stage on its final report |
+| `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC for `func` and `shift`, in `build/views/` (`runs/views.rst`) |
+| `make views-commit` | Copies the LEF abstract and the three timing models into `views/` |
+| `make views-compare` | The timing models against the routed block at SS and FF |
+| `make signoff` | Rebuilds to GDS through the ECO stage, makes the views, runs the whole sign-off on the ECO variant and the project's own checks; `SIGNOFF_ARGS=--record` records its figures |
 
-`build/` holds everything that is built. A clean checkout rebuilds from the repository and the installed tools. The recorded route and ECO runs used 14 threads (`make signoff NUM_CORES=14`; the default is 8); detailed routing repeats exactly only at the same thread count.
+`build/` holds everything that is built. A clean checkout rebuilds from the repository and the installed tools. Every flow stage runs at 14 threads (`FLOW_THREADS` in the Makefile), because placement, the clock tree and routing give results that depend on the thread count; `NUM_CORES` (8 by default) sets only the jobs of the sign-off command and the checks. CI runs the flow through global placement at 8 threads.
 
 ## Layout
 
@@ -77,7 +79,8 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Testbench, SRAM models and the vectors from the model |
 | `model/` | Reference model in Python with its tests |
-| `flow/` | ORFS settings, Tcl hooks, constraints and the north pin order |
+| `flow/` | ORFS settings, Tcl hooks, constraints, the view scripts and the north pin order |
+| `views/` | The committed LEF abstract and timing models, made by `make views-commit` |
 | `checks/` | The project's own checks: Vt mix, four-state reset, scan shift, routed layout |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `doc/` | Specification, interface, design review and integration notes |
