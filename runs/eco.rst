@@ -5,7 +5,8 @@ The ECO stage (``flow/scripts/eco.tcl``, ``make eco``) works on the routed
 database to clear the misses that need no new placement: setup, hold, slew,
 scan inputs without a port buffer, slow clock pins and late port registers.
 IR drop and the grid need the flow itself and are not part of it. Its runs are
-kept below as they ran; the stage as it stands is the one of the seventh run.
+kept below as they ran. The stage as it stands (commit ``a09e6fb``) is the
+seventh run's, with the changes of the last section.
 
 What the stage does
 -------------------
@@ -21,17 +22,23 @@ corners, takes the fill out, opens an incremental global route, and then:
 - sizes up the driver of each leaf with clock pins over 55 ps at the slow
   corner, and gives each group of pins that is still slow a copy of that
   driver beside it, fed from the same net as the driver,
-- repairs slew (to ``ECO_SLEW_MARGIN``, 10% by default, under the limit)
+- repairs slew (to ``ECO_SLEW_MARGIN``, 7% by default, under the limit)
   and capacitance, setup to ``ECO_SETUP_MARGIN`` and hold to
-  ``ECO_HOLD_MARGIN`` (15 ps and 12 ps by default), then slew and
-  capacitance once more with every net estimated from placement; a buffer
-  of either slew repair that comes out as a ``HB1xp67`` delay cell becomes
-  ``BUFx2`` of the same Vt,
+  ``ECO_HOLD_MARGIN`` (25 ps and 8 ps by default);
+- stops here, and passes the routed database on unchanged, when none of
+  these steps changed a cell or moved a load (``FLW-0986``);
+- otherwise repairs slew and capacitance once more with every net estimated
+  from placement; a buffer of either slew repair that comes out as a
+  ``HB1xp67`` delay cell becomes ``BUFx2`` of the same Vt,
 - legalizes only the new and resized cells, with a free site on either side
   of each, and ties their supply pins,
-- closes the global route for the changed nets, destroys every signal wire,
-  routes the whole block again along the global routes, and repairs
-  antennas as the route stage does.
+- closes the global route for the changed nets, destroys their wires only,
+  routes them, and repairs antennas as the route stage does. A route that
+  stops on a pin without an access point (``DRT-1231``) runs again with that
+  pin's net destroyed too, five times at most.
+
+Until the seventh run the stage destroyed every signal wire and routed the
+whole block again (1 h 29 min to 1 h 53 min at 14 threads).
 
 In its first run, on the first routed design, its timing before the repair
 agreed with sign-off: setup +49.5 ps, the same worst slew pin

@@ -37,6 +37,12 @@ ECO, seventh run    final report        +24.1     0    -3.0 ps     0         0  
 ECO, seventh run    sign-off            +24.1     0    -3.0 ps     0         0       6,286 um2
 Vt stage            final report        +40.0     0    +4.3 ps     0         0       24,636 um2
 Vt stage            sign-off            +40.0     0    +4.3 ps     0         0       6,286 um2
+Clean rebuild,      clock tree          +34.0     0    +8.9 ps     n/a       n/a     n/a
+a09e6fb
+Clean rebuild,      global route        -10.6     -11  +16.6 ps    0         n/a     n/a
+a09e6fb
+Clean rebuild,      final report        -30.1     n/a  +6.8 ps     0         0       24,793 um2
+a09e6fb
 ==================  ==================  ========  ===  ==========  ========  ======  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF
@@ -44,7 +50,10 @@ for hold, with extracted parasitics; their cell area excludes the SRAMs.
 The first (``Second review RTL``) is recorded in ``runs/first_signoff.rst``;
 its DRC column counts the router's markers, and the kit's deck found M6.W.2
 and M7.W.2 faults on the grid's via pads. The last (``Vt stage``,
-``runs/eco.rst``) wrote ``runs/signoff.csv`` and printed SIGNOFF PASS. The ECO rows before it give
+``runs/eco.rst``) wrote ``runs/signoff.csv`` and printed SIGNOFF PASS. The clean rebuild rows (``runs/clean_rebuild.rst``)
+come from the stage logs of the flow of commit ``a09e6fb`` rebuilt from a
+fresh clone; its final report row is the route stage's own output before
+the ECO stage. The ECO rows before it give
 the stage's own timing after its repair, with wire-load estimates on the
 changed nets, and the router's markers where its route stopped.
 

@@ -1,0 +1,86 @@
+Clean rebuild of the closure flow
+=================================
+
+Commit ``a09e6fb`` was cloned into an empty folder with an empty build
+link, and ``make signoff SIGNOFF_ARGS=--record`` was started there at
+03:30 UTC with nothing else run or edited in that folder. Every flow stage
+ran at 14 threads (``FLOW_THREADS``). The flow's changes and the reasons
+for them are in ``runs/closure.rst``.
+
+Stages
+------
+
+Wall times from the stage logs of the run:
+
+==============================  ==========
+Stage                           Wall time
+==============================  ==========
+Synthesis                       1 min 23 s
+Floorplan, macros, taps, grid   2 min 16 s
+Global placement (with scan)    8 min 6 s
+Repair and detailed placement   5 min 5 s
+Clock tree and its repair       5 min 54 s
+Global route and its repair     41 min 29 s
+Detailed route                  2 h 17 min 39 s
+Fill and merge                  1 min 22 s
+Final report                    11 min 51 s
+ECO stage                       running
+==============================  ==========
+
+The detailed route reached 0 markers in seven passes (14,741, 1,594,
+1,126, 28, 10, 10, 0), with no antenna violation.
+
+Route stage output
+------------------
+
+The final report of the base variant (extracted parasitics, one SPEF read
+for each corner) gives::
+
+    [INFO FLW-0970] Worst setup slack at the slow corner: -30.1 ps
+    [INFO FLW-0970] Worst hold slack at the slow corner: 15.9 ps
+    [INFO FLW-0970] Worst setup slack at the fast corner: 348.5 ps
+    [INFO FLW-0970] Worst hold slack at the fast corner: 6.8 ps
+    Design area 24793 um^2 52% utilization.
+
+Three setup endpoints miss, all on the log read path
+(``u_packet_engine.log_select[1]`` to ``u_signature_compare.log_word[1]``).
+Against the flow SDC's 290 ps, 73 pins are over, 43 of them over 304 ps and
+4 over the sign-off limit of 320 ps (worst 473.1 ps at the scan input of
+``u_rx_fifo.storage[2][37]``, behind the delay cell
+``grt_scan_hold_18_buffer19347``). No capacitance or fanout limit is missed.
+
+ECO stage
+---------
+
+The stage read the same figures on the extracted parasitics, and its
+repairs gave::
+
+    worst slack max -30.1
+    worst slack min 6.8
+    [INFO FLW-0983] Port registers: earliest -38.2 ps, latest 62.2 ps from the mean
+    [INFO FLW-0981] Clock driver clkbuf_1_1__f_segment\[2\]...gated_clk sized up to BUFx12_ASAP7_75t_R, ... was 61.4 ps late
+    [INFO FLW-0981] Clock driver port_skew_buffer_0_214344 sized up to BUFx12_ASAP7_75t_R, ... was 61.7 ps late
+    [INFO RSZ-0034] Found 57 slew violations.
+    [INFO RSZ-0038] Inserted 54 buffers in 55 nets.
+    [INFO FLW-0978] 34 repair buffers changed from delay cells to BUFx2
+    [INFO RSZ-0051] Resized 6 instances: 0 up, 0 up match, 0 down, 6 VT
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    worst slack max 28.6
+    worst slack min 8.2
+    [INFO FLW-0983] Port registers: earliest -38.2 ps, latest 61.1 ps from the mean
+    [INFO FLW-0985] 79 cells added, resized or moved; 3 clock nets with moved loads
+    [INFO FLW-0990] 179 nets changed
+
+Six Vt swaps on the log read path took setup from -30.1 ps to +28.6 ps in
+the stage's own timing. The slew repair worked against the flow SDC's
+290 ps, which the routed database carries, less the stage's 7%, so it
+repaired more nets than sign-off's limit asks for. Sizing up the drivers
+of the late port registers moved them by about 1 ps; the latest stayed at
+61.1 ps in the stage's measure, over the 55.6 ps of sign-off's port skew
+check, which measures one corner at a time.
+
+The route of the 179 changed nets started at 07:18 UTC. Its first pass
+walked the whole die, as in the third and fourth ECO runs (40% after 19
+minutes, 28 GB). The router reads the guides of all 48,705 instances' nets
+(448,612 guides), not only of the nets whose wires were destroyed, which is
+the likely reason.

@@ -1,0 +1,142 @@
+Closure at the cause
+====================
+
+The second routed design (``runs/second_routed_pass.rst``) met its repair
+targets at global route and then missed hold, setup and slew at sign-off.
+Each class was traced on that design, by timing its global-route database
+(``5_1_grt.odb``, global-route parasitics, the flow's written SDC) against
+its routed database with the extracted parasitics of its final report
+(``6_final.spef`` for both corners, the flow SDC read again so that the port
+budgets count from the routed tree's mean arrival, as sign-off does). The
+scripts were OpenSTA sessions of the flow's ``run`` target and wrote nothing
+to the databases. On the routed database they gave the sign-off run's worst
+hold within 1.1 ps (-12.6 ps at FF against -12.1, -24.3 at SS against
+-23.2).
+
+Hold
+----
+
+Hold endpoints under 60 ps in either view, by group, with the change from
+the global-route estimate to the extracted parasitics:
+
+==========================  =========  ================  ===============  ===============
+Group                       Endpoints  FF, median (ps)   FF, worst (ps)   SS, worst (ps)
+==========================  =========  ================  ===============  ===============
+Chain hops into scan inputs 7,770      -0.7              -18.1            -29.1
+Register to register data   3,771      -1.2              -17.4            -29.0
+Register to SRAM inputs     708        -1.8              -22.9            n/a
+Ports to port registers     1,547      -2.4              -13.1            -16.8
+Scan inputs to chain heads  27         -11.9             -40.0            -58.5
+==========================  =========  ================  ===============  ===============
+
+Three causes were found, and the layer RC of ``layer_rc.tcl`` is not one of
+them:
+
+- The global route reads short nets high. On every tenth signal net of the
+  design, nets that the global route put under 1 fF of wire had 0.60 of that
+  after extraction, nets of 1 to 3 fF had 0.87, and nets over 10 fF had
+  0.99. Clock nets had 0.77 overall. A path through a chain of hold buffers
+  is a chain of short nets, so it looks slower at global route than it is,
+  and the SRAM inputs, with the longest hold chains, lost the most.
+- The written SDC keeps the port reference register that the clock tree
+  stage chose. Choosing it again on the global-route parasitics moved every
+  scan input's hold by -3.2 ps at FF and -6.6 ps at SS.
+- The scan inputs' paths start at a port net that the global route read at
+  about twice its extracted capacitance (11.6 fF against 6.2 on
+  ``scan_in[17]``), and end at chain heads on gated MISR leaves whose clock
+  arrives later than the reference register's after routing. On the worst
+  one, the port driver lost 8.3 ps, its hold buffer 5.2 ps and the clock
+  skew 10.9 ps at FF.
+
+The estimate cannot be corrected by layer, because long nets already agree.
+The flow's repair after global route (``flow/scripts/post_global_route.tcl``)
+now repairs hold to 20 ps, which covers every group's worst step at FF but
+the SRAM inputs', and puts delay cells after the port buffer of each scan
+input until its hold is 65 ps at both corners. The ECO stage repairs what
+the extracted parasitics still show.
+
+Setup
+-----
+
+The log read path lost 88.8 ps on its worst endpoint
+(``u_signature_compare.signature_word[34]``: +75.3 ps at global route,
+-13.5 ps extracted), against a median of -13.3 ps over the 128 endpoints
+under 150 ps in both views. About 60 ps of it lay in the data path: the
+``place9915`` buffer drives 68 loads, and its far branch took 12.5 ps more
+wire delay after routing, while the ``OR3x1`` at the end of the log mux
+drove 20.3 fF where the global route had read 14.4 fF. The rest was clock
+skew, 18.5 ps worse between the launch and capture leaves, and 6 ps less
+reconvergence credit. The flow now limits fanout to 32 from placement on,
+which splits nets like that of ``place9915``, and repairs setup to 60 ps
+after global route.
+
+Slew
+----
+
+The route stage's output had 60 pins over the 320 ps limit (378.1 ps at
+SS) where the repair after global route had left none, because that repair
+worked to the limit itself. Later a net of 68 loads on a ``BUFx5`` and one
+of 93 loads on a ``BUFx6f`` sat at 321 to 329 ps after the ECO stage. The
+flow SDC now sets a maximum transition of 290 ps and a maximum fanout of 32,
+which placement, the clock tree stage and the repair after global route
+repair to. Slew-repair buffers that come out as ``HB1xp67`` delay cells
+become ``BUFx2`` of the same Vt after each repair.
+
+Port skew and clock pin slew
+----------------------------
+
+Both were closed in the clock tree stage and are left as they were.
+
+The clean rebuild
+-----------------
+
+The flow of commit ``a09e6fb`` carries these changes, and its clean rebuild
+(``runs/clean_rebuild.rst``) gave at global route, before and after the
+repair of ``post_global_route.tcl``, with global-route parasitics:
+
+==================================  ===========  ===========
+Figure                              Before       After
+==================================  ===========  ===========
+Worst setup slack                   -48.7 ps     -10.6 ps
+Worst hold slack                    -66.5 ps     +16.6 ps
+Pins over 290 ps                    117          0
+Worst slew                          408.8 ps     under 290 ps
+Hold endpoints under 20 ps          2,258        0 at the repair's end
+Delay cells at scan inputs          0            18 (one a port)
+==================================  ===========  ===========
+
+The clock tree stage had read setup at +34.0 ps and hold at +8.9 ps on
+placement parasitics, so the step to global route cost 83 ps of setup and
+75 ps of hold before any repair. The repair's setup step reached +34.5 ps,
+and the hold repair that followed then took one endpoint
+(``u_signature_compare.log_word[1]``, on the log read path) to -10.6 ps:
+the log words' D pins carry both the log read path and short hold paths,
+so a hold buffer there delays both. The hold repair is the stage's longest
+step (about 25 minutes of its 41).
+
+The route stage's own output, before the ECO stage (final report of the
+base variant, extracted parasitics for each corner, ``6_finish.rpt``):
+
+====================  ==========================  ==========================
+Figure                Second routed design        Clean rebuild
+====================  ==========================  ==========================
+Setup at SS           -13.5 ps (log read path)    -30.1 ps (log read path)
+Hold at FF            -12.1 ps (scan input)       +6.8 ps (chain hop)
+Hold at SS            -23.2 ps (scan input)       +15.9 ps
+Pins over 320 ps      60 (378.1 ps)               4 (473.1 ps)
+Pins over 304 ps      n/a                         43
+Port registers        93.9 ps late (sign-off)     62.2 ps late (ECO stage's
+                                                  own measure)
+Route                 1 h 54 min, 0 markers       2 h 18 min, 0 markers
+====================  ==========================  ==========================
+
+Hold is closed at the route stage with the specification's margin at FF,
+and the scan inputs no longer bind. Setup got worse on the same log read
+endpoint family: -10.6 ps at global route and -30.1 ps after routing, a
+step of 19.5 ps, so the cause lies in the hold buffers on the log words' D
+pins rather than in the estimate. The worst slew is behind one of the new
+scan-input delay cells (``grt_scan_hold_18``, an ``HB2xp67`` placed at the
+port buffer and driving the long net to the chain head of
+``u_rx_fifo.storage[2][37]``), which the repair after global route read
+under 290 ps. The late port registers lie on the gated leaves of
+``segment[2].u_segment.group[1]`` and ``group[4]``.

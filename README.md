@@ -6,19 +6,20 @@
 
 ## Targets and results
 
-The figures come from the whole sign-off run of the ECO variant (`runs/signoff.csv`, `runs/eco.rst`, seventh run and Vt stage): the second routed design (`runs/second_routed_pass.rst`, flow of commit `40c5c38`) after the ECO stage and the Vt stage as committed with these figures (margins of 15 ps setup, 12 ps hold and 10% slew in the ECO stage), on the RTL of commit `76770f8`, with extracted parasitics. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
+The figures come from the last whole sign-off run (`runs/signoff.csv`, `runs/eco.rst`, seventh run and Vt stage): the second routed design (`runs/second_routed_pass.rst`, flow of commit `40c5c38`) after the ECO stage and the Vt stage of commit `f4a9da1`, on the RTL of commit `76770f8`, with extracted parasitics. That design printed SIGNOFF PASS. The flow has changed since (commit `a09e6fb`, `runs/closure.rst`), and its clean rebuild has not reached sign-off yet (see Status). Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV | +40.0 ps at SS | sign-off |
-| Hold, every corner | 8 ps uncertainty | +4.3 ps at FF, +14.9 at TT, +19.6 at SS | sign-off |
+| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV, +20 ps margin | +40.0 ps at SS | sign-off |
+| Hold, every corner | 8 ps uncertainty, +5 ps margin at FF | +4.3 ps at FF (margin missed), +14.9 at TT, +19.6 at SS | sign-off |
 | Port skew at port registers | 5% of the period (55.6 ps) | 48.2 ps at SS, 36.2 at TT, 32.7 at FF | sign-off |
 | Clock pin slew | 60 ps at TT | 39.5 ps | sign-off |
-| Slew | 320 ps | 308.6 ps at SS, 296.8 at TT, 305.3 at FF | sign-off |
+| Slew | 320 ps, 95% margin (304 ps) | 308.6 ps at SS (margin missed), 296.8 at TT, 305.3 at FF | sign-off |
 | Capacitance | Liberty's limits | 10.9 fF at most, against 23.04 | sign-off |
 | Static IR drop | 3% per rail | 1.25% VDD, 1.11% VSS | sign-off |
 | DRC | no class beyond a stock block's | passes | sign-off |
 | Routing | no marker | 0 markers | sign-off, runs/eco.rst |
+| Die area | at most 49,500 um2 | 49,425 um2 | floorplan |
 | Shift rate | 921.6 Gb/s each way | 921.7 Gb/s | bench run `workload` |
 | SLVT instances | 0, buffers included | 0 | checks/vt_mix.tcl on the final netlist |
 | RVT share | at least 30% of cells | 97.3% of 40,409 logic cells | checks/vt_mix.tcl on the final netlist |
@@ -27,6 +28,8 @@ The figures come from the whole sign-off run of the ECO variant (`runs/signoff.c
 | Power | | 104.2 mW with 3 mW for each SRAM | sign-off |
 | Chain bit to MISR | at most 5 cycles | 2 cycles | doc/specification.rst |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off |
+
+The margins of setup, hold and slew are the specification's own (section "Sign-off margins"), not sign-off limits. The two that the last sign-off run missed stand in `signoff/pending`.
 
 ## Status
 
@@ -39,13 +42,16 @@ Closed:
 - The testbench: twelve runs pass, 29 of 30 and 19 of 20 mutants are caught, and the coverage check passes in the sign-off run and runs in CI.
 - Constraints by mode, floorplan, grid, scan (27 chains), clock tree, routing with no marker, fill and GDS.
 - The power grid: static drop 1.25% and 1.11% after the ECO, as on the second routed design (runs/power_grid_fourth_pass.rst).
-- The ECO stage on the routed database (repair against the extracted parasitics and a whole-block reroute) and the Vt stage after it (same-size LVT cells for the last slew and hold misses, no wire change), `runs/eco.rst`.
-- Sign-off: the whole `signoff run` of the ECO variant, in both modes at SS, TT and FF, printed SIGNOFF PASS with 28 checks passed, among them slack, electrical, clocks, gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints and exceptions. The pending list holds no item.
-- The project's own checks on the final netlist and database of the ECO variant: Vt mix, four-state reset, scan shift through every chain, utilization and pin order.
+- Sign-off of the second routed design after the ECO and Vt stages of commit `f4a9da1`: the whole `signoff run` of the ECO variant, in both modes at SS, TT and FF, printed SIGNOFF PASS with 28 checks passed, among them slack, electrical, clocks, gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints and exceptions.
+- The cause of each class of sign-off miss on that design, measured between its global-route estimates and its extracted parasitics, and a fix in the stage that makes it (`runs/closure.rst`): slew and fanout limits under the sign-off limits from placement on, a repair after global route with margins from the measured steps, and extra hold at the scan inputs. In the clean rebuild of that flow, the route stage's own output met the hold margin at FF (+6.8 ps) and had 4 pins over the slew limit instead of 60.
+- Hand-off view scripts (`make views`, `runs/views.rst`), tested on the route stage's database of the earlier flow: LEF abstract, timing models at SS, TT and FF, SPEF, netlist, SDC for each mode, the model against the block within 4 ps, and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- A rebuild from a clean checkout through the ECO and Vt stages in one run has not been made: the signed-off design is the committed flow's second routed design, run through the ECO stage and the Vt stage as committed. The whole-block route of the ECO stage moves hold by a few picoseconds from run to run (`runs/eco.rst`), so a rebuild can end with small misses that the Vt stage cannot repair, and it then stops with an error.
+- The clean rebuild of commit `a09e6fb` (`make signoff SIGNOFF_ARGS=--record` from a fresh clone, 14 threads) has not finished. It reached the ECO stage in 3 h 33 min, and the stage's route of its 179 changed nets walks the whole die in each pass, as the route of changed nets did in the third and fourth ECO runs (`runs/clean_rebuild.rst`).
+- Its route stage left setup at -30.1 ps on the log read path (`u_signature_compare.log_word[1]`) and a port register 62.2 ps late in the ECO stage's own measure, both for the ECO stage to repair. The hold buffers on the log words' D pins cost that setup after global route.
+- The specification's margins on the last signed-off design: hold +4.3 ps at FF against +5, slew 308.6 ps at SS against 304 (`signoff/pending`).
+- The committed views in `views/` and their `[[rebuilt]]` comparison wait for the signed-off database of the new flow, and so do the release run and its record.
 - The SRAMs have a typical timing view only, so paths through them are estimates.
 
 The block has one level, so its flat timing is its own timing and needs no separate flat run.
@@ -80,7 +86,7 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `tb/` | Testbench, SRAM models and the vectors from the model |
 | `model/` | Reference model in Python with its tests |
 | `flow/` | ORFS settings, Tcl hooks, constraints, the view scripts and the north pin order |
-| `views/` | The committed LEF abstract and timing models, made by `make views-commit` |
+| `views/` | The LEF abstract and timing models that `make views-commit` copies from the signed-off database (not yet made) |
 | `checks/` | The project's own checks: Vt mix, four-state reset, scan shift, routed layout |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `doc/` | Specification, interface, design review and integration notes |
