@@ -80,7 +80,14 @@ of the late port registers moved them by about 1 ps; the latest stayed at
 check, which measures one corner at a time.
 
 The route of the 179 changed nets started at 07:18 UTC. Its first pass
-walked the whole die, as in the third and fourth ECO runs (40% after 19
-minutes, 28 GB). The router reads the guides of all 48,705 instances' nets
-(448,612 guides), not only of the nets whose wires were destroyed, which is
-the likely reason.
+walked the whole die, as in the third and fourth ECO runs, and left 3,480
+markers after 49 minutes (peak 31 GB); the second pass took about 40
+minutes. The router read the guides of every net (448,612 guides), not
+only of the nets whose wires were destroyed.
+
+A trial beside it, on the second routed design and at 2 threads, cleared
+the guides of every unchanged net before the route: the router then read
+5,185 guides. Its first pass showed no progress mark in 12 minutes, and the
+trial was stopped there because the machine's free memory had fallen under
+4 GB beside the ECO stage's route, so whether fewer guides shorten the pass
+is not settled.
