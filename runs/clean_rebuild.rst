@@ -24,7 +24,7 @@ Global route and its repair     41 min 29 s
 Detailed route                  2 h 17 min 39 s
 Fill and merge                  1 min 22 s
 Final report                    11 min 51 s
-ECO stage                       running
+ECO stage                       stopped after 1 h 39 min
 ==============================  ==========
 
 The detailed route reached 0 markers in seven passes (14,741, 1,594,
@@ -81,9 +81,19 @@ check, which measures one corner at a time.
 
 The route of the 179 changed nets started at 07:18 UTC. Its first pass
 walked the whole die, as in the third and fourth ECO runs, and left 3,480
-markers after 49 minutes (peak 31 GB); the second pass took about 40
-minutes. The router read the guides of every net (448,612 guides), not
-only of the nets whose wires were destroyed.
+markers after 49 minutes (peak 31 GB). In its third pass, 1 h 27 min
+after the start, it stopped on a pin of a cell that the stage had not
+touched::
+
+    [ERROR DRT-1231] Pin misr_unit\[8\].u_misr.group\[1\].bits\[3\]$_SDFF_PP0_/SE does not have access point
+    [WARNING FLW-0989] Route 1 stopped at misr_unit\[8\]...bits\[3\]$_SDFF_PP0_/SE: net net14015 destroyed, route again
+
+The stage then started the route again from its first pass. With its first
+pass alone taking 49 minutes, the route, the reports, the views and the
+sign-off run could not end within the session, so the run was stopped at
+08:46 UTC, 5 h 16 min after its start, and has no sign-off verdict. The
+router read the guides of every net (448,612 guides), not only of the nets
+whose wires were destroyed.
 
 A trial beside it, on the second routed design and at 2 threads, cleared
 the guides of every unchanged net before the route: the router then read

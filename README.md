@@ -48,7 +48,7 @@ Closed:
 
 Open:
 
-- The clean rebuild of commit `a09e6fb` (`make signoff SIGNOFF_ARGS=--record` from a fresh clone, 14 threads) has not finished. It reached the ECO stage in 3 h 33 min, and the stage's route of its 179 changed nets walks the whole die in each pass, as the route of changed nets did in the third and fourth ECO runs (`runs/clean_rebuild.rst`).
+- The clean rebuild of commit `a09e6fb` (`make signoff SIGNOFF_ARGS=--record` from a fresh clone, 14 threads) has no sign-off verdict. It reached the ECO stage in 3 h 37 min. The stage's route of its 179 changed nets walked the whole die in each pass, as in the third and fourth ECO runs, stopped in its third pass on a pin without an access point (`DRT-1231`) and started again, and the run was stopped after 5 h 16 min because it could not end within the session (`runs/clean_rebuild.rst`). The route of changed nets is therefore not yet a working ECO route on this design.
 - Its route stage left setup at -30.1 ps on the log read path (`u_signature_compare.log_word[1]`) and a port register 62.2 ps late in the ECO stage's own measure, both for the ECO stage to repair. The hold buffers on the log words' D pins cost that setup after global route.
 - The specification's margins on the last signed-off design: hold +4.3 ps at FF against +5, slew 308.6 ps at SS against 304 (`signoff/pending`).
 - The committed views in `views/` and their `[[rebuilt]]` comparison wait for the signed-off database of the new flow, and so do the release run and its record.
