@@ -101,3 +101,50 @@ the guides of every unchanged net before the route: the router then read
 trial was stopped there because the machine's free memory had fallen under
 4 GB beside the ECO stage's route, so whether fewer guides shorten the pass
 is not settled.
+
+Sign-off of the route stage's output
+------------------------------------
+
+A whole ``signoff run`` of the base variant of this rebuild (``-D
+variant=base``, 6 jobs, not recorded) judged the route stage's own output,
+before any ECO::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 4 pins over; worst u_rx_fifo.storage[2][37]$_DFFE_PP_/SI 0.4731 ns (at most 0.32), grt_scan_hold_18_buffer19347/Y 0.4711 ns (at most 0.32)
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.030147 ns (at least 0), u_packet_engine.log_select[1]$_SDFFCE_PN0P_/QN to u_signature_compare.log_word[1]$_SDFF_PN0_/D; 3 of 18365 endpoints miss, by 0.04389 ns in all
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.062205 ns (at most 0.05555), segment[2].u_segment.group[1].mask_bits[7]$_DFF_P_/CLK at 0.5546, mean 0.4923; 5 of 2100 port registers over
+    SIGNOFF FAIL lbist_ctrl (not signed off): 24 passed; failed: slack, clocks, electrical, record
+
+Hold passed at every corner (+6.8 ps at FF, +9.5 at TT, +15.9 at SS), and
+so did routing, DRC, LVS, IR drop (1.27%) and the rest. Each figure equals
+the flow's final report or the ECO stage's own measure of it. The
+``record`` check failed only because the figures differ from the recorded
+run of the earlier flow.
+
+Trial: an ECO by threshold voltage alone
+-----------------------------------------
+
+Since every miss of the route stage's output is a few cells' worth, a
+trial (``flow/scripts/eco_vt_trial.tcl``, run by the flow's ``run`` target
+on the base variant of this rebuild, writing the variant ``vteco``) changed
+cells to the LVT cell of the same size only, so no wire moves:
+
+- setup: the cells of the worst path, one at a time while the worst setup
+  slack rises and hold stays at +5 ps or more; it took the clock buffers on
+  the launch side of the log read path and two ``log_select`` registers
+  (9 cells, -30.1 ps to +31.4 ps);
+- slew: the drivers of nets with a pin over 304 ps (13 cells);
+- port skew: the clock drivers of the latest port register, from its leaf
+  up, while the spread falls (8 cells, 67.4 ps to 44.8 ps, the setup swaps
+  having moved it from 62.2 ps).
+
+The trial's own figures at its end::
+
+    [INFO FLW-0983] Port registers: earliest -37.9 ps, latest 44.8 ps from the mean
+    [INFO FLW-0710] Final: setup 31.4 hold 6.6, pins over 304 ps: 3, over 320: 3
+
+The three pins over 320 ps lie on the net of ``grt_scan_hold_18``, an
+``HB2xp67`` delay cell whose LVT twin still gives 384.6 ps, so that net
+needs a stronger cell and a new route.

@@ -140,3 +140,23 @@ port buffer and driving the long net to the chain head of
 ``u_rx_fifo.storage[2][37]``), which the repair after global route read
 under 290 ps. The late port registers lie on the gated leaves of
 ``segment[2].u_segment.group[1]`` and ``group[4]``.
+
+A whole sign-off run of that output (``runs/clean_rebuild.rst``) agreed
+with these figures to the tenth of a picosecond, and found port skew at
+62.2 ps at SS (5 of 2,100 port registers over 55.6 ps), so port skew did
+not stay closed from the tree to the routed design.
+
+Not closed
+----------
+
+- Setup: the log words' D pins need their setup repair after the hold
+  repair, or hold buffers placed on the short branch only. Not yet run.
+- Slew: a scan-input delay cell at the port buffer drives the whole net to
+  the chain head. The delay should sit at the chain head's end of the net,
+  or the slew repair should see the net routed. Not yet run.
+- Port skew: 62.2 ps after routing against 39.8 ps at the tree, in the
+  stage's own measure, on the gated leaves of ``segment[2]``. Where the
+  step comes from was not looked into.
+- The ECO stage's route of changed nets walks the whole die, so the stage
+  takes hours (``runs/clean_rebuild.rst``); the Vt trial there shows that
+  this output needs one new route at most.
