@@ -99,29 +99,33 @@ signoff: views
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) \
 		CHECKS_DB=$(FINAL)/6_final.odb CHECKS_NETLIST=$(FINAL)/6_final.v
 
-# ECO on the routed database: port register, clock pin, setup, hold and
-# electrical repair against the extracted parasitics, then a route of the
-# changed nets only; with nothing to repair it passes the routed database on
-# unchanged. It writes the filled database of the flow variant eco, whose
-# final report the flow then makes. On that report's extracted parasitics
-# the drivers of nets still near the slew limit, and capture clock cells of
-# hold misses, become LVT cells of the same size (no wire changes), and the
-# final report and the GDS are made again. The margins follow the
-# specification's sign-off margins: hold +5 ps at FF, setup +20 ps at SS,
-# slew 95% of the limit.
+# ECO on the routed database, against its extracted parasitics: first cells
+# become LVT cells of the same size for setup, slew and port skew (no wire
+# changes); then only what is still under the specification's sign-off
+# margins (hold +5 ps at FF, setup +20 ps at SS, slew 95% of the limit of
+# ECO_SLEW_LIMIT) gets a port register, clock pin, setup, hold or electrical
+# repair, and a route of the changed nets only. With nothing to do it passes
+# the routed database on unchanged. It writes the filled database of the flow
+# variant eco, whose final report the flow then makes. On that report's
+# extracted parasitics the drivers of nets still near the slew limit, and
+# capture clock cells of hold misses, become LVT cells of the same size, and
+# the final report and the GDS are made again.
 ECO_HOLD_MARGIN ?= 8
 ECO_SETUP_MARGIN ?= 25
 ECO_CLOCK_SLEW ?= 55
-ECO_SLEW_MARGIN ?= 7
+ECO_SLEW_LIMIT ?= 320
+ECO_SLEW_MARGIN ?= 5
 ECO_VT_SLEW_MARGIN ?= 5
 ECO_VT_HOLD_MARGIN ?= 5
 
 eco: final
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
 
-$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/repair_common.tcl \
-		flow/scripts/eco_vt.tcl
-	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_swaps.tcl \
+		flow/scripts/repair_common.tcl flow/scripts/eco_vt.tcl
+	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN)
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt \
 		ECO_VT_SLEW_MARGIN=$(ECO_VT_SLEW_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN)

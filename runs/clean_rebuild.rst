@@ -127,7 +127,8 @@ Trial: an ECO by threshold voltage alone
 -----------------------------------------
 
 Since every miss of the route stage's output is a few cells' worth, a
-trial (``flow/scripts/eco_vt_trial.tcl``, run by the flow's ``run`` target
+trial (``flow/scripts/eco_vt_trial.tcl`` of commit bb556d3, whose loops
+now open the ECO stage in ``flow/scripts/eco_swaps.tcl``; run by the flow's ``run`` target
 on the base variant of this rebuild, writing the variant ``vteco``) changed
 cells to the LVT cell of the same size only, so no wire moves:
 

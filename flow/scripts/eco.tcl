@@ -1,7 +1,13 @@
-# ECO on the routed database: port register, clock pin, setup, hold and
-# electrical repair against the extracted parasitics, then a route of the
-# changed nets only. When the routed design needs none of these repairs the
-# stage changes nothing, says so, and passes the routed database on as it is.
+# ECO on the routed database, against the extracted parasitics
+#
+# First, cells become LVT cells of the same size where that meets setup,
+# slew and port skew (eco_swaps.tcl); a swap changes no wire. Then, only for
+# what is still under the specification's sign-off margins (setup +20 ps,
+# hold +5 ps, slew 95% of the limit, port registers within 45 ps of the mean,
+# clock pins, port buffers): port register, clock pin, setup, hold and
+# electrical repair, and a route of the changed nets only. When the routed
+# design needs none of these the stage changes nothing, says so, and passes
+# the routed database on as it is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -26,6 +32,13 @@ set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 source flow/scripts/scan_common.tcl
 source flow/scripts/repair_common.tcl
+source flow/scripts/eco_swaps.tcl
+
+# The sign-off slew limit (specification, "Sign-off margins"), not the flow
+# SDC's repair target of 290 ps, which would have this stage repair nets
+# that sign-off passes
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+set slew_target [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -33,6 +46,45 @@ report_tns -digits 1
 report_check_types -violators -max_slew -max_capacitance -max_fanout
 set registers [port_registers $block]
 report_port_registers $registers
+utl::info FLW 720 [format "Before: setup %.1f ps, hold %.1f ps, %d pins over %.1f ps, port registers within %.1f ps" \
+    [eco_worst max] [eco_worst min] [eco_pins_over $slew_target] $slew_target [eco_port_spread $registers]]
+
+# Threshold-voltage swaps
+set swaps [eco_swap_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_VT_HOLD_MARGIN)]
+incr swaps [eco_swap_slew $slew_target]
+incr swaps [eco_swap_port_skew $registers 45 20 $::env(ECO_VT_HOLD_MARGIN)]
+report_port_registers $registers
+utl::info FLW 721 [format "After %d swaps to LVT: setup %.1f ps, hold %.1f ps, %d pins over %.1f ps, port registers within %.1f ps" \
+    $swaps [eco_worst max] [eco_worst min] [eco_pins_over $slew_target] $slew_target [eco_port_spread $registers]]
+
+# What the swaps left under the specification's margins
+set left {}
+if {[eco_worst max] < 20} {
+    lappend left setup
+}
+if {[eco_worst min] < 5} {
+    lappend left hold
+}
+if {[eco_pins_over $slew_target] > 0} {
+    lappend left slew
+}
+if {[eco_port_spread $registers] > 45} {
+    lappend left "port skew"
+}
+if {[llength [slow_clock_pins $::env(ECO_CLOCK_SLEW)]]} {
+    lappend left "clock pin slew"
+}
+if {[llength [bare_ports]]} {
+    lappend left "bare ports"
+}
+if {![llength $left]} {
+    if {$swaps} {
+        write_db $eco_dir/6_1_fill.odb
+    }
+    utl::info FLW 986 "Nothing to route: after $swaps swaps to LVT the routed design meets every margin on its extracted parasitics"
+    exit
+}
+utl::info FLW 722 "Left after the swaps: [join $left {, }]"
 
 # Cells before the repair
 set before {}
@@ -57,15 +109,22 @@ buffer_bare_ports eco_port
 lappend moved_loads {*}[split_slow_clock_leaves $::env(ECO_CLOCK_SLEW) eco_clock]
 
 # Slew is repaired with a margin (ECO_SLEW_MARGIN, in percent of the limit),
-# the specification's 5% by default.
+# the specification's 5% by default. Each repair runs only for a class that
+# the swaps left under its margin.
 set masters [instance_masters $block]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-strengthen_repair_buffers $block $masters
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 5 -verbose
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
-    */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {"slew" in $left} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    strengthen_repair_buffers $block $masters
+}
+if {"setup" in $left} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 5 -verbose
+}
+if {"hold" in $left} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
+        */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
 
 # Timing after the repair, with wire-load estimates on the changed nets
 report_worst_slack -max -digits 1
@@ -84,7 +143,12 @@ foreach inst [$block getInsts] {
     }
 }
 if {$changed_count == 0 && ![llength $moved_loads]} {
-    utl::info FLW 986 "Nothing to do: the routed design meets every repair target on its extracted parasitics, and goes on unchanged"
+    utl::warn FLW 723 "No repair changed a cell for what the swaps left ([join $left {, }]); the database goes on with the swaps only"
+    if {$swaps} {
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        write_db $eco_dir/6_1_fill.odb
+    }
     exit
 }
 utl::info FLW 985 "$changed_count cells added, resized or moved; [llength $moved_loads] clock nets with moved loads"

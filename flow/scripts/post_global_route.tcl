@@ -41,6 +41,17 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
     */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 20 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Setup once more, since hold buffers add delay to paths that also end in
+# setup: in the clean rebuild of a09e6fb the hold buffers on the log word
+# registers' D pins took the log read path from +34.5 to -10.6 ps here, and
+# it signed off at -30.1 ps. No buffer is taken out (the hold buffers stay),
+# and hold is repaired again after it.
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffer_removal -verbose
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
+    */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 20 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 buffer_bare_ports grt_port
 grt_legalize
 
@@ -52,6 +63,33 @@ grt_legalize
 # moves against the chain head's clock. Each scan input whose worst hold
 # slack at either corner is under GRT_SCAN_HOLD_MARGIN gets a delay cell
 # after its port buffer, one a round, four at most.
+#
+# The delay cell goes beside the loads, not beside the port buffer, so that
+# the port buffer drives the long net and the delay cell a short one. In the
+# clean rebuild of a09e6fb a delay cell beside the port buffer drove the
+# 70 um net to the chain head of scan_in[0] (u_rx_fifo.storage[2][37]/SI)
+# at 473.1 ps of slew at SS against the limit of 320, where these estimates
+# had read it under 290. A scan input without a port buffer keeps its delay
+# cell beside the port, where it stands for the port buffer.
+
+# The mean of the load cells' centres of a net, in database units
+proc load_centroid {net} {
+    set x 0.0
+    set y 0.0
+    set n 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr n
+    }
+    if {$n == 0} {
+        error "load_centroid: net [get_full_name $net] has no loads"
+    }
+    return [list [expr {round($x / $n)}] [expr {round($y / $n)}]]
+}
+
 proc port_hold_slack {port} {
     set worst 1e9
     foreach corner {fast slow} {
@@ -76,8 +114,19 @@ foreach port [get_ports scan_in*] {
             set net [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $loads]]/Y]]
         }
         incr scan_delays
+        set centre [load_centroid $net]
         insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -net [get_full_name $net] \
             -buffer_name grt_scan_hold_${scan_delays}_buffer -net_name grt_scan_hold_${scan_delays}_net
+        # The delay cell now drives the net; legalization below finds it a site
+        set delay_pin [get_pins -of_objects $net -filter "direction==output"]
+        set delay_cell [sta::sta_to_db_inst [$delay_pin instance]]
+        if {![string match grt_scan_hold_* [$delay_cell getName]]} {
+            error "scan input $name: [$delay_cell getName] drives [get_full_name $net], not the delay cell"
+        }
+        # A port without a buffer keeps its delay cell beside the port
+        if {$net ne [get_nets $name]} {
+            $delay_cell setLocation {*}$centre
+        }
         utl::info FLW 802 [format "Scan input %s: hold %.1f ps, delay cell grt_scan_hold_%d_buffer" \
             $name $slack $scan_delays]
         estimate_parasitics -global_routing
@@ -85,6 +134,13 @@ foreach port [get_ports scan_in*] {
 }
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 utl::info FLW 803 "$scan_delays delay cells at scan inputs"
+foreach inst [$block getInsts] {
+    if {![string match grt_scan_hold_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    utl::info FLW 804 [format "%s at (%.1f, %.1f) um" [$inst getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 if {$scan_delays} {
     grt_legalize
 }

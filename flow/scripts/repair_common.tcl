@@ -114,28 +114,34 @@ proc split_slow_clock_leaves {limit prefix} {
     return [dict keys $nets]
 }
 
-# A buffer at each input port that drives anything but buffers
+# Input ports that drive anything but buffers (bare_ports), and a buffer at
+# each of them (buffer_bare_ports)
 #
 # Sign-off wants a buffer at each port that switches, and hold repair can
 # leave a scan input driving a flop directly. Each such port gets a buffer of
 # its own again. Clock ports are left to the tree.
-proc buffer_bare_ports {prefix} {
-    set port_buffers 0
+proc bare_ports {} {
+    set bare_ports {}
     foreach port [get_ports -filter "direction==input"] {
         set net [get_nets -quiet [get_full_name $port]]
         if {![llength $net] || [get_full_name $port] in {core_clk fabric_clk}} continue
-        set bare 0
         foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
             if {![regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-                set bare 1
+                lappend bare_ports $port
+                break
             }
         }
-        if {$bare} {
-            set name ${prefix}_[incr port_buffers]
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] \
-                -buffer_name ${name}_buffer -net_name ${name}_net
-            utl::info FLW 993 "Buffer ${name}_buffer at port [get_full_name $port]"
-        }
+    }
+    return $bare_ports
+}
+
+proc buffer_bare_ports {prefix} {
+    set port_buffers 0
+    foreach port [bare_ports] {
+        set name ${prefix}_[incr port_buffers]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $port] \
+            -buffer_name ${name}_buffer -net_name ${name}_net
+        utl::info FLW 993 "Buffer ${name}_buffer at port [get_full_name $port]"
     }
     return $port_buffers
 }

@@ -50,7 +50,7 @@ Open:
 
 - The clean rebuild of commit `a09e6fb` (`make signoff SIGNOFF_ARGS=--record` from a fresh clone, 14 threads) has no sign-off verdict. It reached the ECO stage in 3 h 37 min. The stage's route of its 179 changed nets walked the whole die in each pass, as in the third and fourth ECO runs, stopped in its third pass on a pin without an access point (`DRT-1231`) and started again, and the run was stopped after 5 h 16 min because it could not end within the session (`runs/clean_rebuild.rst`). The route of changed nets is therefore not yet a working ECO route on this design.
 - A whole sign-off run of that rebuild's route-stage output (before any ECO) failed on setup (-30.1 ps at SS on the log read path, `u_signature_compare.log_word[1]`), port skew (62.2 ps at SS against 55.6) and slew (4 pins, 473.1 ps at SS behind the scan-input delay cell `grt_scan_hold_18`); hold passed at every corner (+6.8 ps at FF), and so did routing, DRC, LVS and IR drop (`runs/clean_rebuild.rst`). The hold buffers on the log words' D pins cost that setup after global route.
-- A trial ECO by threshold voltage alone on that output (`flow/scripts/eco_vt_trial.tcl`, 30 same-size LVT swaps, no wire change) was judged by a whole sign-off run, which failed only on electrical: three pins stay over 320 ps (384.6 ps) on the net of that delay cell, while setup (+31.4 ps at SS), hold (+6.6 ps at FF), port skew (44.8 ps) and every other check passed (`runs/clean_rebuild.rst`).
+- A trial ECO by threshold voltage alone on that output (the script `flow/scripts/eco_vt_trial.tcl` of commit bb556d3, whose loops are now the first part of the ECO stage in `flow/scripts/eco_swaps.tcl`; 30 same-size LVT swaps, no wire change) was judged by a whole sign-off run, which failed only on electrical: three pins stay over 320 ps (384.6 ps) on the net of that delay cell, while setup (+31.4 ps at SS), hold (+6.6 ps at FF), port skew (44.8 ps) and every other check passed (`runs/clean_rebuild.rst`).
 - Next, in this order: an ECO stage that swaps Vt first and routes only what is left, against the sign-off slew limit rather than the flow SDC's 290 ps; scan-input delay cells that do not drive the long net to the chain head; a setup repair after the hold repair at global route; then a clean rebuild.
 - The specification's margins on the last signed-off design: hold +4.3 ps at FF against +5, slew 308.6 ps at SS against 304 (`signoff/pending`).
 - The committed views in `views/` and their `[[rebuilt]]` comparison wait for the signed-off database of the new flow, and so do the release run and its record.
