@@ -31,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all platform synth floorplan place place-global cts route final gds picture picture-cts views \
+.PHONY: all platform synth floorplan place place-global cts route final gds picture picture-overview picture-cts views \
 	signoff eco ci ci-function ci-flow early check-floorplan check-floorplan-bad pin-order model-test clean
 
 all: place
@@ -77,6 +77,11 @@ gds: platform
 # Layout picture of the whole block, about 1,000 pixels wide
 picture: eco
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FINAL) PICTURE=runs/layout.png \
+		openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+
+# The whole block without its signal wires: macros, placed cells and pins
+picture-overview: eco
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FINAL) PICTURE=runs/overview.png PICTURE_ROUTING=0 \
 		openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
 # The same picture after the clock tree

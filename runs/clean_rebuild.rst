@@ -177,3 +177,32 @@ trial's database misses sign-off only on the one net behind
 It is a trial on a stopped run, not a signed-off design: the trial script
 is not a stage of the flow, and the net still needs a stronger driver and
 its route.
+
+The ECO stage of commit eedb133 on the same output
+--------------------------------------------------
+
+Commit eedb133 makes those swaps the first part of the ECO stage
+(``flow/scripts/eco_swaps.tcl``): setup to +25 ps with hold kept at +5 ps,
+the drivers of nets with a pin over 95% of the sign-off limit of 320 ps
+(which the stage now sets in place of the flow SDC's 290 ps), and the clock
+drivers of the latest port register while the spread falls. Only a class
+still under the specification's margin after the swaps gets a buffer
+repair and a route. The stage was run once by the flow's ``run`` target on
+the route stage's output of this rebuild (4 threads, from a copy of the
+scripts, 2026-12-21). Its own figures on the extracted parasitics::
+
+    [INFO FLW-0720] Before: setup -30.1 ps, hold 6.8 ps, 43 pins over 304.0 ps, port registers within 62.2 ps
+    [INFO FLW-0721] After 31 swaps to LVT: setup 31.4 ps, hold 6.6 ps, 3 pins over 304.0 ps, port registers within 44.8 ps
+    [INFO FLW-0722] Left after the swaps: slew
+    [INFO FLW-0985] 2 cells added, resized or moved; 0 clock nets with moved loads
+    [INFO FLW-0990] 4 nets changed
+
+So the stage reproduced the trial's swaps, found only the one slew net
+left, and repaired it with two cells. The detailed route of the 4 changed
+nets still walked the whole die: its first pass was at 10% after
+12 min 46 s (4 threads, 14.5 GB), and the run was stopped there, since it
+would have met the route of the second clean rebuild for memory. The
+route of changed nets is therefore still slow on this design; the second
+clean rebuild takes away the cause of the one net instead (the delay cell
+now stands beside its loads, ``flow/scripts/post_global_route.tcl``), so
+that its ECO stage should need no route.

@@ -6,7 +6,12 @@ if {[info exists ::env(PICTURE_DB)]} {
     read_db $::env(RESULTS_DIR)/6_final.odb
 }
 
-# Supply nets, taps and fill hide the cells, so they are left out.
+# Supply nets, taps and fill hide the cells, so they are left out. With
+# PICTURE_ROUTING=0 the signal wires are left out too, so that the macros,
+# the placed cells and the pins can be seen.
+if {![info exists ::env(PICTURE_ROUTING)]} {
+    set ::env(PICTURE_ROUTING) 1
+}
 gui::show {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -17,6 +22,9 @@ gui::show {
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Shape Types/*" visible true
+    if {!$::env(PICTURE_ROUTING)} {
+        gui::set_display_controls "Shape Types/Routing/*" visible false
+    }
     gui::set_display_controls "Misc/Detailed view" visible true
     save_image -width 1000 $::env(PICTURE)
 } false
