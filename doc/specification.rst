@@ -723,14 +723,22 @@ open item with its figure.
 The flow repairs to tighter targets than these where its estimates are
 known to move before sign-off: slew to 290 ps and fanout to 32 from
 placement on, setup to +60 ps and hold to +20 ps after global route (+65 ps
-on the scan inputs), and +25 ps, +8 ps and 93% of the slew limit in the ECO
-stage on the extracted parasitics.
+on the scan inputs). The ECO stage works on the extracted parasitics: it
+first swaps cells to LVT cells of the same size for +25 ps of setup (hold
+kept at +5 ps), for 95% of the slew limit and for the port registers'
+spread, and then repairs by buffers and a route only a class still under
+the margins above, to +25 ps of setup, +8 ps of hold and 95% of the slew
+limit.
 
 Vt policy
 ---------
 
 RVT is the first Vt. Flops, clock buffers and hold buffers are RVT, and LVT
-serves the critical logic. No SLVT cell exists in the flow, because a build
+serves the critical logic. The one exception is the ECO stage's swaps: a few
+cells of any kind (clock buffers and flops included) on the worst setup
+path, on a net near the slew limit or on the clock path of the latest port
+register become the LVT cell of the same size, each named in the stage's
+log, because that changes no wire of the routed design. No SLVT cell exists in the flow, because a build
 step copies the ASAP7 platform outside the repository and removes every SLVT
 cell from its LEF, Liberty and GDS lists, and the flow and sign-off use that
 copy. At least 30% of the final cells must be RVT, for the idle controller's

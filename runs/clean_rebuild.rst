@@ -206,3 +206,76 @@ route of changed nets is therefore still slow on this design; the second
 clean rebuild takes away the cause of the one net instead (the delay cell
 now stands beside its loads, ``flow/scripts/post_global_route.tcl``), so
 that its ECO stage should need no route.
+
+A second trial of the same stage, from a copy of the scripts that cleared
+the route guides of every net but the 4 changed ones before the detailed
+route, reached the router's first pass (``DRT-0195``) and was then stopped
+by a memory guard at 6 GB free, because the second clean rebuild's route
+had started beside it and a copy of the unmodified stage, started by
+mistake and not stopped with its make process, was still running too. So
+whether a route with only the changed nets' guides stays local is still
+not known.
+
+Second clean rebuild (commit eedb133)
+=====================================
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit eedb133
+with an empty build link, started 2026-12-21 10:43:43 UTC, every flow stage
+at 14 threads (``FLOW_THREADS``), the sign-off command and the checks at 8
+jobs. Beside it, on other cores, ran the ECO stage's test on the first
+rebuild (above) and a trial of its route, which were stopped as recorded.
+
+Global route
+------------
+
+The repair after global route (``flow/scripts/post_global_route.tcl``),
+from its log ``5_1_grt.log``:
+
+==============================  ======================  ======================
+Figure (global-route estimate)  First rebuild, a09e6fb  This rebuild, eedb133
+==============================  ======================  ======================
+Before the repair               setup -48.7, hold       setup -48.7, hold
+                                -66.5 ps                -66.5 ps
+After hold repair, setup        -10.6 ps (no repair)    5 endpoints, 15 LVT
+                                                        swaps and 1 buffer
+After the repair                setup -10.6, hold       setup +47.8, hold
+                                +16.6 ps                +16.6 ps
+Worst setup path after it       log read path           ``log_word[5]`` D,
+                                                        +47.8 ps
+Scan-input delay cells          18, beside the port     18, beside their
+                                buffers                 loads
+Stage wall time                 41 min 29 s             49 min 42 s
+==============================  ======================  ======================
+
+The delay cell of ``scan_in[0]`` (``grt_scan_hold_18``), which in the first
+rebuild stood at (20.3, 2.4) um beside its port buffer and drove the 70 um
+net to the chain head, now stands at (26.8, 73.0) um beside the chain head
+``u_rx_fifo.storage[2][37]`` (FLW-0804 in the log).
+
+Detailed route and the ECO stage
+--------------------------------
+
+The route stage took 2 h 43 min 52 s (first rebuild 2 h 17 min 39 s; the
+ECO trials above ran beside its first passes) and ended with 0 markers
+(14,929, 1,680, 1,151, 33, 1, 1, 0 by pass). The ECO stage's own figures
+on the extracted parasitics of its output (``6_eco.log``)::
+
+    [INFO FLW-0720] Before: setup 28.3 ps, hold 5.7 ps, 38 pins over 304.0 ps, port registers within 63.3 ps
+    [INFO FLW-0721] After 16 swaps to LVT: setup 28.3 ps, hold 5.7 ps, 2 pins over 304.0 ps, port registers within 44.4 ps
+    [INFO FLW-0722] Left after the swaps: slew
+    [INFO FLW-0985] 1 cells added, resized or moved; 0 clock nets with moved loads
+    [INFO FLW-0990] 2 nets changed
+
+Against the first rebuild's route output, setup moved from -30.1 to
++28.3 ps (the setup repair after hold), the worst pin from 473.1 ps to
+350.6 ps (the delay cell beside its loads), and hold at FF from +6.8 to
++5.7 ps. Two pins were still over 304 ps after the swaps, so the stage put
+in one buffer and started the route of the 2 changed nets, which on the
+evidence above walks the whole die for hours. The run was stopped there at
+15:00 UTC, 4 h 16 min after its start, because it could not reach a
+verdict within the session.
+
+The ECO stage now sets aside the route guides of every net that it did
+not change, so that the router routes only the changed nets
+(``flow/scripts/eco.tcl``), and fails if a net whose guides were set aside
+loses its wires. The section below records its first run.

@@ -246,11 +246,57 @@ global_route -end_incremental
 # keeps those runs. The route stage now leaves far fewer misses for this
 # stage, and a stop on such a pin is handled below.
 
+# Route guides of the changed nets only
+# With the guides of every net, the detailed route of the ECO walks the
+# whole die: on the first clean rebuild of a09e6fb its first pass over 179
+# changed nets took 49 min at 14 threads and left 3,480 markers, and over 4
+# changed nets it was at 10% after 12 min 46 s at 4 threads
+# (runs/clean_rebuild.rst). The guides of the nets that the ECO did not
+# change are set aside, so that the router keeps their wires as they are
+# and routes only the changed nets. A net that the router must route again
+# later (DRT-1231, below) gets its guides back.
+set saved_guides {}
+set wired_nets {}
+set kept_guides 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[dict exists $changed [$net getName]]} {
+        incr kept_guides
+        continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    if {[llength $guides]} {
+        dict set saved_guides [$net getName] $guides
+        if {[$net getWire] ne "NULL"} {
+            lappend wired_nets [$net getName]
+        }
+        $net clearGuides
+    }
+}
+utl::info FLW 724 "Route guides kept on $kept_guides changed nets, set aside on [dict size $saved_guides] others"
+
+proc restore_guides {net} {
+    global saved_guides
+    set name [$net getName]
+    if {![dict exists $saved_guides $name]} {
+        return 0
+    }
+    foreach guide [dict get $saved_guides $name] {
+        lassign $guide layer via_layer box congested
+        odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+    dict unset saved_guides $name
+    return 1
+}
+
 # Detailed route
 # The router can stop on a pin without an access point on a net that the ECO
-# did not touch (DRT-1231). That net's wires are then destroyed too and the
-# route runs again, five times at most. The router writes the database only
-# at its end, so a stopped run leaves it as it was.
+# did not touch (DRT-1231). That net's wires are then destroyed too, its
+# guides come back, and the route runs again, five times at most. The router
+# writes the database only at its end, so a stopped run leaves it as it was.
 proc route_eco {block} {
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
@@ -271,10 +317,27 @@ proc route_eco {block} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        if {![restore_guides $net] && ![llength [$net getGuides]]} {
+            error "$result: net [$net getName] has no route guides to route it again"
+        }
         utl::warn FLW 989 "Route $attempt stopped at $pin: net [$net getName] destroyed, route again"
     }
 }
 route_eco $block
+
+# Every net whose guides were set aside keeps the wires it had
+set unrouted 0
+foreach name $wired_nets {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+        incr unrouted
+        if {$unrouted <= 10} {
+            utl::warn FLW 725 "Net $name lost its wires in the route"
+        }
+    }
+}
+if {$unrouted} {
+    error "eco: $unrouted nets whose guides were set aside lost their wires in the route"
+}
 
 # Antenna rules on the rerouted nets
 # Rerouted long nets can break the antenna rules again. As in the route
