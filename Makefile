@@ -109,7 +109,8 @@ signoff: views
 # changes); then only what is still under the specification's sign-off
 # margins (hold +5 ps at FF, setup +20 ps at SS, slew 95% of the limit of
 # ECO_SLEW_LIMIT) gets a port register, clock pin, setup, hold or electrical
-# repair, and a route of the changed nets only. With nothing to do it passes
+# repair, and a route of the changed nets only, when ECO_ROUTE is 1. With
+# nothing to do it passes
 # the routed database on unchanged. It writes the filled database of the flow
 # variant eco, whose final report the flow then makes. On that report's
 # extracted parasitics the drivers of nets still near the slew limit, and
@@ -122,6 +123,10 @@ ECO_SLEW_LIMIT ?= 320
 ECO_SLEW_MARGIN ?= 5
 ECO_VT_SLEW_MARGIN ?= 5
 ECO_VT_HOLD_MARGIN ?= 5
+# The buffer repair and the route of the changed nets after the swaps are
+# off: on this design that route walks the whole die for hours
+# (runs/clean_rebuild.rst). ECO_ROUTE=1 turns them on.
+ECO_ROUTE ?= 0
 
 eco: final
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
@@ -130,7 +135,7 @@ $(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/e
 		flow/scripts/repair_common.tcl flow/scripts/eco_vt.tcl
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
-		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN)
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt \
 		ECO_VT_SLEW_MARGIN=$(ECO_VT_SLEW_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN)

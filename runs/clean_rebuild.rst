@@ -279,3 +279,18 @@ The ECO stage now sets aside the route guides of every net that it did
 not change, so that the router routes only the changed nets
 (``flow/scripts/eco.tcl``), and fails if a net whose guides were set aside
 loses its wires. The section below records its first run.
+
+First run of the route with the changed nets' guides alone
+----------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was started again at 15:01 UTC in
+the same clone after pulling commit 57d4d10, on the same build folder, so
+that make redid only the base GDS and the ECO stage. The stage repeated
+the figures above, kept the guides of the 2 changed nets and set aside
+those of 44,890 others (FLW-0724); the router's track assignment had 25
+wires, but its first pass still walked the whole die: 10% after 4 min
+19 s, 40% after 16 min 37 s with 508 markers, at 28.8 GB, 14 threads. It
+was stopped at 15:29 UTC. Two ways of routing a few changed nets, all
+guides and the changed nets' guides alone, both take a detailed route's
+time on this design, so the ECO stage now ends after its swaps unless
+``ECO_ROUTE=1``, and what the swaps leave goes to sign-off as it is.

@@ -5,9 +5,10 @@
 # what is still under the specification's sign-off margins (setup +20 ps,
 # hold +5 ps, slew 95% of the limit, port registers within 45 ps of the mean,
 # clock pins, port buffers): port register, clock pin, setup, hold and
-# electrical repair, and a route of the changed nets only. When the routed
-# design needs none of these the stage changes nothing, says so, and passes
-# the routed database on as it is.
+# electrical repair, and a route of the changed nets only, when ECO_ROUTE
+# is 1 (it is 0 by default, below). When the routed design needs none of
+# these the stage changes nothing, says so, and passes the routed database
+# on as it is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -85,6 +86,27 @@ if {![llength $left]} {
     exit
 }
 utl::info FLW 722 "Left after the swaps: [join $left {, }]"
+foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $slew_target} {
+        utl::info FLW 726 [format "Pin %s at %.1f ps" [get_full_name $pin] $slew]
+    }
+}
+
+# Without the route (ECO_ROUTE=0, the default) the swaps are the stage's
+# whole change, and what they left goes to sign-off as it is. The detailed
+# route of a few changed nets walked the whole die on this design, with the
+# guides of every net and with the changed nets' guides alone: first passes
+# of 49 min (179 nets) and over 40 min (2 nets) at 14 threads, the latter
+# with 508 markers at 40% of its first pass (runs/clean_rebuild.rst). A
+# route of hours does not fit an ECO stage.
+if {!$::env(ECO_ROUTE)} {
+    if {$swaps} {
+        write_db $eco_dir/6_1_fill.odb
+    }
+    utl::warn FLW 727 "No route (ECO_ROUTE=0): after $swaps swaps to LVT, [join $left {, }] stays for sign-off to judge"
+    exit
+}
 
 # Cells before the repair
 set before {}

@@ -73,7 +73,7 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `make final` | Routing, fill and GDS |
 | `make picture-overview` | The picture above (macros, placed cells and pins, no signal wires), from the final database of the ECO variant |
 | `make picture` | The same with the signal wires (`runs/layout.png`) |
-| `make eco` | The ECO stage on the routed database, on its extracted parasitics: same-size LVT swaps for setup, slew and port skew first, then a buffer repair and a route of the changed nets only for what is still under the specification's margins (nothing when the routed design needs nothing), written as the flow variant `eco`, then the Vt stage on its final report |
+| `make eco` | The ECO stage on the routed database, on its extracted parasitics: same-size LVT swaps for setup, slew and port skew first, then, with `ECO_ROUTE=1` only, a buffer repair and a route of the changed nets for what is still under the specification's margins (nothing when the routed design needs nothing), written as the flow variant `eco`, then the Vt stage on its final report |
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC for `func` and `shift`, in `build/views/` (`runs/views.rst`) |
 | `make views-commit` | Copies the LEF abstract and the three timing models into `views/` |
 | `make views-compare` | The timing models against the routed block at SS and FF |
