@@ -7,10 +7,13 @@ packets, registers and reset behaviour are in *Interface of lbist_ctrl*, and
 the reasons behind the floorplan and the budgets are in *Specification of
 lbist_ctrl*.
 
-Figures marked *stand-in* below were measured on the routed design of the
-base flow (``build/orfs/results/asap7/lbist_ctrl/base``), which is not the
-signed-off design. They are replaced by the figures of ``make views`` and
-``make views-compare`` on the final database of the ECO variant.
+Figures marked *stand-in* below were measured on a database that has not
+signed off: the ECO variant of the second clean rebuild (route stage of
+commit eedb133, ECO stage and later of commit 3d0ee8c), whose sign-off run
+failed on one pin's slew (run record "Clean rebuild of the closure flow",
+section "Second clean rebuild"). They are replaced by the figures of
+``make views`` and ``make views-compare`` on the final database that signs
+off.
 
 Hand-off views
 --------------
@@ -91,7 +94,8 @@ wrongly until the SPEF is read again.
 The kit's clock gate (``ICGx1``) has a condition on its falling arc that a
 gate held open does not meet, so OpenSTA passes no rising edge through it
 when ``scan_en`` is 1. In ``shift`` every gated register is then
-unclocked (6,656 unconstrained endpoints on the stand-in). The views were
+unclocked (6,656 unconstrained endpoints, counted on the route stage's database of
+the earlier flow). The views were
 written and checked with a copy of the kit's SEQ libraries without that
 condition, as sign-off reads them, and the tile needs the same for its own
 timing in ``shift``.
@@ -173,8 +177,8 @@ tile needs no exception of its own for the block. In ``shift`` both clocks
 run at 100 MHz and ``scan_en`` is 1.
 
 The clock arrival at the block's registers, from an ideal edge at the clock
-pin, with the 5% derates, is below (*stand-in*, ``make views-from-db`` on the
-base database, logs of the corner steps). The mean is taken midway between
+pin, with the 5% derates, is below (*stand-in*, ``make views`` in that run,
+logs of the corner steps). The mean is taken midway between
 early and late at each register, as in the port budgets.
 
 .. list-table::
@@ -187,34 +191,34 @@ early and late at each register, as in the port budgets.
      - Latest (ps)
    * - ``core_clk``
      - SS
-     - 317.4
-     - 419.2
-     - 553.5
+     - 325.8
+     - 425.0
+     - 566.6
    * - ``core_clk``
      - TT
-     - 227.7
-     - 300.8
-     - 388.4
+     - 233.1
+     - 304.4
+     - 410.6
    * - ``core_clk``
      - FF
-     - 174.9
-     - 232.0
-     - 293.6
+     - 178.6
+     - 234.4
+     - 320.5
    * - ``fabric_clk``
      - SS
-     - 123.3
-     - 138.1
-     - 155.2
+     - 123.5
+     - 139.6
+     - 158.6
    * - ``fabric_clk``
      - TT
-     - 87.1
-     - 98.2
-     - 110.8
+     - 88.0
+     - 99.6
+     - 113.8
    * - ``fabric_clk``
      - FF
-     - 66.7
-     - 75.7
-     - 86.2
+     - 67.9
+     - 77.0
+     - 88.4
 
 The port budgets (chain drive 445 ps output delay, chain return 500 ps input
 delay, capture handshake 555 ps each way, fabric stream 1.25 ns each way)
@@ -222,12 +226,12 @@ count from the clock edge as it arrives at the block's registers on average.
 The written SDC names the register nearest that mean at all three corners as
 the ``-reference_pin`` of every port delay. For example, ``chain_return[c]``
 must be stable at the pin 500 ps after the edge reaches that register, which
-at SS is 419 ps after the edge at ``core_clk``. The tile's chain registers
+at SS is 425 ps after the edge at ``core_clk``. The tile's chain registers
 meet the budgets when the tile's tree delivers ``core_clk`` to the block's
-pin earlier than to those registers by the block's mean, 419 ps at SS,
-301 ps at TT and 232 ps at FF, within the usual skew. The block's port
+pin earlier than to those registers by the block's mean, 425 ps at SS,
+304 ps at TT and 234 ps at FF, within the usual skew. The block's port
 registers stay within 5% of the period of that mean at every corner
-(sign-off port skew 48.2 ps at SS on the last recorded sign-off, against
+(port skew 44.4 ps at SS in the last sign-off run, *stand-in*, against
 55.6 ps).
 
 Hold margin for flat timing
@@ -236,11 +240,10 @@ Hold margin for flat timing
 Flat timing of the tile reads the block's own hold paths 4 to 6 ps worse
 than the block timed alone. The specification's section "Sign-off margins"
 therefore asks for hold slack of at least +5 ps at FF, beyond the 8 ps
-uncertainty, on the block. The last recorded sign-off (run record "ECO on
-the routed design", section "Vt stage on the routed variant") left +4.3 ps
-at FF, +14.9 ps at TT and +19.6 ps at SS, so flat timing of the tile can
-show a miss of up to 2 ps at FF on the block's worst hold path (a MISR bit
-into the scan input of a signature register) until the final database
+uncertainty, on the block. The last sign-off run (*stand-in*) left +5.7 ps
+at FF, +9.3 ps at TT and +16.2 ps at SS, so flat timing of the tile can
+show a miss of up to 0.3 ps at FF on the block's worst hold path (a mask
+bit into the scan input of a seed queue register) until the final database
 replaces these figures.
 
 Scan chains
@@ -297,12 +300,12 @@ over the block between the supply straps. The tile's grid joins the block
 by landing its own straps on the M9 pins.
 
 The static drop limit is 3% per rail, which at TT (0.7 V) is 21 mV, and the
-block's and the tile's drops add. The last recorded sign-off read the
-block's own drop as 1.25% on VDD and 1.11% on VSS, at TT with the workload's
-activity and 3 mW for each SRAM, fed at every M9 strap. The block therefore
-takes 42% of the VDD limit and 37% of the VSS limit, and leaves 1.75%
-(12.3 mV) and 1.89% (13.2 mV) for the tile's grid down to the block's
-straps.
+block's and the tile's drops add. The last sign-off run (*stand-in*) read
+the block's own drop as 1.14% on VDD and 1.27% on VSS, at TT with the
+workload's activity and 3 mW for each SRAM, fed at every M9 strap. The
+block therefore takes 38% of the VDD limit and 42% of the VSS limit, and
+leaves 1.86% (13.0 mV) and 1.73% (12.1 mV) for the tile's grid down to the
+block's straps.
 
 SRAM timing
 -----------

@@ -294,3 +294,77 @@ was stopped at 15:29 UTC. Two ways of routing a few changed nets, all
 guides and the changed nets' guides alone, both take a detailed route's
 time on this design, so the ECO stage now ends after its swaps unless
 ``ECO_ROUTE=1``, and what the swaps leave goes to sign-off as it is.
+
+ECO stage without the route, and sign-off
+-----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was started once more at 15:30 UTC
+in the same clone after pulling commit 3d0ee8c, on the same build folder.
+Make redid the ECO stage (about 9 min), its final report (12 min 43 s), the
+Vt stage, the final report and GDS again (11 min 8 s for the report), the
+views and the whole sign-off run (8 jobs, from 16:16 to 16:48 UTC). The ECO
+stage's log::
+
+    [INFO FLW-0721] After 16 swaps to LVT: setup 28.3 ps, hold 5.7 ps, 2 pins over 304.0 ps, port registers within 44.4 ps
+    [INFO FLW-0722] Left after the swaps: slew
+    [INFO FLW-0726] Pin place12795/A at 306.6 ps
+    [INFO FLW-0726] Pin place13380/A at 333.7 ps
+    [WARNING FLW-0727] No route (ECO_ROUTE=0): after 16 swaps to LVT, slew stays for sign-off to judge
+
+The Vt stage then read the slew limit of the written SDC (the flow's
+290 ps, not the sign-off limit) and swapped 31 more drivers of nets over
+275.5 ps to LVT, with setup and hold unchanged at +28.3 and +5.7 ps.
+
+A probe of the ECO database on the route stage's parasitics (one session,
+not a stage of the flow) read the net of ``place13380/A``: driver
+``place13381`` (BUFx5, LVT after the swaps) at (53, 78) um with 120.2 ps at
+its output, loads ``golden_bank[1]`` pin ``wd_in[132]`` at (141, 28) um and
+``place13380/A`` at (144, 56) um, 39.16 fF of wire and 5.4 fF of pins. An
+LVT cell on the driver's own input changed the far pin by 0.02 ps. The
+slew is made in the wire, so only a buffer on the net mends it, which
+needs a route.
+
+The sign-off run ended::
+
+    FAIL  electrical   11 of 13 items passed, 567 s
+            fail slew/func/SS: 1 pins over; worst place13380/A 0.3337 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst place13380/A 0.3337 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed, 569 s
+    PASS  clocks       16 of 16 items passed, 1725 s
+    PASS  routing      7 of 7 items passed, 1807 s
+    PASS  drc          3 of 3 items passed, 1955 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL lbist_ctrl (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+(``lock`` is not applicable there only because the clone has no locked
+files beside it.)
+
+==============================  ===============================  ===============================
+Figure (sign-off)               First rebuild, route output      Second rebuild, after ECO and Vt
+==============================  ===============================  ===============================
+Setup at SS                     -30.1 ps                         +28.3 ps
+Hold at FF, TT, SS              +6.8, +9.5, +15.9 ps             +5.7, +9.3, +16.2 ps
+Port skew at SS, TT, FF         62.2 ps at SS                    44.4, 36.9, 33.2 ps
+Clock pin slew at TT            not read                         44.2 ps
+Worst slew at SS, TT, FF        473.1 ps at SS                   333.7, 311.8, 300.0 ps
+Static drop VDD, VSS            1.27%                            1.14%, 1.27%
+Power                           104.4 mW                         104.4 mW
+Routing, DRC, LVS               pass                             pass
+Verdict                         FAIL (setup, clocks, electrical) FAIL (electrical, one pin)
+==============================  ===============================  ===============================
+
+Because ``make signoff`` stops when sign-off fails, the project's own
+checks were run on the same database and netlist afterwards by
+``make checks`` in the same clone (below).
+
+The project's own checks
+------------------------
+
+``make checks NUM_CORES=6`` on the ECO variant's database and netlist, in
+the same clone, 16:49 to 16:51 UTC, printed ``checks: PASS``: no SLVT
+instance among 765,705 standard cells, RVT share 97.3% (41,095 of 42,220
+logic cells), four-state reset simulation passed, every one of the 27
+chains shifted 128 bits from its scan input to its scan output (7,894 scan
+flops; chains 0 and 1 of 306 and 305 flops on ``fabric_clk``, the others of
+291 or 292 on ``core_clk``), utilization 52.4%, the 2,050 north pins in the
+order of the pin order file, and every signal shape on M7 or below.

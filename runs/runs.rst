@@ -43,6 +43,14 @@ Clean rebuild,      global route        -10.6     -11  +16.6 ps    0         n/a
 a09e6fb
 Clean rebuild,      final report        -30.1     n/a  +6.8 ps     0         0       24,793 um2
 a09e6fb
+Second clean        global route        +47.8     0    +16.6 ps    0         n/a     n/a
+rebuild, eedb133
+Second clean        ECO stage, before   +28.3     n/a  +5.7 ps     n/a       0       n/a
+rebuild, eedb133    swaps
+Second clean        ECO stage, after    +28.3     n/a  +5.7 ps     n/a       n/a     n/a
+rebuild, 3d0ee8c    16 swaps, no route
+Second clean        sign-off            +28.3     0    +5.7 ps     0         0       6,442 um2
+rebuild, 3d0ee8c
 ==================  ==================  ========  ===  ==========  ========  ======  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF
@@ -50,10 +58,16 @@ for hold, with extracted parasitics; their cell area excludes the SRAMs.
 The first (``Second review RTL``) is recorded in ``runs/first_signoff.rst``;
 its DRC column counts the router's markers, and the kit's deck found M6.W.2
 and M7.W.2 faults on the grid's via pads. The last (``Vt stage``,
-``runs/eco.rst``) wrote ``runs/signoff.csv`` and printed SIGNOFF PASS. The clean rebuild rows (``runs/clean_rebuild.rst``)
+``runs/eco.rst``) printed SIGNOFF PASS; its figures stood in
+``runs/signoff.csv`` until the second clean rebuild's run replaced them. The clean rebuild rows (``runs/clean_rebuild.rst``)
 come from the stage logs of the flow of commit ``a09e6fb`` rebuilt from a
 fresh clone; its final report row is the route stage's own output before
-the ECO stage. The ECO rows before it give
+the ECO stage. The second clean rebuild's rows come from the same record:
+the route stage of commit ``eedb133`` from a fresh clone, its ECO stage's
+own figures on the extracted parasitics, and the whole sign-off run after
+the ECO stage, Vt stage and views of commit ``3d0ee8c`` in the same build
+folder, which printed SIGNOFF FAIL on one pin's slew (333.7 ps at SS) and
+wrote ``runs/signoff.csv``. The ECO rows before it give
 the stage's own timing after its repair, with wire-load estimates on the
 changed nets, and the router's markers where its route stopped.
 

@@ -2,34 +2,37 @@
 
 `lbist_ctrl` is the logic self-test controller of one compute tile of a data-center AI accelerator. It loads the tile's 1,024 scan chains with pseudo-random patterns from a 128-bit reseedable PRPG, has the tile's clock controller capture each pattern, and compacts the responses into 16 MISRs of 64 bits while a per-chain mask, changed at exact shift cycles by a schedule in SRAM, blocks unknown values. After each interval the signatures are compared with golden ones and mismatching MISRs are logged. A test fabric drives it through packets on a 64-bit valid/ready stream. The block is implemented flat on ASAP7 without the SLVT cells, at 900 MHz, with 14 SRAM macros.
 
-![lbist_ctrl routed: the twelve mask and golden macros along the south edge, the schedule macros above the second golden macro, the chain pins along the north edge, the fabric pins on the west edge](runs/layout.png)
+![lbist_ctrl after the ECO stage of the second clean rebuild, signal wires hidden: the twelve mask and golden macros along the south edge (outlined), the two schedule macros above the second golden macro, the standard cells in grey, the chain pins along the north edge, the fabric pins on the west edge and the scan pins on the south edge](runs/overview.png)
+
+The same layout with its signal wires is `runs/layout.png`.
 
 ## Targets and results
 
-The figures come from the last whole sign-off run (`runs/signoff.csv`, `runs/eco.rst`, seventh run and Vt stage): the second routed design (`runs/second_routed_pass.rst`, flow of commit `40c5c38`) after the ECO stage and the Vt stage of commit `f4a9da1`, on the RTL of commit `76770f8`, with extracted parasitics. That design printed SIGNOFF PASS. The flow has changed since (commit `a09e6fb`, `runs/closure.rst`), and its clean rebuild has not reached sign-off yet (see Status). Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
+The figures come from the last whole sign-off run (`runs/clean_rebuild.rst`, section "Second clean rebuild"; `runs/signoff.csv`): the route stage of a clean rebuild of commit `eedb133` from a fresh clone, then, in the same build folder, the ECO stage, the Vt stage, the views and sign-off of commit `3d0ee8c` by `make signoff SIGNOFF_ARGS=--record`, 14 threads. That run printed **SIGNOFF FAIL**: 26 checks passed and electrical failed on one pin (333.7 ps at SS against 320), which stands in `signoff/pending`. The design is therefore not signed off. The last design that printed SIGNOFF PASS is the second routed design of flow `40c5c38` after the ECO and Vt stages of commit `f4a9da1` (`runs/eco.rst`), which missed the specification's hold and slew margins. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV, +20 ps margin | +40.0 ps at SS | sign-off |
-| Hold, every corner | 8 ps uncertainty, +5 ps margin at FF | +4.3 ps at FF (margin missed), +14.9 at TT, +19.6 at SS | sign-off |
-| Port skew at port registers | 5% of the period (55.6 ps) | 48.2 ps at SS, 36.2 at TT, 32.7 at FF | sign-off |
-| Clock pin slew | 60 ps at TT | 39.5 ps | sign-off |
-| Slew | 320 ps, 95% margin (304 ps) | 308.6 ps at SS (margin missed), 296.8 at TT, 305.3 at FF | sign-off |
-| Capacitance | Liberty's limits | 10.9 fF at most, against 23.04 | sign-off |
-| Static IR drop | 3% per rail | 1.25% VDD, 1.11% VSS | sign-off |
+| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV, +20 ps margin | +28.3 ps at SS | sign-off |
+| Hold, every corner | 8 ps uncertainty, +5 ps margin at FF | +5.7 ps at FF, +9.3 at TT, +16.2 at SS | sign-off |
+| Port skew at port registers | 5% of the period (55.6 ps) | 44.4 ps at SS, 36.9 at TT, 33.2 at FF | sign-off |
+| Clock pin slew | 60 ps at TT | 44.2 ps | sign-off |
+| Slew | 320 ps, 95% margin (304 ps) | **333.7 ps at SS (fails)**, 311.8 at TT (margin missed), 300.0 at FF, all on `place13380/A` | sign-off |
+| Capacitance | Liberty's limits | 11.8 fF at most, against 23.04 | sign-off |
+| Static IR drop | 3% per rail | 1.14% VDD, 1.27% VSS | sign-off |
 | DRC | no class beyond a stock block's | passes | sign-off |
-| Routing | no marker | 0 markers | sign-off, runs/eco.rst |
-| Die area | at most 49,500 um2 | 49,425 um2 | floorplan |
-| Shift rate | 921.6 Gb/s each way | 921.7 Gb/s | bench run `workload` |
-| SLVT instances | 0, buffers included | 0 | checks/vt_mix.tcl on the final netlist |
-| RVT share | at least 30% of cells | 97.3% of 40,409 logic cells | checks/vt_mix.tcl on the final netlist |
-| Starting utilization | 50% | 51% at detailed placement, 52% at global route and after the ECO | flow logs, checks/final_layout.tcl |
-| Size | about 48,000 instances | 30,795 cells at synthesis | sign-off |
-| Power | | 104.2 mW with 3 mW for each SRAM | sign-off |
+| Routing | no marker | 0 markers, 0 opens, 0 shorts | sign-off |
+| LVS | metal traced to the cells' pins | passes | sign-off |
+| Die area | at most 49,500 um2 | 49,425 um2 | sign-off goal |
+| Shift rate | 921.6 Gb/s each way | 921.7 Gb/s | sign-off bench |
+| SLVT instances | 0, buffers included | 0 of 765,705 standard cells | checks/vt_mix.tcl on the final netlist and database |
+| RVT share | at least 30% of cells | 97.3% of 42,220 logic cells | checks/vt_mix.tcl on the final netlist |
+| Starting utilization | 50% | 52.4% on the routed layout | checks/final_layout.tcl |
+| Size | about 48,000 instances | 42,220 logic cells in the final netlist (28,786 in sign-off's count, buffers and ties aside), 30,795 at synthesis | checks/vt_mix.tcl, sign-off |
+| Power | | 104.4 mW with 3 mW for each SRAM | sign-off |
 | Chain bit to MISR | at most 5 cycles | 2 cycles | doc/specification.rst |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed, electrical failed | sign-off |
 
-The margins of setup, hold and slew are the specification's own (section "Sign-off margins"), not sign-off limits. The two that the last sign-off run missed stand in `signoff/pending`.
+The margins of setup, hold and slew are the specification's own (section "Sign-off margins"), not sign-off limits. Setup and hold meet theirs; slew misses its margin at SS and TT (`signoff/pending`).
 
 ## Status
 
@@ -41,19 +44,17 @@ Closed:
 - The reference model and its tests, and the RTL at full size with 16 MISRs.
 - The testbench: twelve runs pass, 29 of 30 and 19 of 20 mutants are caught, and the coverage check passes in the sign-off run and runs in CI.
 - Constraints by mode, floorplan, grid, scan (27 chains), clock tree, routing with no marker, fill and GDS.
-- The power grid: static drop 1.25% and 1.11% after the ECO, as on the second routed design (runs/power_grid_fourth_pass.rst).
+- The power grid: static drop 1.14% on VDD and 1.27% on VSS in the last sign-off run, against 3% (`runs/clean_rebuild.rst`).
 - Sign-off of the second routed design after the ECO and Vt stages of commit `f4a9da1`: the whole `signoff run` of the ECO variant, in both modes at SS, TT and FF, printed SIGNOFF PASS with 28 checks passed, among them slack, electrical, clocks, gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints and exceptions.
 - The cause of each class of sign-off miss on that design, measured between its global-route estimates and its extracted parasitics, and a fix in the stage that makes it (`runs/closure.rst`): slew and fanout limits under the sign-off limits from placement on, a repair after global route with margins from the measured steps, and extra hold at the scan inputs. In the clean rebuild of that flow, the route stage's own output met the hold margin at FF (+6.8 ps) and had 4 pins over the slew limit instead of 60.
 - Hand-off view scripts (`make views`, `runs/views.rst`), tested on the route stage's database of the earlier flow: LEF abstract, timing models at SS, TT and FF, SPEF, netlist, SDC for each mode, the model against the block within 4 ps, and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- The clean rebuild of commit `a09e6fb` (`make signoff SIGNOFF_ARGS=--record` from a fresh clone, 14 threads) has no sign-off verdict. It reached the ECO stage in 3 h 37 min. The stage's route of its 179 changed nets walked the whole die in each pass, as in the third and fourth ECO runs, stopped in its third pass on a pin without an access point (`DRT-1231`) and started again, and the run was stopped after 5 h 16 min because it could not end within the session (`runs/clean_rebuild.rst`). The route of changed nets is therefore not yet a working ECO route on this design.
-- A whole sign-off run of that rebuild's route-stage output (before any ECO) failed on setup (-30.1 ps at SS on the log read path, `u_signature_compare.log_word[1]`), port skew (62.2 ps at SS against 55.6) and slew (4 pins, 473.1 ps at SS behind the scan-input delay cell `grt_scan_hold_18`); hold passed at every corner (+6.8 ps at FF), and so did routing, DRC, LVS and IR drop (`runs/clean_rebuild.rst`). The hold buffers on the log words' D pins cost that setup after global route.
-- A trial ECO by threshold voltage alone on that output (the script `flow/scripts/eco_vt_trial.tcl` of commit bb556d3, whose loops are now the first part of the ECO stage in `flow/scripts/eco_swaps.tcl`; 30 same-size LVT swaps, no wire change) was judged by a whole sign-off run, which failed only on electrical: three pins stay over 320 ps (384.6 ps) on the net of that delay cell, while setup (+31.4 ps at SS), hold (+6.6 ps at FF), port skew (44.8 ps) and every other check passed (`runs/clean_rebuild.rst`).
-- Next, in this order: an ECO stage that swaps Vt first and routes only what is left, against the sign-off slew limit rather than the flow SDC's 290 ps; scan-input delay cells that do not drive the long net to the chain head; a setup repair after the hold repair at global route; then a clean rebuild.
-- The specification's margins on the last signed-off design: hold +4.3 ps at FF against +5, slew 308.6 ps at SS against 304 (`signoff/pending`).
-- The committed views in `views/` and their `[[rebuilt]]` comparison wait for the signed-off database of the new flow, and so do the release run and its record.
+- The closure is not done: no clean `make signoff` from a fresh clone has printed SIGNOFF PASS with the current flow. The second clean rebuild (`make signoff SIGNOFF_ARGS=--record` from a fresh clone of `eedb133`, 14 threads) reached its ECO stage in 4 h 12 min (synthesis to global route 1 h 20 min, detailed route 2 h 44 min with 0 markers, final report 12 min). On the extracted parasitics its route stage's own output read setup +28.3 ps, hold +5.7 ps, 38 pins over 304 ps and port registers within 63.3 ps of the mean; the first clean rebuild had read -30.1 ps, +6.8 ps, 43 pins (473.1 ps at worst) and 62.2 ps. The setup repair after hold repair and the scan-input delay cells beside their loads did what they were for (`runs/clean_rebuild.rst`).
+- The ECO stage's 16 LVT swaps met setup, hold and port skew but left 2 pins over 304 ps. Its route of the 2 changed nets walked the whole die, with every net's guides and again with the changed nets' guides alone (40% of the first pass in 16 min 37 s, 508 markers), so both runs were stopped, and the stage now ends after its swaps unless `ECO_ROUTE=1` (commit `3d0ee8c`). `make signoff` then redid the ECO stage and everything after it in the same clone and build folder, and sign-off failed on the one pin `place13380/A`: 333.7 ps at SS, at the far end of a net with 39 fF of wire from an LVT BUFx5 whose own output slew is 120 ps. The project's own checks ran on the same database afterwards by `make checks` (see the record), because `make signoff` stops when sign-off fails.
+- Next: the cause of that pin lies in the repair after global route, which reads the long net under 290 ps. A trial of a maximum wire length of 100 um there (`repair_design -max_wire_length`) put in 1,232 buffers on 1,133 nets, against 84 without it (`runs/clean_rebuild.rst`); its effect on timing and on the routed slews is not yet known. Then a clean rebuild from a fresh clone, started at the beginning of a session, since one takes about 4 h 40 min to sign-off.
+- The committed views in `views/`, their `[[rebuilt]]` comparison, the release run and its record wait for a signed-off database. The views of the current database (not signed off) give the clock insertion delays in `doc/integration.rst`.
 - The SRAMs have a typical timing view only, so paths through them are estimates.
 
 The block has one level, so its flat timing is its own timing and needs no separate flat run.
@@ -77,7 +78,7 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC for `func` and `shift`, in `build/views/` (`runs/views.rst`) |
 | `make views-commit` | Copies the LEF abstract and the three timing models into `views/` |
 | `make views-compare` | The timing models against the routed block at SS and FF |
-| `make signoff` | Rebuilds to GDS through the ECO stage, makes the views, runs the whole sign-off on the ECO variant and the project's own checks; `SIGNOFF_ARGS=--record` records its figures |
+| `make signoff` | Rebuilds to GDS through the ECO stage, makes the views, runs the whole sign-off on the ECO variant and then, if it does not fail, the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` records its figures |
 
 `build/` holds everything that is built. A clean checkout rebuilds from the repository and the installed tools. Every flow stage runs at 14 threads (`FLOW_THREADS` in the Makefile), because placement, the clock tree and routing give results that depend on the thread count; `NUM_CORES` (8 by default) sets only the jobs of the sign-off command and the checks. CI runs the flow through global placement at 8 threads.
 
