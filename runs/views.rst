@@ -227,3 +227,103 @@ Not done
 - The comparison covers the ``func`` mode only, the mode the models are
   written in. The ``shift`` SDC was read and checked, but no model of it
   exists.
+
+On the second clean rebuild
+---------------------------
+
+``make views`` (inside ``make signoff``) and then ``make views-compare`` ran on
+the ECO variant of the second clean rebuild (route stage of commit eedb133,
+ECO stage and later of commit 3d0ee8c; run record "Clean rebuild of the
+closure flow"), which is not signed off: its sign-off run failed on one
+pin's slew. Its views were therefore not committed either. The comparison,
+2026-12-21, 4 threads a session::
+
+    SS corner
+    
+    Port                 Figure                      Block    Model Difference  Block OCV  Model OCV
+    ==================== ======================== ======== ======== ========== ========== ==========
+    chain_drive[0]       clock to output, late       575.7    574.9       -0.8      604.5      603.6
+    chain_drive[0]       clock to output, early      546.7    569.8      +23.1      519.4      541.4
+    chain_drive[511]     clock to output, late       563.2    563.0       -0.2      591.4      591.1
+    chain_drive[511]     clock to output, early      536.2    559.3      +23.1      509.4      531.4
+    chain_drive[1023]    clock to output, late       566.9    566.4       -0.4      595.2      594.8
+    chain_drive[1023]    clock to output, early      542.8    563.0      +20.1      515.7      534.8
+    chain_return[0]      setup                      -150.2   -150.2       +0.0     -116.4     -150.2
+    chain_return[0]      hold                        232.7    232.7       +0.0      264.4      232.7
+    chain_return[512]    setup                      -223.6   -223.6       +0.0     -197.3     -223.6
+    chain_return[512]    hold                        277.8    277.8       +0.0      303.1      277.8
+    chain_return[1023]   setup                      -232.6   -232.6       +0.0     -205.6     -232.6
+    chain_return[1023]   hold                        286.7    286.7       +0.0      312.8      286.7
+    capture_req          clock to output, late       598.5    596.1       -2.4      628.4      625.9
+    capture_req          clock to output, early      565.5    583.9      +18.4      537.2      554.7
+    capture_ack          setup                      -149.3   -149.3       +0.0     -118.0     -149.3
+    capture_ack          hold                        203.0    203.0       +0.0      233.5      203.0
+    fabric_rx_data[0]    setup                       -16.6    -16.6       +0.0       -5.5      -16.6
+    fabric_rx_data[0]    hold                         70.4     70.4       +0.0       82.0       70.4
+    fabric_rx_valid      setup                       522.3    522.3       +0.0      560.3      522.3
+    fabric_rx_valid      hold                         -6.0     -6.0       +0.0        8.7       -6.0
+    fabric_tx_ready      setup                       620.1    620.1       +0.0      663.2      620.1
+    fabric_tx_ready      hold                         28.9     28.9       +0.0       42.0       28.9
+    fabric_rx_ready      clock to output, late       395.3    394.8       -0.5      415.0      414.5
+    fabric_rx_ready      clock to output, early      310.7    393.6      +82.8      295.2      373.9
+    fabric_tx_data[63]   clock to output, late       319.5    317.2       -2.3      335.5      333.1
+    fabric_tx_data[63]   clock to output, early      290.8    309.0      +18.2      276.3      293.5
+    fabric_tx_valid      clock to output, late       357.2    356.7       -0.5      375.1      374.6
+    fabric_tx_valid      clock to output, early      312.3    348.5      +36.2      296.7      331.1
+    scan_in[0]           setup                        32.3     32.3       +0.0       45.6       32.3
+    scan_in[0]           hold                         18.8     18.8       +0.0       32.3       18.8
+    scan_in[26]          setup                      -167.8   -167.8       +0.0     -136.8     -167.8
+    scan_in[26]          hold                        229.2    229.2       +0.0      260.7      229.2
+    scan_out[0]          clock to output, late       332.4    330.4       -1.9      349.0      347.0
+    scan_out[0]          clock to output, early      308.9    325.1      +16.2      293.5      308.9
+    scan_out[26]         clock to output, late       606.1    604.0       -2.1      636.4      634.2
+    scan_out[26]         clock to output, early      584.5    603.2      +18.7      555.3      573.0
+    ==================== ======================== ======== ======== ========== ========== ==========
+    
+    FF corner
+    
+    Port                 Figure                      Block    Model Difference  Block OCV  Model OCV
+    ==================== ======================== ======== ======== ========== ========== ==========
+    chain_drive[0]       clock to output, late       308.2    307.4       -0.8      323.6      322.8
+    chain_drive[0]       clock to output, early      296.1    306.7      +10.6      281.3      291.4
+    chain_drive[511]     clock to output, late       298.5    298.3       -0.2      313.4      313.2
+    chain_drive[511]     clock to output, early      286.7    297.7      +11.0      272.4      282.9
+    chain_drive[1023]    clock to output, late       296.6    296.2       -0.4      311.4      311.0
+    chain_drive[1023]    clock to output, early      285.9    295.4       +9.5      271.6      280.6
+    chain_return[0]      setup                      -114.4   -114.4       +0.0      -96.8     -114.4
+    chain_return[0]      hold                        145.9    145.9       +0.0      163.1      145.9
+    chain_return[512]    setup                      -141.4   -141.4       +0.0     -127.5     -141.4
+    chain_return[512]    hold                        163.3    163.3       +0.0      177.5      163.3
+    chain_return[1023]   setup                      -149.5   -149.5       +0.0     -135.1     -149.5
+    chain_return[1023]   hold                        171.7    171.7       +0.0      186.3      171.7
+    capture_req          clock to output, late       323.1    320.5       -2.6      339.2      336.5
+    capture_req          clock to output, early      310.0    318.4       +8.5      294.5      302.5
+    capture_ack          setup                      -108.7   -108.7       +0.0      -92.0     -108.7
+    capture_ack          hold                        134.9    134.9       +0.0      151.3      134.9
+    fabric_rx_data[0]    setup                       -13.7    -13.7       +0.0       -7.6      -13.7
+    fabric_rx_data[0]    hold                         39.3     39.3       +0.0       45.7       39.3
+    fabric_rx_valid      setup                       256.9    256.9       +0.0      276.1      256.9
+    fabric_rx_valid      hold                          2.3      2.3       +0.0       10.0        2.3
+    fabric_tx_ready      setup                       306.3    306.3       +0.0      328.0      306.3
+    fabric_tx_ready      hold                         21.5     21.5       +0.0       28.2       21.5
+    fabric_rx_ready      clock to output, late       199.0    198.5       -0.5      208.9      208.4
+    fabric_rx_ready      clock to output, early      158.5    197.7      +39.2      150.6      187.8
+    fabric_tx_data[63]   clock to output, late       160.8    158.9       -1.9      168.9      166.8
+    fabric_tx_data[63]   clock to output, early      150.8    157.9       +7.1      143.3      150.0
+    fabric_tx_valid      clock to output, late       179.5    179.0       -0.5      188.5      187.9
+    fabric_tx_valid      clock to output, early      159.2    177.7      +18.5      151.2      168.8
+    scan_in[0]           setup                         4.0      4.0       +0.0       10.9        4.0
+    scan_in[0]           hold                         19.5     19.5       +0.0       26.5       19.5
+    scan_in[26]          setup                      -112.8   -112.8       +0.0      -96.5     -112.8
+    scan_in[26]          hold                        144.0    144.0       +0.0      160.7      144.0
+    scan_out[0]          clock to output, late       168.9    167.2       -1.7      177.3      175.6
+    scan_out[0]          clock to output, early      158.9    165.5       +6.7      150.9      157.2
+    scan_out[26]         clock to output, late       320.1    318.4       -1.8      336.1      334.3
+    scan_out[26]         clock to output, early      309.7    317.8       +8.1      294.2      301.9
+    ==================== ======================== ======== ======== ========== ========== ==========
+    
+    views_compare_table: PASS, every late clock-to-output, setup and hold figure within 4 ps
+
+The early clock-to-output differences have the cause given above (the
+model writes one arc per output and edge, with the late arrival); every
+late clock-to-output, setup and hold figure is within 4 ps.
