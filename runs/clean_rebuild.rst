@@ -368,3 +368,29 @@ chains shifted 128 bits from its scan input to its scan output (7,894 scan
 flops; chains 0 and 1 of 306 and 305 flops on ``fabric_clk``, the others of
 291 or 292 on ``core_clk``), utilization 52.4%, the 2,050 north pins in the
 order of the pin order file, and every signal shape on M7 or below.
+
+Trial: a maximum wire length in the repair after global route
+-------------------------------------------------------------
+
+The pin that fails is at the far end of about 140 um of wire, which the
+global-route estimate read under the flow's 290 ps. A trial ran the global
+route stage again from this rebuild's clock tree database (variant ``wl``,
+4 threads, beside the sign-off run, 1 h 16 min 19 s) with each of the
+stage's two ``repair_design`` calls given ``-max_wire_length 100`` (um),
+from a copy of the scripts; nothing of it is committed as a flow change.
+
+==============================  ======================  ======================
+Figure (global-route estimate)  Committed flow          Trial, 100 um
+==============================  ======================  ======================
+Buffers, first electrical       84 on 45 nets           1,232 on 1,133 nets
+repair
+Buffers, second electrical      2 on 1 net              350 on 347 nets
+repair
+Scan-input delay cells          18                      16
+After the repair                setup +47.8, hold       setup +38.1, hold
+                                +16.6 ps                +12.3 ps
+==============================  ======================  ======================
+
+The trial's database was not routed, so whether the limit removes the
+routed slew miss, and what its 1,500 more buffers cost in setup, hold and
+route, is not known. It is the next step before a clean rebuild.

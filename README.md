@@ -53,7 +53,7 @@ Open:
 
 - The closure is not done: no clean `make signoff` from a fresh clone has printed SIGNOFF PASS with the current flow. The second clean rebuild (`make signoff SIGNOFF_ARGS=--record` from a fresh clone of `eedb133`, 14 threads) reached its ECO stage in 4 h 12 min (synthesis to global route 1 h 20 min, detailed route 2 h 44 min with 0 markers, final report 12 min). On the extracted parasitics its route stage's own output read setup +28.3 ps, hold +5.7 ps, 38 pins over 304 ps and port registers within 63.3 ps of the mean; the first clean rebuild had read -30.1 ps, +6.8 ps, 43 pins (473.1 ps at worst) and 62.2 ps. The setup repair after hold repair and the scan-input delay cells beside their loads did what they were for (`runs/clean_rebuild.rst`).
 - The ECO stage's 16 LVT swaps met setup, hold and port skew but left 2 pins over 304 ps. Its route of the 2 changed nets walked the whole die, with every net's guides and again with the changed nets' guides alone (40% of the first pass in 16 min 37 s, 508 markers), so both runs were stopped, and the stage now ends after its swaps unless `ECO_ROUTE=1` (commit `3d0ee8c`). `make signoff` then redid the ECO stage and everything after it in the same clone and build folder, and sign-off failed on the one pin `place13380/A`: 333.7 ps at SS, at the far end of a net with 39 fF of wire from an LVT BUFx5 whose own output slew is 120 ps. The project's own checks ran on the same database afterwards by `make checks` (see the record), because `make signoff` stops when sign-off fails.
-- Next: the cause of that pin lies in the repair after global route, which reads the long net under 290 ps. A trial of a maximum wire length of 100 um there (`repair_design -max_wire_length`) put in 1,232 buffers on 1,133 nets, against 84 without it (`runs/clean_rebuild.rst`); its effect on timing and on the routed slews is not yet known. Then a clean rebuild from a fresh clone, started at the beginning of a session, since one takes about 4 h 40 min to sign-off.
+- Next: the cause of that pin lies in the repair after global route, which reads the long net under 290 ps. A trial of a maximum wire length of 100 um there (`repair_design -max_wire_length`, not committed) put in 1,232 and 350 buffers in the two electrical repairs, against 84 and 2, and left setup +38.1 ps and hold +12.3 ps on the global-route estimate (+47.8 and +16.6 without it; `runs/clean_rebuild.rst`); it was not routed, so its effect on the routed slews is not known. Then a clean rebuild from a fresh clone, started at the beginning of a session, since one takes about 4 h 40 min to sign-off.
 - The committed views in `views/`, their `[[rebuilt]]` comparison, the release run and its record wait for a signed-off database. The views of the current database (not signed off) give the clock insertion delays in `doc/integration.rst`.
 - The SRAMs have a typical timing view only, so paths through them are estimates.
 
