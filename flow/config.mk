@@ -78,6 +78,9 @@ export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 export GRT_SETUP_MARGIN = 60
 export GRT_HOLD_MARGIN = 20
 export GRT_SCAN_HOLD_MARGIN = 65
+# Nets longer than this (um) are split by the electrical repairs after
+# global route, whose estimates read a long wire's far-end slew low.
+export GRT_MAX_WIRE_LENGTH = 100
 
 # Fill and final report
 # Plain RVT fillers only, because decaps placed after routing can break the

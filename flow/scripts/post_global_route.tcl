@@ -8,11 +8,22 @@
 # GRT_HOLD_MARGIN) cover the measured step from these estimates to the
 # extracted parasitics of the routed design: runs/closure.rst gives the
 # figures.
+#
+# Each electrical repair here also splits any net longer than
+# GRT_MAX_WIRE_LENGTH (um). These estimates read the slew at the far end of
+# a long wire low: in the second clean rebuild (runs/clean_rebuild.rst) the
+# one pin that failed sign-off sat behind about 140 um of wire (39 fF) and
+# read 333.7 ps at SS against the limit of 320, where this stage had read
+# it under the flow SDC's 290 ps.
 
 source flow/scripts/scan_common.tcl
 source flow/scripts/repair_common.tcl
 
 set block [ord::get_db_block]
+
+proc grt_repair_design {} {
+    repair_design -verbose -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
+}
 
 proc grt_legalize {} {
     global_route -start_incremental
@@ -32,7 +43,7 @@ report_check_types -violators -max_slew -max_capacitance -max_fanout
 # the sign-off limits. A repair buffer that comes out as a delay cell becomes
 # BUFx2 of the same Vt.
 set masters [instance_masters $block]
-repair_design_helper
+grt_repair_design
 strengthen_repair_buffers $block $masters
 grt_legalize
 
@@ -147,8 +158,22 @@ if {$scan_delays} {
 
 # Electrical once more, since hold buffers add loads
 set masters [instance_masters $block]
-repair_design_helper
+grt_repair_design
 strengthen_repair_buffers $block $masters
+grt_legalize
+
+# Hold once more, since the buffers of that repair shorten wires: in a trial
+# of the wire length limit from the second clean rebuild's clock tree, this
+# last electrical repair put 350 buffers on 347 nets and left hold at
+# +12.3 ps (an SRAM data input) against the 20 ps that the hold repair had
+# reached. No setup repair follows, so a hold buffer may not leave setup
+# under the placement's margin (SETUP_SLACK_MARGIN).
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
+    */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) \
+    -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 20 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+buffer_bare_ports grt_port_last
 grt_legalize
 
 utl::info FLW 801 "After repair after global route:"
