@@ -40,9 +40,16 @@ proc eco_lvt_master {inst} {
 
 # Setup: the output cells of the worst path, from its end backwards, become
 # LVT one at a time; a swap stays when setup improves and hold stays at
-# hold_floor or more. Returns the number of cells swapped.
+# hold_floor or more, or, where hold starts under hold_floor, at its
+# starting figure or more. Returns the number of cells swapped.
+#
+# The floor follows the starting hold because a fixed floor over a design
+# that starts under it refuses every swap: the third clean rebuild
+# (runs/clean_rebuild.rst) came out of routing with setup -1.7 ps and hold
+# +1.7 ps, and the stage kept no setup or port skew swap at all.
 proc eco_swap_setup {target hold_floor} {
     set swapped 0
+    set hold_floor [expr {min($hold_floor, [eco_worst min])}]
     for {set round 0} {$round < 40 && [eco_worst max] < $target} {incr round} {
         set now [eco_worst max]
         set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
@@ -117,10 +124,13 @@ proc eco_port_spread {registers} {
 
 # Port skew: the clock drivers of the register furthest from the mean, the
 # leaf driver and up to three cells above it, become LVT one at a time while
-# the spread falls and setup and hold stay at their floors. Returns the
-# number of cells swapped.
+# the spread falls and setup and hold stay at their floors (each floor, as
+# in eco_swap_setup, no higher than the starting figure). Returns the number
+# of cells swapped.
 proc eco_swap_port_skew {registers limit setup_floor hold_floor} {
     set swapped 0
+    set setup_floor [expr {min($setup_floor, [eco_worst max])}]
+    set hold_floor [expr {min($hold_floor, [eco_worst min])}]
     for {set round 0} {$round < 12} {incr round} {
         set deviations [port_register_deviations $registers]
         set order [lsort -real -decreasing -stride 2 -index {1 1} $deviations]
