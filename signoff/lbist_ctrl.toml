@@ -191,3 +191,14 @@ reason = "FIFO reset request and acknowledge, held until answered, each through 
 scheme = "qualified"
 from = ["*storage*"]
 reason = "FIFO words, read through the read pointer's mux only after the covering write pointer has crossed"
+
+# Hand-off views: the committed LEF abstract and timing models (make
+# views-commit) equal the ones that make views has just built from the
+# signed-off database.
+[[rebuilt]]
+committed = "views/lbist_ctrl.lef"
+built = "$build/views/lbist_ctrl.lef"
+
+[[rebuilt]]
+committed = "views/lbist_ctrl_*.lib"
+built = "$build/views/lbist_ctrl_*.lib"
