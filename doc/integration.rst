@@ -7,13 +7,15 @@ packets, registers and reset behaviour are in *Interface of lbist_ctrl*, and
 the reasons behind the floorplan and the budgets are in *Specification of
 lbist_ctrl*.
 
-Figures marked *stand-in* below were measured on a database that has not
-signed off: the ECO variant of the second clean rebuild (route stage of
-commit eedb133, ECO stage and later of commit 3d0ee8c), whose sign-off run
-failed on one pin's slew (run record "Clean rebuild of the closure flow",
-section "Second clean rebuild"). They are replaced by the figures of
-``make views`` and ``make views-compare`` on the final database that signs
-off.
+Figures marked *stand-in* below were measured on the ECO variant of the
+second clean rebuild (route stage of commit eedb133, ECO stage and later of
+commit 3d0ee8c), whose sign-off run failed on one pin's slew (run record
+"Clean rebuild of the closure flow", section "Second clean rebuild"). The
+database that signed off is the third clean rebuild's (same record,
+section "Third clean rebuild"); its views are the committed ones, but its
+figures have not yet replaced the stand-ins here. Its sign-off run read
+hold +1.7 ps at FF and port skew 47.2 ps at SS, against the stand-ins'
++5.7 ps and 44.4 ps below.
 
 Hand-off views
 --------------

@@ -394,3 +394,232 @@ After the repair                setup +47.8, hold       setup +38.1, hold
 The trial's database was not routed, so whether the limit removes the
 routed slew miss, and what its 1,500 more buffers cost in setup, hold and
 route, is not known. It is the next step before a clean rebuild.
+
+Third clean rebuild (commit e5d3817)
+====================================
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit e5d3817
+with an empty build link, started 2026-12-21 17:23:40 UTC, every flow stage
+at 14 threads (``FLOW_THREADS``), the sign-off command and the checks at 8
+jobs. Beside it ran, on other cores, a test of the new last hold repair on
+the trial database (below, during synthesis and placement) and CI on the
+same commit (during global route, ``CI EXIT 0``); nothing ran beside the
+detailed route.
+
+The flow change against the second rebuild is in the repair after global
+route (``flow/scripts/post_global_route.tcl``): both electrical repairs
+split any net longer than ``GRT_MAX_WIRE_LENGTH`` (100 um), and hold is
+repaired once more after the last of them, with no hold buffer allowed to
+leave setup under ``SETUP_SLACK_MARGIN`` (30 ps).
+
+Test of the last hold repair before the run
+-------------------------------------------
+
+The new last step (hold repair, bare ports, legalization) was run alone on
+the database of the 100 um trial (variant ``wl``, above) from a copy of the
+scripts, after a new full global route of that database, at 2 threads.
+It inserted 80 hold buffers and took hold from -27.9 ps to +16.6 ps with
+setup unchanged at -14.1 ps. The full global route of the loaded database
+read setup and hold far from the stage's own incremental figures on the
+same placement (+38.1 and +12.3 ps); that difference was not looked into,
+since the test was for the step's commands and its effect on setup.
+
+Global route
+------------
+
+The repair after global route, from its log ``5_1_grt.log``. Up to the end
+of the first hold repair the figures equal the trial's to the buffer, so
+the 14 threads of this run and the 4 of the trial gave the same result.
+
+==============================  ======================  ======================
+Figure (global-route estimate)  Second rebuild,         This rebuild, e5d3817
+                                eedb133
+==============================  ======================  ======================
+Before the repair               setup -48.7, hold       setup -48.7, hold
+                                -66.5 ps                -66.5 ps
+Buffers, first electrical       84 on 45 nets           1,232 on 1,133 nets
+repair
+Hold buffers, first repair      31                      38
+Scan-input delay cells          18                      16
+Buffers, last electrical        2 on 1 net              350 on 347 nets
+repair
+Hold buffers, last repair       (no such step)          12 (+12.3 to +20.0 ps)
+After the repair                setup +47.8, hold       setup +38.1, hold
+                                +16.6 ps                +19.9 ps
+Stage wall time                 49 min 42 s             1 h 9 min 54 s
+==============================  ======================  ======================
+
+The global route had no overflow, and the cell area of the final report
+(SRAMs' Liberty area included) is 25,172.5 um2 against 24,791.7 um2 in the
+second rebuild. Synthesis to the clock tree took 23 min 7 s by the stage
+logs (second rebuild 21 min), with the test of the last hold step beside
+it.
+
+The repair's last hold step did what it was for: the last electrical
+repair left hold at +12.3 ps (``mask_bank[0]`` data input ``wd_in[84]``,
+as in the trial), and 12 hold buffers brought it to +20.0 ps with setup
+unchanged. The worst setup path after the repair is again the log read
+path (``u_packet_engine.log_select[0]`` to
+``u_signature_compare.log_word[5]``), +38.1 ps.
+
+Detailed route and the route stage's output
+-------------------------------------------
+
+The route stage took 2 h 2 min 20 s (second rebuild 2 h 43 min 52 s with
+trials beside it, first rebuild 2 h 17 min 39 s) and ended with 0 markers
+in five passes (15,258, 1,812, 1,047, 17, 0), at 29.8 GB at most. The
+final report of the base variant (extracted parasitics, one SPEF for each
+corner) and the ECO stage's own first figures on the same parasitics::
+
+    [INFO FLW-0970] Worst setup slack at the slow corner: -1.7 ps
+    [INFO FLW-0970] Worst hold slack at the slow corner: 8.8 ps
+    [INFO FLW-0970] Worst setup slack at the fast corner: 348.4 ps
+    [INFO FLW-0970] Worst hold slack at the fast corner: 1.7 ps
+    [INFO FLW-0720] Before: setup -1.7 ps, hold 1.7 ps, 29 pins over 304.0 ps, port registers within 63.2 ps
+
+==============================  ======================  ======================
+Class (route stage output)      Second rebuild,         This rebuild, e5d3817
+                                eedb133
+==============================  ======================  ======================
+Setup at SS                     +28.3 ps                -1.7 ps
+Hold at FF                      +5.7 ps                 +1.7 ps
+Pins over 304 ps                38                      29
+Port registers from the mean    63.3 ps                 63.2 ps
+==============================  ======================  ======================
+
+Both timing figures moved the wrong way. Setup: the log read path, which
+the global route read at +38.1 ps, came out at -1.7 ps, a step of 40 ps
+(19.5 ps in the second rebuild, 44 ps in the second routed design). Hold:
+the same endpoint as in the second rebuild (``segment[3]`` mask bit 15 of
+group 6 to the scan input of ``u_seed_queue`` group 7 tail bit 13), +1.7 ps
+at FF against +5.7 ps, where the global route had read every hold path at
++19.9 ps or more. The test of the last hold step above gives a lead: a
+new full global route of the trial's placement read setup -14.1 ps where
+the stage's own incremental routes had read +38.1 ps, so the estimate
+after the stage's several incremental routes (now with 1,600 more
+buffers) is the likely place where the step hides; that was not measured
+on this run.
+
+ECO stage: a floor that refused every swap, and its fix
+-------------------------------------------------------
+
+The run's own ECO stage (commit e5d3817) swapped the drivers of the 5 nets
+over 304 ps (all 29 pins then under it) but kept no setup or port skew
+swap, and logged::
+
+    [WARNING FLW-0716] Port skew: no swap brings in segment\[2\].u_segment.group\[1\].mask_bits\[7\]$_DFF_P_ (63.2 ps)
+    [INFO FLW-0721] After 5 swaps to LVT: setup -1.7 ps, hold 1.7 ps, 0 pins over 304.0 ps, port registers within 63.2 ps
+    [INFO FLW-0722] Left after the swaps: setup, hold, port skew
+
+The cause was in the swaps themselves (``flow/scripts/eco_swaps.tcl``): a
+setup or port skew swap was kept only while the worst hold slack of the
+whole block stayed at 5 ps or more, and this design started the stage at
++1.7 ps, so every swap was undone whatever it did to hold. Sign-off would
+have failed on setup and on port skew (limit 55.6 ps). The run was stopped
+in the ECO variant's final report at 21:20 UTC, 3 h 57 min after its
+start, and the floors were changed to the lower of the fixed floor and the
+starting figure (commit 0df5a03): a swap may still not make hold or setup
+worse than where the stage found them.
+
+``make signoff SIGNOFF_ARGS=--record`` was then started again in the same
+clone after pulling commit 0df5a03, on the same build folder (21:21 UTC),
+so that make redid the base GDS, the ECO stage and everything after it.
+The ECO stage's figures (``6_eco.log``)::
+
+    [INFO FLW-0720] Before: setup -1.7 ps, hold 1.7 ps, 29 pins over 304.0 ps, port registers within 63.2 ps
+    [INFO FLW-0721] After 22 swaps to LVT: setup 39.4 ps, hold 1.7 ps, 0 pins over 304.0 ps, port registers within 47.2 ps
+    [INFO FLW-0722] Left after the swaps: hold, port skew
+    [WARNING FLW-0727] No route (ECO_ROUTE=0): after 22 swaps to LVT, hold, port skew stays for sign-off to judge
+
+The 22 swaps: 5 for setup (the launch register ``log_select[0]`` and four
+buffers of the core clock's register tree above it, among them two BUFx12
+near its root, -1.7 to +39.4 ps), 5 slew drivers (three MISR bits, two
+PRPG bits), and 12 clock cells of the port registers (gated-clock buffers
+of mask groups 1 and 4 of segment 2 and of MISR 5, their clock gate, two
+port-skew buffers of the tree stage), 63.2 to 47.2 ps. The setup swaps at
+the root of the register tree moved the port registers' spread from 63.2
+to 72.8 ps before the port skew swaps brought it down; the setup swaps do
+not watch the spread, which is a weakness of the stage.
+
+The Vt stage (``6_eco_vt.log``) read the flow SDC's 290 ps limit, swapped
+the drivers of the 16 nets over 275.5 ps to LVT with setup and hold
+unchanged (+39.4 and +1.7 ps), and found no cell on the capture clock path
+of the worst hold endpoint whose swap raised hold::
+
+    [WARNING FLW-0812] No swap on the capture clock path of u_seed_queue.group[7].tail_bits[13]$_DFF_P_/SI raises hold (1.7 ps)
+    [WARNING FLW-0811] Hold stays at 1.7 ps, under the margin of 5 ps
+
+First sign-off of the ECO variant: a stale pending row
+------------------------------------------------------
+
+The sign-off run of that ``make signoff`` (commit 0df5a03, from 22:03 UTC)
+printed, for the electrical check::
+
+    FAIL  electrical   13 of 14 items passed, 452 s
+            fail pending/slew/*/SS: nothing fails under the pending row lbist_ctrl:electrical:slew/*/SS: remove the row
+
+Every slew, capacitance and fanout item passed (worst slew 275.5 ps at SS on
+``_39790_/A``, 218.1 ps at TT and 217.7 ps at FF, against 320); the one
+failing item was the pending row of the second rebuild's slew miss, which
+no longer failed. Every other check that had finished by then passed (size,
+structure, crossings, design, equivalence, placement, bench, coverage,
+grid, LVS, parasitics, slack, corners, power, macros, gate-level
+simulation). The run was stopped at 22:21 UTC, since its verdict could only
+be SIGNOFF FAIL and ``make signoff`` would then skip the own checks.
+Commit c0a809c removed the slew rows from ``signoff/pending``, added the
+hold margin row, and committed the views of this database with their
+``[[rebuilt]]`` entries; ``make signoff SIGNOFF_ARGS=--record`` was started
+again in the same clone and build folder at 22:21 UTC, so that make redid
+only the views and the sign-off.
+
+Sign-off of commit c0a809c
+--------------------------
+
+The ``make signoff SIGNOFF_ARGS=--record`` started at 22:21 UTC made the
+views again and ran the whole sign-off (8 jobs, 22:30 to about 23:00 UTC),
+then the own checks, and ended at 23:01:49 UTC with exit status 0::
+
+    SIGNOFF PASS lbist_ctrl: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    checks: PASS
+
+``lock`` is not applicable because the clone lies outside the project's
+folder, where sign-off finds no locked limits to compare; the locked
+limits are judged in the project's own folder. The figures (the run's
+``report.json``; ``runs/signoff.csv`` was written by it):
+
+==============================  ==========================================
+Item                            Figure
+==============================  ==========================================
+Setup at SS                     +39.4 ps (``log_select[1]`` to
+                                ``log_word[1]``)
+Hold at FF, TT, SS              +1.7, +4.3, +7.0 ps
+Port skew at SS, TT, FF         47.2, 36.6, 29.8 ps (limit 55.6)
+Clock pin slew at TT            41.6 ps (limit 60)
+Worst slew at SS, TT, FF        275.5, 218.1, 217.7 ps (limit 320)
+Static drop, VDD and VSS        1.14% and 1.23% (limit 3%)
+Power at TT                     104.9 mW
+Routing                         0 violations, 0 opens, 0 shorts of 46,435
+                                nets
+Views                           ``rebuilt`` 4 of 4 equal
+==============================  ==========================================
+
+The own checks on the same netlist and database: no SLVT instance among
+754,159 standard cells, RVT share 97.4% (42,645 of 43,764 logic cells),
+the four-state reset simulation and every one of the 27 chains shifting
+128 bits passed, utilization 53.2%, the 2,050 north pins in the order of
+the pin order file, and every signal shape on M7 or below.
+
+Against the specification's margins, setup (+39.4 ps against +20) and
+slew (275.5 ps against 304) meet theirs, and hold (+1.7 ps at FF against
++5) does not; it stands in ``signoff/pending``.
+
+What this run is and is not
+---------------------------
+
+The route stage ran once, from a fresh clone, with nothing edited in
+between. The ECO stage ran again after one commit (0df5a03) and the
+sign-off ran again after another (c0a809c), both in the same clone and
+build folder. So this is a signed-off database rebuilt from committed
+files, but not the single clean ``make signoff`` that the closure asks
+for: a fresh clone of c0a809c or later has not run. Its expected length,
+from this run's stage times, is about 5 h 10 min at 14 threads.

@@ -51,6 +51,14 @@ Second clean        ECO stage, after    +28.3     n/a  +5.7 ps     n/a       n/a
 rebuild, 3d0ee8c    16 swaps, no route
 Second clean        sign-off            +28.3     0    +5.7 ps     0         0       6,442 um2
 rebuild, 3d0ee8c
+Third clean         global route        +38.1     0    +19.9 ps    0         n/a     n/a
+rebuild, e5d3817
+Third clean         final report        -1.7      n/a  +1.7 ps     0         0       25,173 um2
+rebuild, e5d3817
+Third clean         ECO stage, after    +39.4     n/a  +1.7 ps     n/a       n/a     n/a
+rebuild, 0df5a03    22 swaps
+Third clean         sign-off            +39.4     0    +1.7 ps     0         0       n/a
+rebuild, c0a809c
 ==================  ==================  ========  ===  ==========  ========  ======  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF

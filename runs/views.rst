@@ -327,3 +327,111 @@ pin's slew. Its views were therefore not committed either. The comparison,
 The early clock-to-output differences have the cause given above (the
 model writes one arc per output and edge, with the late arrival); every
 late clock-to-output, setup and hold figure is within 4 ps.
+
+Committed views: the third clean rebuild
+----------------------------------------
+
+``views/`` holds the LEF abstract and the three timing models that
+``make views`` built from the ECO variant of the third clean rebuild
+(``runs/clean_rebuild.rst``, section "Third clean rebuild": route stage of
+commit e5d3817, ECO stage and later of commit 0df5a03), copied by
+``make views-commit`` and committed in c0a809c. Each names its generator
+in its first line. ``signoff/lbist_ctrl.toml`` lists them under
+``[[rebuilt]]``, so every whole sign-off run compares them with the views
+that ``make signoff`` has just built. In the sign-off run of c0a809c on
+that database, whose ``make signoff`` had made the views once more, the
+check printed::
+
+    PASS  rebuilt      4 of 4 items passed, 6 s
+
+``make views-compare`` on the same database (with the views in a folder
+of their own, beside that sign-off run, 22:33 to 22:41 UTC) printed the
+table below. As on the second clean rebuild, every late clock-to-output,
+setup and hold figure of the model is within 4 ps of the block's, and the
+early clock-to-output differences have the cause given above::
+
+    SS corner
+
+    Port                 Figure                      Block    Model Difference  Block OCV  Model OCV
+    ==================== ======================== ======== ======== ========== ========== ==========
+    chain_drive[0]       clock to output, late       577.8    577.0       -0.8      606.7      605.8
+    chain_drive[0]       clock to output, early      549.0    572.1      +23.1      521.5      543.5
+    chain_drive[511]     clock to output, late       568.3    568.0       -0.2      596.7      596.5
+    chain_drive[511]     clock to output, early      541.4    564.4      +23.1      514.3      536.2
+    chain_drive[1023]    clock to output, late       567.6    567.2       -0.4      596.0      595.5
+    chain_drive[1023]    clock to output, early      543.5    563.7      +20.2      516.4      535.5
+    chain_return[0]      setup                      -134.1   -134.1       +0.0     -101.1     -134.1
+    chain_return[0]      hold                        216.1    216.1       +0.0      247.0      216.1
+    chain_return[512]    setup                      -216.5   -216.5       +0.0     -190.6     -216.5
+    chain_return[512]    hold                        270.6    270.6       +0.0      295.6      270.6
+    chain_return[1023]   setup                      -223.3   -223.3       +0.0     -196.8     -223.3
+    chain_return[1023]   hold                        277.7    277.7       +0.0      303.3      277.7
+    capture_req          clock to output, late       590.8    588.2       -2.6      620.3      617.6
+    capture_req          clock to output, early      557.7    575.8      +18.2      529.8      547.0
+    capture_ack          setup                      -145.2   -145.2       +0.0     -114.4     -145.2
+    capture_ack          hold                        199.4    199.4       +0.0      229.3      199.4
+    fabric_rx_data[0]    setup                       -15.4    -15.4       +0.0       -4.4      -15.4
+    fabric_rx_data[0]    hold                         70.5     70.5       +0.0       81.9       70.5
+    fabric_rx_valid      setup                       522.9    522.9       +0.0      560.8      522.9
+    fabric_rx_valid      hold                         -6.2     -6.2       +0.0        8.3       -6.2
+    fabric_tx_ready      setup                       626.4    626.4       +0.0      669.7      626.4
+    fabric_tx_ready      hold                         26.5     26.5       +0.0       39.6       26.5
+    fabric_rx_ready      clock to output, late       394.9    394.4       -0.5      414.6      414.1
+    fabric_rx_ready      clock to output, early      309.9    393.2      +83.3      294.4      373.6
+    fabric_tx_data[63]   clock to output, late       318.1    315.7       -2.3      333.9      331.5
+    fabric_tx_data[63]   clock to output, early      289.1    307.5      +18.3      274.7      292.1
+    fabric_tx_valid      clock to output, late       356.4    355.9       -0.5      374.3      373.7
+    fabric_tx_valid      clock to output, early      311.5    347.7      +36.2      295.9      330.3
+    scan_in[0]           setup                        49.8     49.8       +0.0       63.8       49.8
+    scan_in[0]           hold                          1.6      1.6       +0.0       15.9        1.6
+    scan_in[26]          setup                      -174.3   -174.3       +0.0     -143.9     -174.3
+    scan_in[26]          hold                        236.1    236.1       +0.0      265.7      236.1
+    scan_out[0]          clock to output, late       331.8    329.9       -1.9      348.4      346.4
+    scan_out[0]          clock to output, early      308.4    324.6      +16.2      293.0      308.4
+    scan_out[26]         clock to output, late       600.3    598.2       -2.1      630.3      628.1
+    scan_out[26]         clock to output, early      578.8    597.6      +18.8      549.9      567.7
+    ==================== ======================== ======== ======== ========== ========== ==========
+
+    FF corner
+
+    Port                 Figure                      Block    Model Difference  Block OCV  Model OCV
+    ==================== ======================== ======== ======== ========== ========== ==========
+    chain_drive[0]       clock to output, late       310.2    309.4       -0.8      325.7      324.9
+    chain_drive[0]       clock to output, early      298.1    308.7      +10.6      283.1      293.2
+    chain_drive[511]     clock to output, late       302.3    302.1       -0.2      317.4      317.2
+    chain_drive[511]     clock to output, early      290.3    301.5      +11.2      275.8      286.4
+    chain_drive[1023]    clock to output, late       297.8    297.4       -0.4      312.7      312.2
+    chain_drive[1023]    clock to output, early      287.2    296.6       +9.4      272.8      281.8
+    chain_return[0]      setup                      -110.2   -110.2       +0.0      -92.8     -110.2
+    chain_return[0]      hold                        141.6    141.6       +0.0      158.5      141.6
+    chain_return[512]    setup                      -139.6   -139.6       +0.0     -125.7     -139.6
+    chain_return[512]    hold                        161.3    161.3       +0.0      175.5      161.3
+    chain_return[1023]   setup                      -146.4   -146.4       +0.0     -132.1     -146.4
+    chain_return[1023]   hold                        168.4    168.4       +0.0      182.8      168.4
+    capture_req          clock to output, late       320.6    317.8       -2.8      336.7      333.7
+    capture_req          clock to output, early      307.6    315.8       +8.2      292.2      300.0
+    capture_ack          setup                      -107.7   -107.7       +0.0      -91.3     -107.7
+    capture_ack          hold                        133.9    133.9       +0.0      150.1      133.9
+    fabric_rx_data[0]    setup                       -13.5    -13.5       +0.0       -7.5      -13.5
+    fabric_rx_data[0]    hold                         39.6     39.6       +0.0       45.9       39.6
+    fabric_rx_valid      setup                       258.8    258.8       +0.0      278.0      258.8
+    fabric_rx_valid      hold                          1.8      1.8       +0.0        9.5        1.8
+    fabric_tx_ready      setup                       310.4    310.4       +0.0      332.3      310.4
+    fabric_tx_ready      hold                         20.4     20.4       +0.0       27.1       20.4
+    fabric_rx_ready      clock to output, late       198.7    198.2       -0.5      208.6      208.1
+    fabric_rx_ready      clock to output, early      158.1    197.4      +39.3      150.2      187.6
+    fabric_tx_data[63]   clock to output, late       159.9    158.0       -1.9      167.9      165.9
+    fabric_tx_data[63]   clock to output, early      150.0    157.1       +7.1      142.5      149.2
+    fabric_tx_valid      clock to output, late       179.1    178.6       -0.5      188.0      187.5
+    fabric_tx_valid      clock to output, early      158.8    177.2      +18.5      150.8      168.4
+    scan_in[0]           setup                        20.8     20.8       +0.0       28.5       20.8
+    scan_in[0]           hold                          3.1      3.1       +0.0       10.9        3.1
+    scan_in[26]          setup                      -115.8   -115.8       +0.0      -99.7     -115.8
+    scan_in[26]          hold                        146.8    146.8       +0.0      163.2      146.8
+    scan_out[0]          clock to output, late       168.6    166.9       -1.7      177.0      175.2
+    scan_out[0]          clock to output, early      158.6    165.2       +6.7      150.6      157.0
+    scan_out[26]         clock to output, late       317.2    315.5       -1.7      333.1      331.3
+    scan_out[26]         clock to output, early      306.8    314.9       +8.2      291.4      299.2
+    ==================== ======================== ======== ======== ========== ========== ==========
+
+    views_compare_table: PASS, every late clock-to-output, setup and hold figure within 4 ps
