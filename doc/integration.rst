@@ -7,15 +7,16 @@ packets, registers and reset behaviour are in *Interface of lbist_ctrl*, and
 the reasons behind the floorplan and the budgets are in *Specification of
 lbist_ctrl*.
 
-Figures marked *stand-in* below were measured on the ECO variant of the
-second clean rebuild (route stage of commit eedb133, ECO stage and later of
-commit 3d0ee8c), whose sign-off run failed on one pin's slew (run record
-"Clean rebuild of the closure flow", section "Second clean rebuild"). The
-database that signed off is the third clean rebuild's (same record,
-section "Third clean rebuild"); its views are the committed ones, but its
-figures have not yet replaced the stand-ins here. Its sign-off run read
-hold +1.7 ps at FF and port skew 47.2 ps at SS, against the stand-ins'
-+5.7 ps and 44.4 ps below.
+The figures below were measured on the ECO variant of the third clean
+rebuild (route stage of commit e5d3817, ECO stage and later of commit
+0df5a03), whose sign-off run of commit c0a809c printed SIGNOFF PASS (run
+record "Clean rebuild of the closure flow", section "Third clean
+rebuild"). The fourth clean rebuild, the clean run of release 1.0 (commit
+db0bdf5, same record, section "Fourth clean rebuild"), made the same
+netlist and databases again and printed SIGNOFF PASS with the same
+figures. The views committed in ``views/`` were made from that database by
+``make views``, and the clock arrivals below are from the logs of that
+``make views``.
 
 Hand-off views
 --------------
@@ -105,22 +106,25 @@ timing in ``shift``.
 The timing models
 ~~~~~~~~~~~~~~~~~
 
-The models were compared with the routed block at SS and FF (run record
-"Hand-off views and the model against the block", section "Model against
-block"). Setup and hold agree to 0.1 ps and the late clock-to-output to
-3.5 ps, but three points matter for the tile.
+The committed models were compared with the routed block they came from,
+at SS and FF (run record "Hand-off views and the model against the block",
+section "Committed views: the third clean rebuild"). Setup and hold agree
+to 0.1 ps and the late clock-to-output to 2.8 ps, but three points matter
+for the tile.
 
 - The models carry no OCV, because OpenSTA's ``write_timing_model`` sets the
   derates aside. The tile's own 5% derate on the model's cells brings its
   delay arcs to the block's derated figures. Setup and hold constraints are
   not derated, so they read better than the block's own derated checks, by
-  up to 43 ps for setup and 33 ps for hold at SS (23 ps and 18 ps at FF).
+  up to 43 ps for setup and 31 ps for hold at SS (22 ps and 17 ps at FF).
 - A model has one clock-to-output value per edge, the late one. The block's
-  early clock-to-output is 20 to 23 ps lower on the chain and handshake pins
-  at SS (9 to 11 ps at FF), and up to 82 ps lower on ``fabric_rx_ready``.
+  early clock-to-output is 18 to 23 ps lower on the chain and handshake pins
+  at SS (8 to 11 ps at FF), 36 ps lower on ``fabric_tx_valid`` and 83 ps
+  lower on ``fabric_rx_ready`` (19 ps and 39 ps at FF).
 - The output tables start from the block with no load, and the tile's load
   is added through the last driver. That leaves out the wire between that
-  driver and the pin, so the model is up to 3.5 ps early at 4 fF.
+  driver and the pin, so the model's late clock-to-output is up to 2.8 ps
+  early.
 
 Hold at the tile on the block's ports must therefore come from flat timing
 (the netlist, SPEF and SDC above), or allow for these figures.
@@ -179,8 +183,8 @@ tile needs no exception of its own for the block. In ``shift`` both clocks
 run at 100 MHz and ``scan_en`` is 1.
 
 The clock arrival at the block's registers, from an ideal edge at the clock
-pin, with the 5% derates, is below (*stand-in*, ``make views`` in that run,
-logs of the corner steps). The mean is taken midway between
+pin, with the 5% derates, is below (``make views`` on that database, logs of
+the corner steps). The mean is taken midway between
 early and late at each register, as in the port budgets.
 
 .. list-table::
@@ -193,34 +197,34 @@ early and late at each register, as in the port budgets.
      - Latest (ps)
    * - ``core_clk``
      - SS
-     - 325.8
-     - 425.0
-     - 566.6
+     - 325.2
+     - 420.9
+     - 537.7
    * - ``core_clk``
      - TT
-     - 233.1
-     - 304.4
-     - 410.6
+     - 232.8
+     - 302.8
+     - 392.6
    * - ``core_clk``
      - FF
-     - 178.6
-     - 234.4
-     - 320.5
+     - 178.7
+     - 234.2
+     - 309.5
    * - ``fabric_clk``
      - SS
-     - 123.5
-     - 139.6
-     - 158.6
+     - 122.2
+     - 138.6
+     - 157.6
    * - ``fabric_clk``
      - TT
-     - 88.0
-     - 99.6
-     - 113.8
+     - 87.2
+     - 98.9
+     - 113.2
    * - ``fabric_clk``
      - FF
-     - 67.9
-     - 77.0
-     - 88.4
+     - 67.4
+     - 76.5
+     - 88.0
 
 The port budgets (chain drive 445 ps output delay, chain return 500 ps input
 delay, capture handshake 555 ps each way, fabric stream 1.25 ns each way)
@@ -228,13 +232,13 @@ count from the clock edge as it arrives at the block's registers on average.
 The written SDC names the register nearest that mean at all three corners as
 the ``-reference_pin`` of every port delay. For example, ``chain_return[c]``
 must be stable at the pin 500 ps after the edge reaches that register, which
-at SS is 425 ps after the edge at ``core_clk``. The tile's chain registers
+at SS is 421 ps after the edge at ``core_clk``. The tile's chain registers
 meet the budgets when the tile's tree delivers ``core_clk`` to the block's
-pin earlier than to those registers by the block's mean, 425 ps at SS,
-304 ps at TT and 234 ps at FF, within the usual skew. The block's port
+pin earlier than to those registers by the block's mean, 421 ps at SS,
+303 ps at TT and 234 ps at FF, within the usual skew. The block's port
 registers stay within 5% of the period of that mean at every corner
-(port skew 44.4 ps at SS in the last sign-off run, *stand-in*, against
-55.6 ps).
+(port skew 47.2 ps at SS, 36.6 ps at TT and 29.8 ps at FF in that
+sign-off run, against 55.6 ps).
 
 Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,11 +246,15 @@ Hold margin for flat timing
 Flat timing of the tile reads the block's own hold paths 4 to 6 ps worse
 than the block timed alone. The specification's section "Sign-off margins"
 therefore asks for hold slack of at least +5 ps at FF, beyond the 8 ps
-uncertainty, on the block. The last sign-off run (*stand-in*) left +5.7 ps
-at FF, +9.3 ps at TT and +16.2 ps at SS, so flat timing of the tile can
-show a miss of up to 0.3 ps at FF on the block's worst hold path (a mask
-bit into the scan input of a seed queue register) until the final database
-replaces these figures.
+uncertainty, on the block. The signed-off database misses that margin: its
+sign-off run left +1.7 ps at FF, +4.3 ps at TT and +7.0 ps at SS. The worst
+path at FF is a chain hop, a mask bit of segment 3 into the scan input of a
+seed queue register (+1.7 ps in both modes), and the next is a mask bit
+into a MISR bit in ``func`` (+3.5 ps). Flat timing of the tile can
+therefore show hold misses of up to 4.3 ps at FF inside the block. The miss
+is listed as open in ``signoff/pending`` and in the README; the tile's
+flat hold run must include the block, and any miss it shows there is the
+block's to repair.
 
 Scan chains
 -----------
@@ -255,7 +263,8 @@ The block's own registers form 27 chains, stitched by location after global
 placement, each on one clock, so no chain needs a lockup latch. Every scan
 flop is ``SDFHx1``, whose only output is ``QN``, so each flop inverts and a
 chain with an odd number of inversions returns its input inverted.
-``scan_en`` is shared by all chains. Counted on the *stand-in* netlist:
+``scan_en`` is shared by all chains. Counted on the signed-off netlist by
+``make checks``:
 
 .. list-table::
    :header-rows: 1
@@ -273,8 +282,7 @@ chain with an odd number of inversions returns its input inverted.
      - 291 or 292
      - ``scan_in[2:26]``, ``scan_out[2:26]``
 
-In all, 7,894 flops are in the chains (``checks/scan_chains.tcl`` on the
-stand-in). Chains 0, 3, 6, 9, 12, 16, 19, 22 and 25 return their input as
+In all, 7,894 flops are in the chains (``checks/scan_chains.tcl``). Chains 0, 3, 6, 9, 12, 16, 19, 22 and 25 return their input as
 it was shifted in, and the others return it inverted. The scan ports are timed in ``func``
 with a fifth of the core period (222 ps) and in ``shift`` with 2 ns, each
 against the clock of the register at its end of the chain.
@@ -302,12 +310,12 @@ over the block between the supply straps. The tile's grid joins the block
 by landing its own straps on the M9 pins.
 
 The static drop limit is 3% per rail, which at TT (0.7 V) is 21 mV, and the
-block's and the tile's drops add. The last sign-off run (*stand-in*) read
-the block's own drop as 1.14% on VDD and 1.27% on VSS, at TT with the
-workload's activity and 3 mW for each SRAM, fed at every M9 strap. The
-block therefore takes 38% of the VDD limit and 42% of the VSS limit, and
-leaves 1.86% (13.0 mV) and 1.73% (12.1 mV) for the tile's grid down to the
-block's straps.
+block's and the tile's drops add. The sign-off run of the signed-off
+database read the block's own drop as 1.14% (8.0 mV) on VDD and 1.23%
+(8.6 mV) on VSS, at TT with the workload's activity and 3 mW for each SRAM,
+fed at every M9 strap. The block therefore takes 38% of the VDD limit and
+41% of the VSS limit, and leaves 1.86% (13.0 mV) and 1.77% (12.4 mV) for
+the tile's grid down to the block's straps.
 
 SRAM timing
 -----------

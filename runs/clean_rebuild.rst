@@ -621,5 +621,132 @@ between. The ECO stage ran again after one commit (0df5a03) and the
 sign-off ran again after another (c0a809c), both in the same clone and
 build folder. So this is a signed-off database rebuilt from committed
 files, but not the single clean ``make signoff`` that the closure asks
-for: a fresh clone of c0a809c or later has not run. Its expected length,
-from this run's stage times, is about 5 h 10 min at 14 threads.
+for. That run is the fourth clean rebuild, below.
+
+Fourth clean rebuild (commit db0bdf5)
+=====================================
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit db0bdf5
+with an empty build link, started 2026-12-21 23:28:02 UTC, every flow
+stage at 14 threads (``FLOW_THREADS``), the sign-off command and the
+checks at 8 jobs. Nothing was run or edited in that clone or its build
+folder while it ran. Beside it ran, on other cores and in other folders:
+the hold probes of ``runs/closure.rst`` (section "Hold at FF on the third
+clean rebuild") and the 32 ps global-route trial there (during placement
+and global route), the release run below (during global route), and,
+in the first minutes of the detailed route, a listing of the two
+global-route databases' instances and guides at one thread (about 90 s);
+nothing else ran beside the detailed route. Against the third clean rebuild,
+the flow's files differ only in the ECO stage's swap floors (commit
+0df5a03), and the sign-off configuration in the committed views with
+their ``[[rebuilt]]`` entries and the pending list (commit c0a809c).
+
+Stages
+------
+
+Wall times from the stage logs, and the file times for the ECO stage,
+which writes none:
+
+==============================  ==========
+Stage                           Wall time
+==============================  ==========
+Synthesis to the clock tree     21 min 3 s
+Global route and its repair     1 h 12 min 7 s
+Detailed route                  1 h 51 min 11 s
+Fill, merge, final report       10 min 44 s
+ECO stage                       about 10 min
+ECO variant's final report,     about 23 min
+Vt stage, final report again
+Views                           about 8 min
+Sign-off                        about 34 min
+Own checks                      about 2 min
+Whole run                       4 h 52 min
+==============================  ==========
+
+Reproduction
+------------
+
+Every stage's log reads as the third rebuild's, figure for figure: the
+repair after global route (1,232 and 350 buffers, 38 and 12 hold buffers,
+setup +38.1 ps and hold +19.9 ps), the detailed route's passes (15,258,
+1,812, 1,047, 17, 0 markers), the route stage's final report (setup -1.7
+ps at SS, hold +1.7 ps at FF) and the ECO stage (22 swaps to LVT; setup
++39.4 ps, port registers within 47.2 ps). The databases were compared with
+the third rebuild's by SHA-1:
+
+=================================  ==========================================
+File                               Against the third rebuild
+=================================  ==========================================
+Each ``.odb`` from synthesis to    equal, but for ``5_1_grt.odb``, whose
+the detailed route                 instances, places, masters and route
+                                   guides were listed and found equal
+``base/6_final.odb``, ``.v``       equal
+``eco/6_final.odb``, ``.def``,     equal
+``.v``
+``eco/6_final.gds``                equal once the library's and the cells'
+                                   dates are zeroed
+``eco/6_final.spef``               equal but for the date line
+=================================  ==========================================
+
+So the committed flow, run once from a fresh clone at 14 threads, gives
+the third rebuild's signed-off database again.
+
+Sign-off
+--------
+
+The sign-off ran from 03:44 to 04:18 UTC (the last 13 minutes beside the
+second release run below), the own checks to 04:20, and ``make signoff``
+ended at 04:20:02 UTC with exit status 0::
+
+    PASS  rebuilt      4 of 4 items passed, 5 s
+    PASS  slack        42 of 42 items passed, 452 s
+    PASS  electrical   13 of 13 items passed, 450 s
+    PASS  clocks       16 of 16 items passed, 1627 s
+    PASS  drc          3 of 3 items passed, 1904 s
+    SIGNOFF PASS lbist_ctrl: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    checks: PASS
+
+The own checks on the same netlist and database: no SLVT instance among
+754,159 standard cells, RVT share 97.4% (42,645 of 43,764 logic cells),
+the four-state reset simulation and all 27 chains shifting 128 bits
+(7,894 scan flops) passed, utilization 53.2%, the north pins in the pin
+order, and every signal shape on M7 or below. The committed views equal
+the ones this run built, byte for byte.
+
+The figures equal the third rebuild's sign-off of commit c0a809c above
+(setup +39.4 ps at SS; hold +1.7, +4.3 and +7.0 ps at FF, TT and SS; port
+skew 47.2 ps at SS; clock pin slew 41.6 ps; worst slew 275.5 ps; static
+drop 1.14% and 1.23%; power 104.9 mW), and ``runs/signoff.csv``, which
+the run wrote again with ``--record``, is unchanged. ``lock`` is
+not applicable for the reason given above. Against the specification's
+margins, setup and slew meet theirs and hold at FF does not (+1.7 ps
+against +5); it stands in ``signoff/pending``.
+
+Release run
+-----------
+
+``signoff run signoff/lbist_ctrl.toml -D build=build -D variant=eco -j 8
+--release --out`` (a folder of its own) in a fresh clone of commit
+db0bdf5, with ``build`` linked to the third clean rebuild's build folder,
+whose netlist, databases and GDS the fourth rebuild made again as above.
+It ran from 23:53 to 00:27 UTC and printed::
+
+    PASS  rebuilt      4 of 4 items passed, 6 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lbist_ctrl: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+With ``--release`` the record check compares the run's figures with
+``runs/signoff.csv``: each of the 17 figures equalled its recorded value. The pending list's
+only row is the specification's own hold margin, which has no
+``NAME:CHECK`` key, so the release bars pass with it open.
+
+The release run was made again on the fourth rebuild's own build folder,
+from another fresh clone of commit db0bdf5, once its ``make signoff`` had
+written the views (04:04:56 to 04:37:38 UTC, beside the end of that run's
+sign-off and own checks). It printed the same::
+
+    PASS  rebuilt      4 of 4 items passed, 6 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lbist_ctrl: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+

@@ -146,8 +146,86 @@ with these figures to the tenth of a picosecond, and found port skew at
 62.2 ps at SS (5 of 2,100 port registers over 55.6 ps), so port skew did
 not stay closed from the tree to the routed design.
 
+Hold at FF on the third clean rebuild
+-------------------------------------
+
+The third clean rebuild's route stage (``runs/clean_rebuild.rst``, section
+"Third clean rebuild") came out at +1.7 ps at FF, where its repair after
+global route had left every hold endpoint at +19.9 ps or more. Its
+global-route database (``5_1_grt.odb``, the global route's parasitics)
+and its routed database (``6_final.odb`` of the base variant, with the
+extracted SPEF at each corner) were timed again in OpenROAD with the
+flow's written constraints and both corners loaded, endpoints under 60 ps
+in either view. The step from the estimate to the extracted parasitics,
+by group:
+
+==========================  =========  =========  ==========  ==========  ==========
+Group                       Endpoints  FF median  FF worst    FF worst    SS worst
+                            at FF      step (ps)  step (ps)   routed (ps) routed (ps)
+==========================  =========  =========  ==========  ==========  ==========
+Chain hops into scan inputs 7,027      -0.7       -23.7       +1.7        +26.1
+Register to register data   3,736      -2.0       -26.9       +3.5        +8.8
+Register to SRAM inputs     520        -2.3       -22.7       +10.4       over 60
+Ports to port registers     1,500      +4.3       -12.4       +22.1       +57.7
+Scan inputs to chain heads  11         -6.5       -16.3       +30.7       over 60
+==========================  =========  =========  ==========  ==========  ==========
+
+The two worst endpoints at FF, taken apart stage by stage:
+
+- A mask bit into a MISR bit (``segment[3]`` group 0 ``mask_bits[3]`` to
+  ``misr_unit[6]`` group 0 ``bits[3]``, ``func``): +26.8 ps at global
+  route, +3.5 ps routed. The data path took 1.2 ps less and the
+  reconvergence credit 1.9 ps less. The other 20.2 ps are the clock tree:
+  the launch clock arrived 49.4 ps earlier than estimated and the capture
+  clock only 29.2 ps earlier. Below the root buffer, where the two branches
+  part, the launch branch (seven buffers, the mask group's clock gate and
+  its two gated buffers) lost 26.7 ps to the extraction, and the capture
+  branch 4.7 ps, with its two delay buffers ``delaybuf_37`` and
+  ``delaybuf_36`` (21 and 15 fF of load) 3.7 ps slower than estimated.
+- The chain hop into ``u_seed_queue.group[7].tail_bits[13]``: +21.2 ps at
+  global route, +1.7 ps routed. The clock branches gave 9.6 ps of the
+  19.5 ps, the launch register's clock-to-QN 5.4 ps (its net to the scan
+  input read high at global route), the wire to the scan input 1.1 ps and
+  the reconvergence credit 3.4 ps.
+
+The cause is the one found on the second routed design, now in the clock
+tree: the global route reads short nets high and long nets about right
+or a little low. A branch of short clock hops is read much slower than it
+will route, a branch with long nets only a little, so two registers whose clocks part
+near the root can lose 20 ps of hold between the estimate and the routed
+design. OpenROAD's estimate has one resistance and capacitance for each
+layer and none for each net, so it cannot be corrected there. What the
+flow can set is the margin that its repair after global route works to:
+the worst step at FF was 26.9 ps, so +5 ps at FF after routing needs a
+margin of 32 ps against the present 20.
+
+Trial of a 32 ps margin at global route (2026-12-21, 23:36 to 00:54 UTC):
+the global route stage of the committed flow with ``GRT_HOLD_MARGIN = 32``,
+run from a copy of the clone on the third clean rebuild's clock tree
+database, at 14 threads, beside the fourth clean rebuild. Its first hold
+repair found 7,169 endpoints under the margin, against 2,300 at 20 ps in
+the third rebuild. In both, the repair's worst endpoint stopped at
++10.0 ps (the scan input of ``segment[0]`` group 6 ``mask_bits[10]``)
+while it added and removed buffers elsewhere. The third rebuild's repair
+stayed there for about 2,100 iterations and then reached its margin
+(38 hold buffers kept, 0.9% more area). The trial was still there after
+3,800 iterations and 1 h 18 min, with 1.5% more area, and was stopped; its
+detailed route was not run, so what the 32 ps margin gives after routing
+is not known. The hold repair's time, not its buffer count, is what the
+larger margin costs here.
+
 Not closed
 ----------
+
+- Hold margin at FF: +1.7 ps on the third clean rebuild against +5 ps. Tried: the
+  repair after global route to 20 ps (which met the margin in the first two
+  clean rebuilds, +6.8 and +5.7 ps, and not in the third), LVT swaps on the
+  capture clock path in the Vt stage (no swap raised the worst endpoint:
+  each one clocked other registers earlier too), and a 32 ps margin at
+  global route (above, stopped before converging). Three endpoints are
+  under +5 ps at FF on the route stage's output, so three hold buffers
+  would close it on the routed database; the ECO stage's route of changed
+  nets is what stops that (``runs/clean_rebuild.rst``).
 
 - Setup: the log words' D pins need their setup repair after the hold
   repair, or hold buffers placed on the short branch only. Not yet run.

@@ -59,6 +59,19 @@ Third clean         ECO stage, after    +39.4     n/a  +1.7 ps     n/a       n/a
 rebuild, 0df5a03    22 swaps
 Third clean         sign-off            +39.4     0    +1.7 ps     0         0       n/a
 rebuild, c0a809c
+Hold margin 32 ps   global route,       n/a       n/a  +10.0 ps    n/a       n/a     n/a
+trial               stopped in hold
+                    repair
+Fourth clean        global route        +38.1     0    +19.9 ps    0         n/a     n/a
+rebuild, db0bdf5
+Fourth clean        final report        -1.7      n/a  +1.7 ps     0         0       25,173 um2
+rebuild, db0bdf5
+Fourth clean        ECO stage, after    +39.4     n/a  +1.7 ps     n/a       n/a     n/a
+rebuild, db0bdf5    22 swaps
+Fourth clean        sign-off            +39.4     0    +1.7 ps     0         0       6,823 um2
+rebuild, db0bdf5
+Release run,        sign-off            +39.4     0    +1.7 ps     0         0       6,823 um2
+db0bdf5             (--release)
 ==================  ==================  ========  ===  ==========  ========  ======  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF
@@ -78,6 +91,17 @@ folder, which printed SIGNOFF FAIL on one pin's slew (333.7 ps at SS) and
 wrote ``runs/signoff.csv``. The ECO rows before it give
 the stage's own timing after its repair, with wire-load estimates on the
 changed nets, and the router's markers where its route stopped.
+The third clean rebuild's rows come from the route stage of commit
+``e5d3817`` from a fresh clone and the ECO stage and sign-off of commits
+``0df5a03`` and ``c0a809c`` in the same build folder. The hold margin trial
+(``runs/closure.rst``, section "Hold at FF on the third clean rebuild")
+gives the worst hold slack where its repair was stopped. The fourth clean
+rebuild's rows come from one ``make signoff SIGNOFF_ARGS=--record`` in a
+fresh clone of commit ``db0bdf5`` with nothing edited, which made the
+third rebuild's databases again and printed SIGNOFF PASS; it is the clean
+run of release 1.0, and its release run (``--release``) also printed
+SIGNOFF PASS (``runs/clean_rebuild.rst``, sections "Fourth clean rebuild"
+and "Release run").
 
 Slack is at the slow corner. Up to detailed placement the clocks are ideal
 and the parasitics come from placement; from the clock tree on the clocks

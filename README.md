@@ -2,13 +2,13 @@
 
 `lbist_ctrl` is the logic self-test controller of one compute tile of a data-center AI accelerator. It loads the tile's 1,024 scan chains with pseudo-random patterns from a 128-bit reseedable PRPG, has the tile's clock controller capture each pattern, and compacts the responses into 16 MISRs of 64 bits while a per-chain mask, changed at exact shift cycles by a schedule in SRAM, blocks unknown values. After each interval the signatures are compared with golden ones and mismatching MISRs are logged. A test fabric drives it through packets on a 64-bit valid/ready stream. The block is implemented flat on ASAP7 without the SLVT cells, at 900 MHz, with 14 SRAM macros.
 
-![lbist_ctrl after the ECO stage of the second clean rebuild (the picture has not been made again from the third), signal wires hidden: the twelve mask and golden macros along the south edge (outlined), the two schedule macros above the second golden macro, the standard cells in grey, the chain pins along the north edge, the fabric pins on the west edge and the scan pins on the south edge](runs/overview.png)
+![lbist_ctrl as signed off (ECO variant of the third clean rebuild, whose databases the fourth rebuilt unchanged), signal wires hidden: the twelve mask and golden macros along the south edge (outlined), the two schedule macros above the second golden macro, the standard cells in grey, the chain pins along the north edge, the fabric pins on the west edge and the scan pins on the south edge](runs/overview.png)
 
 The same layout with its signal wires is `runs/layout.png`.
 
 ## Targets and results
 
-The figures come from the last whole sign-off run (`runs/clean_rebuild.rst`, section "Third clean rebuild"; `runs/signoff.csv`): `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `e5d3817` through the route stage, then in the same clone and build folder the ECO stage, Vt stage and views of commit `0df5a03`, and the views and sign-off of commit `c0a809c`, 14 threads. That run printed **SIGNOFF PASS** (28 checks passed), and the project's own checks (`make checks`, same netlist and database) printed `checks: PASS`. Because the flow changed between the stages, it is not yet the one clean run that the closure asks for (see Status). Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
+The figures come from the clean run of release 1.0 (`runs/clean_rebuild.rst`, section "Fourth clean rebuild"; `runs/signoff.csv`): `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `db0bdf5` with an empty build folder, in one run with nothing else run or edited in that clone, every flow stage at 14 threads. It printed **SIGNOFF PASS** (28 checks passed), and the project's own checks (`make checks`, which `make signoff` runs on the same netlist and database) printed `checks: PASS`. Its routed database is the third clean rebuild's, byte for byte, and every figure below equals that rebuild's. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,19 +46,27 @@ Closed:
 - The testbench: twelve runs pass, 29 of 30 and 19 of 20 mutants are caught, and the coverage check passes in the sign-off run and runs in CI.
 - Constraints by mode, floorplan, grid, scan (27 chains), clock tree, routing with no marker, fill and GDS.
 - The power grid: static drop 1.14% on VDD and 1.23% on VSS in the last sign-off run, against 3% (`runs/clean_rebuild.rst`).
-- Sign-off of the third clean rebuild's ECO variant (above): SIGNOFF PASS with 28 checks passed and the own checks passing. Before it, the second routed design after the ECO and Vt stages of commit `f4a9da1` printed SIGNOFF PASS with 28 checks passed too, among them slack, electrical, clocks, gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints and exceptions.
+- One clean `make signoff` from a fresh clone of commit `db0bdf5`, in one run with nothing edited (the fourth clean rebuild, above): SIGNOFF PASS with 28 checks passed and the own checks passing, among them slack, electrical, clocks, gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints, exceptions and the committed views. Every stage's database from placement to routing equals the third clean rebuild's, so the result reproduces at 14 threads. `signoff run --release` passes on that database (`runs/clean_rebuild.rst`, section "Release run").
 - The cause of each class of sign-off miss on that design, measured between its global-route estimates and its extracted parasitics, and a fix in the stage that makes it (`runs/closure.rst`): slew and fanout limits under the sign-off limits from placement on, a repair after global route with margins from the measured steps, and extra hold at the scan inputs. In the clean rebuild of that flow, the route stage's own output met the hold margin at FF (+6.8 ps) and had 4 pins over the slew limit instead of 60.
 - Hand-off views (`make views`, `runs/views.rst`), committed from the signed-off database and compared by sign-off with each new build: LEF abstract, timing models at SS, TT and FF, SPEF, netlist, SDC for each mode, the model against the block within 4 ps, and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- The closure issue's bar of one clean `make signoff` from a fresh clone, in one run with nothing edited, is not met. The third clean rebuild started from a fresh clone of `e5d3817` and kept its clone and build folder to the end, but two commits went in between: after its route stage, the ECO stage's swaps were found to refuse every setup and port skew swap on a design that starts under the 5 ps hold floor (fixed in `0df5a03`, ECO stage and later run again), and its first sign-off failed only on a pending row that no longer failed (removed in `c0a809c`, views and sign-off run again). A fresh clone of the current commit should repeat it in one run of about 5 h 10 min; that run has not been made.
-- The route stage's own output misses what the repair after global route aimed at: setup -1.7 ps (the log read path, read at +38.1 ps at global route), hold +1.7 ps at FF (every hold path read +19.9 ps or more at global route) and port registers within 63.2 ps of the mean. Only the ECO stage's LVT swaps close setup and port skew. A new full global route of the same placement read setup -14.1 ps, so the estimate after the stage's incremental routes is the likely cause; it was not measured (`runs/clean_rebuild.rst`).
-- The specification's hold margin (+5 ps at FF) is missed: +1.7 ps, on a chain hop into a seed queue register's scan input (`signoff/pending`). Flat timing in the tile, which reads a block's hold 4 to 6 ps worse than the block alone, can read this path up to 4.3 ps under zero.
-- Release 1.0 is not made: `signoff run --release` has not been run, and with the hold margin open it could not pass the release bars. `doc/integration.rst` still gives the second clean rebuild's figures as stand-ins.
+- The specification's hold margin (+5 ps at FF, for flat timing in the tile) is missed: +1.7 ps at FF, on a chain hop into a seed queue register's scan input, and +3.5 ps on a mask bit into a MISR bit (`signoff/pending`). Flat timing in the tile, which reads a block's hold 4 to 6 ps worse than the block alone, can read these paths up to 4.3 ps under zero. The cause is measured (`runs/closure.rst`, section "Hold at FF on the third clean rebuild"): the global route's estimate reads the clock tree's short nets high, so two registers whose clocks part near the root lost up to 27 ps of hold between the estimate and the routed design. Three attempts did not close it: the repair after global route to 20 ps, LVT swaps on the capture clock path, and a 32 ps margin at global route, whose hold repair was stopped after 1 h 18 min without converging. Three endpoints are under +5 ps at FF, so three hold buffers in an ECO would close it, but the ECO stage's route of changed nets walks the whole die (`runs/clean_rebuild.rst`), so the stage makes swaps only.
+- The route stage's own output misses what the repair after global route aimed at: setup -1.7 ps (the log read path, read at +38.1 ps at global route), hold +1.7 ps at FF and port registers within 63.2 ps of the mean. The ECO stage's LVT swaps close setup and port skew on the routed database.
 - The SRAMs have a typical timing view only, so paths through them are estimates.
 
 The block has one level, so its flat timing is its own timing and needs no separate flat run.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its RTL, constraints, flow scripts, views and sign-off configuration are those of commit `db0bdf5`; the commits after it change records, notes and pictures only.
+
+- Clean run: `make signoff SIGNOFF_ARGS=--record` from a fresh clone of `db0bdf5` with an empty build folder, started 2026-12-21 23:28 UTC and ended 2026-12-22 04:20 UTC (4 h 52 min), with nothing run or edited in that clone. Verdict **SIGNOFF PASS** (28 checks passed; not applicable: lock, which the clone outside the project folder cannot compare, frozen, antenna, levels, faults, record), then `checks: PASS` (`runs/clean_rebuild.rst`, section "Fourth clean rebuild").
+- Release bars: `signoff run signoff/lbist_ctrl.toml -D variant=eco --release`, from a fresh clone of `db0bdf5`, on the clean run's own build folder: **SIGNOFF PASS** (29 checks passed, the record check among them, every recorded figure equal; not applicable: lock, frozen, antenna, levels, faults). An earlier release run on the third clean rebuild's build folder, whose netlist, databases and GDS the clean run made again byte for byte, printed the same (`runs/clean_rebuild.rst`, section "Release run").
+- Hand-off: the LEF abstract and the timing models at SS, TT and FF in `views/`, which sign-off compares with each new build; `make views` writes the GDS, the netlist, the SPEF of each corner, the SDC of `func` and `shift` and the north pin order from the signed-off database; the notes for the tile are in `doc/integration.rst`.
+- Closed: every target in the table above but one, and every sign-off check.
+- Open: the specification's hold margin at FF (+1.7 ps against +5 ps). It is the specification's own margin for flat timing in the tile, not a sign-off limit, so the release bars pass with it; it stands in `signoff/pending` and under Status, with its cause and the attempts made. The SRAMs' timing is an estimate from a typical view.
 
 ## Tools
 
