@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: all platform synth floorplan place place-global cts route final gds picture picture-overview picture-cts views \
-	signoff eco ci ci-function ci-flow early check-floorplan check-floorplan-bad pin-order model-test clean
+	signoff eco ci ci-function ci-flow ci-abstract early check-floorplan check-floorplan-bad pin-order model-test clean
 
 all: place
 
@@ -143,10 +143,11 @@ $(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/e
 
 # CI: the model, the bench with its coverage and mutants, and beside them the
 # flow through global placement with the sign-off tool's early checks and the
-# floorplan check on the placed database. The function checks and the flow run
-# side by side, four cores and eight.
+# floorplan check on the placed database, and the route of the committed LEF
+# abstract in a small top. The function checks, the flow and the route run
+# side by side, four cores, eight and two.
 ci: platform
-	$(MAKE) --no-print-directory -j 2 ci-function ci-flow BUILD=$(BUILD) FLOW_THREADS=8
+	$(MAKE) --no-print-directory -j 3 ci-function ci-flow ci-abstract BUILD=$(BUILD) FLOW_THREADS=8
 
 ci-function: model-test platform
 	signoff run signoff/lbist_ctrl.toml -D build=$(BUILD) -j 4 \
@@ -154,6 +155,10 @@ ci-function: model-test platform
 
 ci-flow: place-global
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-bad BUILD=$(BUILD)
+
+ci-abstract: platform
+	$(MAKE) --no-print-directory check-abstract-route BUILD=$(BUILD)
+	$(MAKE) --no-print-directory check-abstract-route-bad BUILD=$(BUILD)
 
 model-test:
 	python3 -m pytest -q model

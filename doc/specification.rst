@@ -767,7 +767,8 @@ ends early, and cut-short and rewritten memory loads.
 Sign-off is the installed ``signoff`` command with the configuration in
 ``signoff/``. CI runs its lock, design and bench checks, mutants from the first
 passing testbench and coverage from RTL freeze, its early check on the placed
-design, and the flow through global placement. ``make signoff`` rebuilds the
+design, the flow through global placement, and a route of the committed LEF
+abstract in a small top. ``make signoff`` rebuilds the
 block from a clean checkout to GDS and runs the whole command. The project's
 own scripts cover what the command does not measure: utilization, the Vt mix, a scan shift through every chain, a short
 four-state reset simulation in which no control output is unknown, pin order,

@@ -137,3 +137,49 @@ views-compare-bad:
 		$(VIEWS_COMPARE_BAD)/block_SS.txt $(VIEWS_COMPARE_BAD)/model_SS.txt > $(VIEWS_COMPARE_BAD)/table.log 2>&1; \
 		test $$? -ne 0
 	grep "^FAIL: SS chain_drive\[0\] clock to output, late: model" $(VIEWS_COMPARE_BAD)/table.log
+
+# Abstract in a tile
+# The committed abstract is placed in a small top with 21.6 um of routing
+# space on every side, and nets to pins of every group on its north, west
+# and south edges are routed on M2 to M7, the tile's signal layers. The
+# check fails on any marker of the router and on any net whose wire does not
+# join all its pins.
+ABSTRACT_LEF ?= views/lbist_ctrl.lef
+ABSTRACT_ROUTE = $(BUILD)/abstract_route
+ABSTRACT_ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads 2
+abstract_route = PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LEF=$(1) ROUTE_DIR=$(2) \
+	$(ABSTRACT_ROUTE_OPENROAD) tests/cases/abstract_route/abstract_route.tcl > $(2).log 2>&1
+check_abstract_route = ROUTE_DIR=$(1) $(ABSTRACT_ROUTE_OPENROAD) tests/check_abstract_route.tcl
+
+.PHONY: check-abstract-route check-abstract-route-bad
+
+check-abstract-route: platform
+	rm -rf $(ABSTRACT_ROUTE)/clean $(ABSTRACT_ROUTE)/clean.log
+	mkdir -p $(ABSTRACT_ROUTE)
+	$(call abstract_route,$(ABSTRACT_LEF),$(ABSTRACT_ROUTE)/clean) || { tail -30 $(ABSTRACT_ROUTE)/clean.log; exit 1; }
+	grep "^abstract_route: " $(ABSTRACT_ROUTE)/clean.log
+	$(call check_abstract_route,$(ABSTRACT_ROUTE)/clean)
+
+# The route must fail on an abstract with chain_return[511] moved 5 um into
+# the block, under the obstructions. The check must fail on the routed
+# database with one net's wire given to another net and a short added, and
+# on that database without its report.
+check-abstract-route-bad: platform
+	test -s $(ABSTRACT_ROUTE)/clean/abstract_route.odb
+	rm -rf $(ABSTRACT_ROUTE)/bad
+	mkdir -p $(ABSTRACT_ROUTE)/bad
+	sed '/PIN chain_return\[511\]$$/,/END chain_return\[511\]/s/145\.878 \(.*\) 146\.07 ;/140.878 \1 141.07 ;/' \
+		$(ABSTRACT_LEF) > $(ABSTRACT_ROUTE)/bad/lbist_ctrl.lef
+	! cmp -s $(ABSTRACT_LEF) $(ABSTRACT_ROUTE)/bad/lbist_ctrl.lef
+	$(call abstract_route,$(ABSTRACT_ROUTE)/bad/lbist_ctrl.lef,$(ABSTRACT_ROUTE)/bad/pin_inside); test $$? -ne 0
+	grep "No access point for block/chain_return\[511\]" $(ABSTRACT_ROUTE)/bad/pin_inside.log
+	ROUTE_DIR=$(ABSTRACT_ROUTE)/clean BAD_DIR=$(ABSTRACT_ROUTE)/bad/wire_moved \
+		$(ABSTRACT_ROUTE_OPENROAD) tests/cases/abstract_route/routed_bad.tcl > $(ABSTRACT_ROUTE)/bad/wire_moved_make.log 2>&1
+	$(call check_abstract_route,$(ABSTRACT_ROUTE)/bad/wire_moved) > $(ABSTRACT_ROUTE)/bad/wire_moved.log 2>&1; test $$? -ne 0
+	grep "^FAIL: 1 markers in " $(ABSTRACT_ROUTE)/bad/wire_moved.log
+	grep "^FAIL: net block_chain_return\[0\] does not join block/chain_return\[0\]" $(ABSTRACT_ROUTE)/bad/wire_moved.log
+	grep "^FAIL: net block_chain_return\[511\] has no wire" $(ABSTRACT_ROUTE)/bad/wire_moved.log
+	mkdir -p $(ABSTRACT_ROUTE)/bad/no_report
+	cp $(ABSTRACT_ROUTE)/bad/wire_moved/abstract_route.odb $(ABSTRACT_ROUTE)/bad/no_report/
+	$(call check_abstract_route,$(ABSTRACT_ROUTE)/bad/no_report) > $(ABSTRACT_ROUTE)/bad/no_report.log 2>&1; test $$? -ne 0
+	grep "^FAIL: the router wrote no report" $(ABSTRACT_ROUTE)/bad/no_report.log
