@@ -173,6 +173,15 @@ Signal pins are 24 nm wide and 192 nm deep. The block must sit with its
 north edge facing the tile's scan chain row, so that every chain net is a
 short vertical run.
 
+``make check-abstract-route`` places the committed abstract 21.6 um inside a
+small top and routes 62 nets from buffers and ports outside it to 31 of its
+pins, on all three pin edges and on M2 to M7 only. The pins include four
+neighbours at the middle of the north row (``chain_return[511]``,
+``capture_req``, ``capture_ack``, ``chain_drive[512]``), and two of the nets
+turn a corner of the block. On commit a8fd3b0 (2026-12-22, 2 threads) the
+route ended with 0 markers and every net joined to all its pins, in 64 s.
+Routing over the block on M9 was not tried.
+
 Clocks and port budgets
 -----------------------
 
