@@ -87,6 +87,13 @@ sign-off checks that they equal the ones just built.
      - all
      - Copy of ``flow/pin_order.txt``
 
+``write_timing_model`` keeps the setup and hold checks of an input in a
+map keyed by the address of each clock edge, so the timing groups of a pin
+that reaches both clocks (``core_rst_n``) came out in either order from one
+build to the next. ``make views`` therefore sorts the groups of every pin by
+``related_pin``, then ``timing_type``, and the pins of a bus by index, and
+changes nothing else, so two builds from one database give the same bytes.
+
 ``make views`` fails if any step fails. Its own checks are that the
 abstract's pins follow the pin order and the edges below, with supply on M9
 only, and that each SDC reads in a fresh ``sta`` session with the netlist,

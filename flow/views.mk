@@ -21,7 +21,8 @@ views_step = $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 || { tail -30 $(VIEWS_LOGS)/$(1)
 .SECONDARY: $(VIEWS)/lbist_ctrl.v $(VIEWS)/lbist_ctrl.lef $(VIEWS_CORNERS:%=$(VIEWS)/lbist_ctrl_%.lib) \
 	$(VIEWS_MODES:%=$(VIEWS)/lbist_ctrl_%.sdc)
 
-.PHONY: views views-from-db views-commit views-check-lef-bad views-compare views-compare-bad
+.PHONY: views views-from-db views-commit views-check-lef-bad views-compare views-compare-bad views-order-check \
+	views-order-bad
 
 views: eco
 	$(MAKE) --no-print-directory views-from-db BUILD=$(BUILD)
@@ -56,8 +57,11 @@ $(VIEWS_LOGS)/lef_check.log: $(VIEWS)/lbist_ctrl.lef
 	tclsh flow/scripts/views_check_lef.tcl $< flow/pin_order.txt > $@ 2>&1 || { cat $@; exit 1; }
 
 # Parasitics and timing model of each corner
+# The order of the timing groups under a pin that write_timing_model gives
+# changes from run to run, so every model is put in a fixed order.
 $(VIEWS)/lbist_ctrl_%.lib:
 	$(call views_step,corner_$*,VIEWS_CORNER=$* $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/scripts/views.tcl)
+	$(call views_step,order_$*,tclsh flow/scripts/views_order_liberty.tcl $(VIEWS)/work/corner_$*/lbist_ctrl_$*.lib $@)
 
 # Constraints of each mode, then each read alone in sta. Any warning from
 # the SDC on fails the check, but for the note that the functional clocks
@@ -80,6 +84,41 @@ views-check-lef-bad:
 		> $(VIEWS_LOGS)/bad/lef_check.log 2>&1; test $$? -ne 0
 	grep "^FAIL: north pin 1404 from the west is chain_drive\[701\], the order has chain_return\[700\]" $(VIEWS_LOGS)/bad/lef_check.log
 	grep "^FAIL: an obstruction on M9" $(VIEWS_LOGS)/bad/lef_check.log
+
+# Fixed order of the models
+# The committed TT model with the two timing groups of core_rst_n swapped
+# must be ordered into exactly the bytes of the committed model ordered, and
+# each committed model must already be in that order.
+VIEWS_ORDER = $(VIEWS_LOGS)/order
+
+views-order-check:
+	rm -rf $(VIEWS_ORDER)
+	mkdir -p $(VIEWS_ORDER)
+	tclsh flow/scripts/views_swap_timing.tcl views/lbist_ctrl_TT.lib core_rst_n $(VIEWS_ORDER)/swapped_TT.lib
+	! cmp -s views/lbist_ctrl_TT.lib $(VIEWS_ORDER)/swapped_TT.lib
+	tclsh flow/scripts/views_order_liberty.tcl $(VIEWS_ORDER)/swapped_TT.lib $(VIEWS_ORDER)/swapped_TT_ordered.lib
+	for corner in $(VIEWS_CORNERS); do \
+		tclsh flow/scripts/views_order_liberty.tcl views/lbist_ctrl_$$corner.lib $(VIEWS_ORDER)/lbist_ctrl_$$corner.lib \
+			&& cmp views/lbist_ctrl_$$corner.lib $(VIEWS_ORDER)/lbist_ctrl_$$corner.lib || exit 1; \
+	done
+	cmp $(VIEWS_ORDER)/lbist_ctrl_TT.lib $(VIEWS_ORDER)/swapped_TT_ordered.lib
+	@echo "views-order-check: PASS"
+
+# The order step must fail on a model whose braces do not balance, and on
+# one with a timing group without related_pin, and write nothing.
+views-order-bad:
+	rm -rf $(VIEWS_ORDER)/bad
+	mkdir -p $(VIEWS_ORDER)/bad
+	tclsh flow/scripts/views_order_liberty.tcl tests/cases/liberty_unbalanced.lib $(VIEWS_ORDER)/bad/unbalanced.lib \
+		> $(VIEWS_ORDER)/bad/unbalanced.log 2>&1; test $$? -ne 0
+	grep "^FAIL: tests/cases/liberty_unbalanced.lib line 2: group library (unbalanced) is not closed" \
+		$(VIEWS_ORDER)/bad/unbalanced.log
+	tclsh flow/scripts/views_order_liberty.tcl tests/cases/liberty_no_related_pin.lib $(VIEWS_ORDER)/bad/no_related_pin.lib \
+		> $(VIEWS_ORDER)/bad/no_related_pin.log 2>&1; test $$? -ne 0
+	grep "^FAIL: tests/cases/liberty_no_related_pin.lib line 18: a timing group of pin data has no related_pin" \
+		$(VIEWS_ORDER)/bad/no_related_pin.log
+	test ! -e $(VIEWS_ORDER)/bad/unbalanced.lib
+	test ! -e $(VIEWS_ORDER)/bad/no_related_pin.lib
 
 # Committed views: the abstract and the three models, each with its header
 # line. They must come from the signed-off database, since sign-off compares
