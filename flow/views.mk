@@ -22,7 +22,7 @@ views_step = $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 || { tail -30 $(VIEWS_LOGS)/$(1)
 	$(VIEWS_MODES:%=$(VIEWS)/lbist_ctrl_%.sdc)
 
 .PHONY: views views-from-db views-commit views-check-lef-bad views-compare views-compare-bad views-order-check \
-	views-order-bad
+	views-order-bad views-compare-cases
 
 views: eco
 	$(MAKE) --no-print-directory views-from-db BUILD=$(BUILD)
@@ -131,9 +131,11 @@ views-commit:
 	cp $(VIEWS_COMMITTED:%=$(VIEWS)/%) views/
 
 # Model against block
-# Each model is timed at its ports against the routed block (netlist, SPEF
-# and the written func SDC) at SS and FF, one corner a session, and the
-# table fails on a difference over the tolerance.
+# Each model is timed at every port against the routed block (netlist, SPEF
+# and the written func SDC) at SS and FF, one corner a session. The table
+# fails on a difference over the tolerance, and gives for each port group
+# how much the tile must add to the model's setup and hold figures, read
+# with the SDC's derates, to meet the block's own derated checks.
 VIEWS_COMPARE = $(VIEWS)/compare
 VIEWS_COMPARE_CORNERS := SS FF
 VIEWS_COMPARE_TOLERANCE ?= 4
@@ -158,6 +160,24 @@ $(VIEWS_COMPARE)/model_%.txt:
 	COMPARE_SIDE=model COMPARE_CORNER=$* COMPARE_OUT=$@ COMPARE_MODEL=$(VIEWS)/lbist_ctrl_$*.lib $(VIEWS_ENV) \
 		$(VIEWS_STA) flow/scripts/views_compare.tcl > $(VIEWS_COMPARE)/model_$*.log 2>&1 \
 		|| { tail -30 $(VIEWS_COMPARE)/model_$*.log; exit 1; }
+
+# The table on small hand-written figures must give the expected table, and
+# fail on a late clock-to-output 10 ps off and on a missing figure.
+VIEWS_COMPARE_CASES = $(VIEWS_LOGS)/compare_cases
+
+views-compare-cases:
+	rm -rf $(VIEWS_COMPARE_CASES)
+	mkdir -p $(VIEWS_COMPARE_CASES)
+	tclsh flow/scripts/views_compare_table.tcl 4 $(VIEWS_COMPARE_CASES)/table.txt tests/cases/compare_table/block_SS.txt \
+		tests/cases/compare_table/model_SS.txt > $(VIEWS_COMPARE_CASES)/table.log 2>&1 \
+		|| { cat $(VIEWS_COMPARE_CASES)/table.log; exit 1; }
+	diff tests/cases/compare_table/table.txt $(VIEWS_COMPARE_CASES)/table.txt
+	tclsh flow/scripts/views_compare_table.tcl 4 $(VIEWS_COMPARE_CASES)/bad_table.txt tests/cases/compare_table/block_SS.txt \
+		tests/cases/compare_table_bad/model_SS.txt > $(VIEWS_COMPARE_CASES)/bad_table.log 2>&1; test $$? -ne 0
+	grep "^FAIL: SS chain_drive\[1\] clock to output, late: model 578.5 ps, block 568.3 ps, 10.2 ps apart, over 4 ps" \
+		$(VIEWS_COMPARE_CASES)/bad_table.log
+	grep "^FAIL: SS chain_return\[0\] hold: a figure is missing" $(VIEWS_COMPARE_CASES)/bad_table.log
+	@echo "views-compare-cases: PASS"
 
 # The table must fail on an SS model whose chain_drive[0] rise arc is 10 ps
 # late, against the block's figures of the last views-compare.

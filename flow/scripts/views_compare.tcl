@@ -32,24 +32,6 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Compared ports: a few of each group, and the first and last scan chains
-set chains 0
-foreach declaration $declarations {
-    lassign $declaration direction range name
-    if {$name eq "scan_in" && [regexp {\[(\d+):0\]} $range -> top]} {
-        set chains [expr {$top + 1}]
-    }
-}
-if {$chains == 0} {
-    puts "FAIL: $netlist has no scan_in bus"
-    exit 1
-}
-set last [expr {$chains - 1}]
-set compared [list chain_drive\[0\] chain_drive\[511\] chain_drive\[1023\] \
-    chain_return\[0\] chain_return\[512\] chain_return\[1023\] capture_req capture_ack \
-    fabric_rx_data\[0\] fabric_rx_valid fabric_tx_ready fabric_rx_ready fabric_tx_data\[63\] fabric_tx_valid \
-    scan_in\[0\] scan_in\[$last\] scan_out\[0\] scan_out\[$last\]]
-
 # Written constraints, one command a line
 set handle [open $sdc]
 set commands {}
@@ -67,16 +49,44 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-# Each compared port keeps the clock of its budget in the written SDC.
+# Every port is compared at the clock of its budget in the written SDC, but
+# for the clock ports and the ports held by case analysis.
+set exempt {}
 foreach command $commands {
     if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]$} $command -> - clock port]} {
         set port_clock($port) $clock
+    } elseif {[regexp {^(create_clock|set_case_analysis) .*\[get_ports \{(\S+)\}\]$} $command -> - port]} {
+        lappend exempt $port
     }
 }
-foreach port $compared {
-    if {![info exists port_clock($port)]} {
-        puts "FAIL: $sdc gives $port no clock"
-        exit 1
+set compared {}
+foreach declaration $declarations {
+    lassign $declaration direction range name
+    set bits $name
+    if {[regexp {\[(\d+):(\d+)\]} $range -> high low]} {
+        set bits {}
+        for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+            lappend bits $name\[$bit\]
+        }
+    }
+    foreach port $bits {
+        if {[info exists port_clock($port)]} {
+            lappend compared $port
+        } elseif {$port ni $exempt} {
+            puts "FAIL: $sdc gives $port no clock"
+            exit 1
+        }
+    }
+}
+
+# Inputs bounded by a maximum delay without clock latency (the resets) are
+# held to that bound at every clock, as the tile must time them.
+foreach command $commands {
+    if {[regexp {^set_max_delay .*-ignore_clock_latency} $command] && ![regexp {get_pins|get_cells|-to|-through} $command]} {
+        regexp {(\S+)$} $command -> bound
+        foreach {- port} [regexp -all -inline {get_ports \{(\S+)\}} $command] {
+            set port_bound($port) $bound
+        }
     }
 }
 
@@ -113,7 +123,7 @@ if {$side eq "block"} {
 # Constraints
 # The block reads the written SDC without its driving cells and port delays,
 # as the model was written. The model takes the commands that name only
-# ports, clocks and the whole design.
+# ports, clocks and the whole design, the resets' bounds among them.
 set kept $::env(COMPARE_OUT).sdc
 set handle [open $kept w]
 foreach command $commands {
@@ -122,7 +132,7 @@ foreach command $commands {
         continue
     }
     if {$side eq "model" && ([regexp {get_pins|get_cells|get_lib_cells|get_nets} $command] ||
-                             $name in {set_max_delay set_false_path set_max_transition set_max_fanout})} {
+                             $name in {set_max_transition set_max_fanout})} {
         continue
     }
     puts $handle $command
@@ -159,15 +169,25 @@ proc worst_arrival {args} {
     return [expr {$path eq "" ? "none" : [get_property [lindex [get_property $path points] end] arrival]}]
 }
 
+# A bounded input's figure at a clock is the bound less its slack: the
+# time before the bound ends at which the port must be stable.
 proc measure {label} {
-    global compared port_clock figures
+    global compared port_clock port_bound figures
     foreach port $compared {
         set clock [get_clocks $port_clock($port)]
         if {[get_property [get_ports $port] direction] eq "input"} {
             set period [get_property $clock period]
-            set late [worst_slack -from [get_ports $port] -to $clock -path_delay max]
+            if {[info exists port_bound($port)]} {
+                foreach target [all_clocks] {
+                    set late [worst_slack -from [get_ports $port] -to $target -path_delay max]
+                    lappend figures $port bound_[get_name $target] $label \
+                        [expr {$late eq "none" ? "none" : $port_bound($port) - $late}]
+                }
+            } else {
+                set late [worst_slack -from [get_ports $port] -to $clock -path_delay max]
+                lappend figures $port setup $label [expr {$late eq "none" ? "none" : $period - $late}]
+            }
             set early [worst_slack -from [get_ports $port] -to $clock -path_delay min]
-            lappend figures $port setup $label [expr {$late eq "none" ? "none" : $period - $late}]
             lappend figures $port hold $label [expr {$early eq "none" ? "none" : -$early}]
         } else {
             lappend figures $port late $label [worst_arrival -from $clock -to [get_ports $port] -path_delay max]
@@ -178,11 +198,16 @@ proc measure {label} {
 
 # With the SDC's derates, then without, which is how the model was written
 set figures {}
+set started [clock seconds]
 measure ocv
 unset_timing_derate
 measure bare
 
+# Each port's clock, for the groups of the table
 set handle [open $::env(COMPARE_OUT) w]
+foreach port $compared {
+    puts $handle "$port clock sdc $port_clock($port)"
+}
 foreach {port figure label value} $figures {
     if {$value ne "none"} {
         set value [format %.2f $value]
@@ -190,4 +215,5 @@ foreach {port figure label value} $figures {
     puts $handle "$port $figure $label $value"
 }
 close $handle
-puts "views_compare: $side at $corner, [expr {[llength $figures] / 4}] figures in $::env(COMPARE_OUT)"
+puts "views_compare: $side at $corner, [llength $compared] ports, [expr {[llength $figures] / 4}] figures in\
+    [expr {[clock seconds] - $started}] s, in $::env(COMPARE_OUT)"
