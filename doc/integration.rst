@@ -113,28 +113,213 @@ timing in ``shift``.
 The timing models
 ~~~~~~~~~~~~~~~~~
 
-The committed models were compared with the routed block they came from,
-at SS and FF (run record "Hand-off views and the model against the block",
-section "Committed views: the third clean rebuild"). Setup and hold agree
-to 0.1 ps and the late clock-to-output to 2.8 ps, but three points matter
-for the tile.
+A tile that is timed on the models must add the figures below to its own
+checks on the paths through the block's ports, or it can pass where the
+block fails. The models carry no OCV, because OpenSTA's
+``write_timing_model`` sets the derates aside. The tile's 5% derate then
+reaches the model's delay arcs but not its setup and hold constraints, so
+these read better than the block's own derated checks. A model also has
+one clock-to-output value per edge, the late one, which the tile takes for
+hold as well.
 
-- The models carry no OCV, because OpenSTA's ``write_timing_model`` sets the
-  derates aside. The tile's own 5% derate on the model's cells brings its
-  delay arcs to the block's derated figures. Setup and hold constraints are
-  not derated, so they read better than the block's own derated checks, by
-  up to 43 ps for setup and 31 ps for hold at SS (22 ps and 17 ps at FF).
-- A model has one clock-to-output value per edge, the late one. The block's
-  early clock-to-output is 18 to 23 ps lower on the chain and handshake pins
-  at SS (8 to 11 ps at FF), 36 ps lower on ``fabric_tx_valid`` and 83 ps
-  lower on ``fabric_rx_ready`` (19 ps and 39 ps at FF).
-- The output tables start from the block with no load, and the tile's load
-  is added through the last driver. That leaves out the wire between that
-  driver and the pin, so the model's late clock-to-output is up to 2.8 ps
-  early.
+``make views-compare`` times every port twice at SS and FF: on the model,
+read with the derates of the block's SDC as the tile reads it, and on the
+routed block with its own derated checks. For each port group the table
+gives the largest amount by which the model is better than the block. For
+setup this is the setup time of an input or the late clock-to-output of an
+output, and for hold the hold time of an input or the early clock-to-output
+of an output. The tile must add that figure to the setup or hold
+requirement of every path through the group's ports, and 0 means that the
+model is not optimistic. The figures are from the ECO variant of the
+rebuild of commit 49e6e0a, built 2026-12-22, whose models equal the
+committed ones byte for byte (run record "Hand-off views and the model
+against the block", section "Figures per port group"). All figures are in
+picoseconds.
 
-Hold at the tile on the block's ports must therefore come from flat timing
-(the netlist, SPEF and SDC above), or allow for these figures.
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Direction
+     - Clock
+     - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``chain_drive``
+     - out
+     - ``core_clk``
+     - 1,024
+     - 1.2
+     - 24.4
+     - 1.1
+     - 11.5
+   * - ``chain_return``
+     - in
+     - ``core_clk``
+     - 1,024
+     - 35.4
+     - 33.5
+     - 18.6
+     - 18.1
+   * - ``capture_req``
+     - out
+     - ``core_clk``
+     - 1
+     - 2.7
+     - 17.3
+     - 2.9
+     - 7.8
+   * - ``capture_ack``
+     - in
+     - ``core_clk``
+     - 1
+     - 30.7
+     - 29.9
+     - 16.4
+     - 16.2
+   * - ``fabric_rx_data``
+     - in
+     - ``fabric_clk``
+     - 64
+     - 12.2
+     - 12.5
+     - 6.5
+     - 7.0
+   * - ``fabric_rx_last``
+     - in
+     - ``fabric_clk``
+     - 1
+     - 17.3
+     - 11.9
+     - 9.0
+     - 6.6
+   * - ``fabric_rx_valid``
+     - in
+     - ``fabric_clk``
+     - 1
+     - 37.9
+     - 14.5
+     - 19.2
+     - 7.7
+   * - ``fabric_rx_ready``
+     - out
+     - ``fabric_clk``
+     - 1
+     - 0.5
+     - 79.1
+     - 0.5
+     - 37.4
+   * - ``fabric_tx_data``
+     - out
+     - ``fabric_clk``
+     - 64
+     - 2.8
+     - 19.2
+     - 2.4
+     - 7.9
+   * - ``fabric_tx_last``
+     - out
+     - ``fabric_clk``
+     - 1
+     - 0.9
+     - 14.1
+     - 0.9
+     - 6.3
+   * - ``fabric_tx_valid``
+     - out
+     - ``fabric_clk``
+     - 1
+     - 0.5
+     - 34.4
+     - 0.5
+     - 17.5
+   * - ``fabric_tx_ready``
+     - in
+     - ``fabric_clk``
+     - 1
+     - 43.3
+     - 13.1
+     - 21.9
+     - 6.8
+   * - ``scan_in``
+     - in
+     - ``fabric_clk``
+     - 2
+     - 18.4
+     - 18.5
+     - 9.2
+     - 9.3
+   * - ``scan_in``
+     - in
+     - ``core_clk``
+     - 25
+     - 39.3
+     - 39.8
+     - 20.8
+     - 20.5
+   * - ``scan_out``
+     - out
+     - ``fabric_clk``
+     - 2
+     - 2.4
+     - 15.4
+     - 2.1
+     - 6.3
+   * - ``scan_out``
+     - out
+     - ``core_clk``
+     - 25
+     - 5.6
+     - 23.2
+     - 6.4
+     - 10.5
+   * - ``core_rst_n``
+     - in
+     - ``core_clk``
+     - 1
+     - 395.4
+     - none
+     - 227.2
+     - none
+   * - ``core_rst_n``
+     - in
+     - ``fabric_clk``
+     - 1
+     - 144.6
+     - none
+     - 80.6
+     - none
+   * - ``fabric_rst_n``
+     - in
+     - ``fabric_clk``
+     - 1
+     - 136.2
+     - none
+     - 75.6
+     - none
+
+Most of these figures are the derate on the block's own clock and data
+paths, which the model's constraints leave out. The hold figures of the
+outputs are mostly the early clock-to-output that the model does not hold,
+the largest on ``fabric_rx_ready`` and ``fabric_tx_valid``, which are fed
+from several registers. Without derates, setup and hold agree exactly at
+every input, and the late clock-to-output is 0.2 to 6.1 ps early in the
+model. The largest of these are on the scan outputs. The model adds the
+tile's load through the last driver's table only, so it leaves out the
+resistance of the wire between that driver and the pin. On
+``scan_out[11]`` at FF, with 4 fF, the block gives 378.7 ps and the model
+372.7 ps, of which the load adds only 1.2 ps.
+
+The reset inputs are bounded inside the block by one core period without
+clock latency, and they have no hold check. The model writes their checks
+against its clock pins with the block's clock latency taken off. A tile
+that bounds the path to a reset pin in the same way must therefore add the
+figures in the table, which are close to the block's clock latency.
+
+Hold at the tile on the block's ports can also come from flat timing (the
+netlist, SPEF and SDC above).
 
 Pins and placement in the tile
 ------------------------------

@@ -435,3 +435,175 @@ early clock-to-output differences have the cause given above::
     ==================== ======================== ======== ======== ========== ========== ==========
 
     views_compare_table: PASS, every late clock-to-output, setup and hold figure within 4 ps
+
+Views in a fixed order
+----------------------
+
+A clean rebuild of the flow of release 1.0 wrote ``lbist_ctrl_TT.lib`` with
+the two timing groups of ``core_rst_n`` (``related_pin`` ``core_clk`` and
+``fabric_clk``) in the other order, with the same values. The SS and FF
+models and the abstract were byte for byte the same. OpenSTA's
+``write_timing_model`` collects the setup and hold margins of an input in a
+``std::map`` keyed by a pointer to each clock edge, so the groups of a pin
+that reaches both clocks come out in the order of two heap addresses. The
+views script has no hold on that order, so the fix is a step of its own:
+``flow/scripts/views_order_liberty.tcl`` runs on every written model in
+``make views``. It sorts the timing and ``internal_power`` groups of each
+pin by ``related_pin``, ``timing_type``, ``timing_sense`` and ``when``, and
+the pins of each bus by index in the bus's own direction, and copies every
+other line as it is. It fails, and writes nothing, on a model that it
+cannot read.
+
+What was run:
+
+- The step on the three committed models of release 1.0. Each changed in
+  three places, 36 lines each, with no value changed: the
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` groups of
+  ``core_clk`` and ``fabric_clk`` and the two groups of ``core_rst_n``. The
+  committed models are now the ordered ones.
+- ``make views-order-check``: the committed TT model with the two groups of
+  ``core_rst_n`` swapped is ordered into exactly the bytes of the committed
+  model, and each committed model is already in order. It passed.
+- ``make views-order-bad``: the step fails on a model whose library group
+  is not closed and on one with a setup group without ``related_pin``
+  (hand-written, in ``tests/cases/``), with::
+
+      FAIL: tests/cases/liberty_unbalanced.lib line 2: group library (unbalanced) is not closed
+      FAIL: tests/cases/liberty_no_related_pin.lib line 18: a timing group of pin data has no related_pin
+- ``make views-from-db`` on the ECO variant of the rebuild of commit
+  49e6e0a (built 2026-12-22), twice, into two folders of its own, with one
+  thread a session and two sessions at a time. The builds took 4 min 18 s
+  and 4 min 25 s. The abstract, the three models, both SDC files, the
+  netlist, the GDS and the pin order of the two builds are byte for byte
+  the same, and so are the models before the order step. The SPEF files
+  differ only in their ``*DATE`` line, as before. The abstract and the three
+  models equal the committed ones byte for byte.
+
+The order step was needed on that database too. Before the step, the TT
+model of the first build had the groups of ``core_rst_n`` in the order
+``core_clk``, ``fabric_clk``, and the FF model the other way round. The
+rebuild's own ``make views``, of the flow of commit 49e6e0a without the
+step, wrote them the other way round in both, and its sign-off run failed
+on the committed FF model::
+
+    FAIL  rebuilt      3 of 4 items passed, 2 s
+            fail views/lbist_ctrl_FF.lib: 6 entries differ from build/views/lbist_ctrl_FF.lib: lbist_ctrl/core_rst_n/timing/related_pin (fabric_clk against core_clk), ...
+
+Put through the order step, that build's three models equal the ones above
+byte for byte.
+
+Figures per port group
+----------------------
+
+The comparison now times every port with a clock in the written ``func``
+SDC (2,240 ports at each corner) and no longer a few of each group. Each
+model is read with the SDC's derates, as the tile reads it, and with the
+port-only exceptions of the SDC, so that the resets are bounded by one
+core period without clock latency on both sides. For each group of ports
+(name and clock), the table gives the largest amount by which the model
+so read is better than the block's own derated figure: the setup time of
+an input or the late clock-to-output of an output for setup, the hold time
+of an input or the early clock-to-output of an output for hold. That is
+the figure the tile must add. The bare figures are still held to 4 ps.
+
+``make views-compare-cases`` first ran the table on small hand-written
+figures (``tests/cases/compare_table/``). It gave the expected table, whose
+group figures were worked out by hand, and failed as required on a late
+clock-to-output 10 ps off and on a missing figure::
+
+    FAIL: SS chain_drive[1] clock to output, late: model 578.5 ps, block 568.3 ps, 10.2 ps apart, over 4 ps
+    FAIL: SS chain_return[0] hold: a figure is missing
+
+``make views-compare`` on the first build's views took 6 min 48 s with one
+thread a session (380 s for the block at FF, 384 s at SS) and printed::
+
+    SS corner: what the tile must add to paths through each port group
+
+    Group                Clock                 Ports Setup (ps) Set by                Hold (ps) Set by
+    ==================== ==================== ====== ========== ==================== ========== ====================
+    capture_ack          core_clk                  1       30.7 capture_ack                29.9 capture_ack
+    capture_req          core_clk                  1        2.7 capture_req                17.3 capture_req
+    core_rst_n           core_clk, bound           1      395.4 core_rst_n             no check -
+    core_rst_n           fabric_clk, bound         1      144.6 core_rst_n             no check -
+    fabric_rst_n         fabric_clk, bound         1      136.2 fabric_rst_n           no check -
+    fabric_rx_last       fabric_clk                1       17.3 fabric_rx_last             11.9 fabric_rx_last
+    fabric_rx_ready      fabric_clk                1        0.5 fabric_rx_ready            79.1 fabric_rx_ready
+    fabric_rx_valid      fabric_clk                1       37.9 fabric_rx_valid            14.5 fabric_rx_valid
+    fabric_tx_last       fabric_clk                1        0.9 fabric_tx_last             14.1 fabric_tx_last
+    fabric_tx_ready      fabric_clk                1       43.3 fabric_tx_ready            13.1 fabric_tx_ready
+    fabric_tx_valid      fabric_clk                1        0.5 fabric_tx_valid            34.4 fabric_tx_valid
+    chain_drive          core_clk               1024        1.2 chain_drive[6]             24.4 chain_drive[342]
+    chain_return         core_clk               1024       35.4 chain_return[289]          33.5 chain_return[289]
+    fabric_rx_data       fabric_clk               64       12.2 fabric_rx_data[36]         12.5 fabric_rx_data[36]
+    fabric_tx_data       fabric_clk               64        2.8 fabric_tx_data[58]         19.2 fabric_tx_data[24]
+    scan_in              fabric_clk                2       18.4 scan_in[1]                 18.5 scan_in[1]
+    scan_in              core_clk                 25       39.3 scan_in[5]                 39.8 scan_in[5]
+    scan_out             fabric_clk                2        2.4 scan_out[1]                15.4 scan_out[0]
+    scan_out             core_clk                 25        5.6 scan_out[11]               23.2 scan_out[8]
+    ==================== ==================== ====== ========== ==================== ========== ====================
+
+    FF corner: what the tile must add to paths through each port group
+
+    Group                Clock                 Ports Setup (ps) Set by                Hold (ps) Set by
+    ==================== ==================== ====== ========== ==================== ========== ====================
+    capture_ack          core_clk                  1       16.4 capture_ack                16.2 capture_ack
+    capture_req          core_clk                  1        2.9 capture_req                 7.8 capture_req
+    core_rst_n           core_clk, bound           1      227.2 core_rst_n             no check -
+    core_rst_n           fabric_clk, bound         1       80.6 core_rst_n             no check -
+    fabric_rst_n         fabric_clk, bound         1       75.6 fabric_rst_n           no check -
+    fabric_rx_last       fabric_clk                1        9.0 fabric_rx_last              6.6 fabric_rx_last
+    fabric_rx_ready      fabric_clk                1        0.5 fabric_rx_ready            37.4 fabric_rx_ready
+    fabric_rx_valid      fabric_clk                1       19.2 fabric_rx_valid             7.7 fabric_rx_valid
+    fabric_tx_last       fabric_clk                1        0.9 fabric_tx_last              6.3 fabric_tx_last
+    fabric_tx_ready      fabric_clk                1       21.9 fabric_tx_ready             6.8 fabric_tx_ready
+    fabric_tx_valid      fabric_clk                1        0.5 fabric_tx_valid            17.5 fabric_tx_valid
+    chain_drive          core_clk               1024        1.1 chain_drive[6]             11.5 chain_drive[335]
+    chain_return         core_clk               1024       18.6 chain_return[289]          18.1 chain_return[289]
+    fabric_rx_data       fabric_clk               64        6.5 fabric_rx_data[21]          7.0 fabric_rx_data[21]
+    fabric_tx_data       fabric_clk               64        2.4 fabric_tx_data[60]          7.9 fabric_tx_data[0]
+    scan_in              fabric_clk                2        9.2 scan_in[1]                  9.3 scan_in[1]
+    scan_in              core_clk                 25       20.8 scan_in[5]                 20.5 scan_in[5]
+    scan_out             fabric_clk                2        2.1 scan_out[1]                 6.3 scan_out[0]
+    scan_out             core_clk                 25        6.4 scan_out[11]               10.5 scan_out[5]
+    ==================== ==================== ====== ========== ==================== ========== ====================
+
+    views_compare_table: 19 figures over 4 ps or missing
+
+The table failed. On the scan outputs of the core chains, which the
+earlier comparison did not sample, the model's late clock-to-output is up
+to 5.4 ps early at SS (7 ports over 4 ps) and 6.1 ps at FF (12 ports), for
+example::
+
+    FAIL: SS scan_out[11] clock to output, late: model 687.3 ps, block 692.6 ps, 5.4 ps apart, over 4 ps
+    FAIL: FF scan_out[11] clock to output, late: model 372.7 ps, block 378.7 ps, 6.1 ps apart, over 4 ps
+
+This is the cause recorded above for ``scan_out[0]``: the model adds the
+tile's load through the last driver's table and leaves out the resistance
+of the wire between that driver and the pin. On ``scan_out[11]`` at FF the
+model's figure rises by 1.2 ps from no load to 4 fF, and the block's is
+6 ps higher. The table's figure for ``scan_out`` at ``core_clk`` covers
+it (5.6 ps at SS, 6.4 ps at FF), but the model stays outside the 4 ps
+tolerance on these ports. Setup and hold of every input agree exactly
+without derates.
+
+The reset figures are close to the block's clock latency (395.4 ps at SS
+for ``core_rst_n`` at ``core_clk``, against a mean clock arrival of
+420.9 ps at the registers in that build's log). The model writes the reset's check against the clock
+pin with the latency taken off, while the block's own bound leaves the
+latency out.
+
+``make views-compare-bad`` still failed as required, with
+``FAIL: SS chain_drive[0] clock to output, late: model 587.0 ps, block
+577.8 ps, 9.2 ps apart, over 4 ps`` among its failures, and
+``make views-check-lef-bad`` failed as required on the new abstract.
+
+Not done
+~~~~~~~~
+
+- No model was written that is itself no more optimistic than the block's
+  derated checks. The constraints could take the block's derated figures,
+  but the early clock-to-output cannot be held beside the late one in one
+  arc, so the tile's figures stay.
+- The scan outputs' late clock-to-output, up to 6.1 ps early, is open, and
+  ``make views-compare`` fails on it.
+- ``make views`` and sign-off were not run on this branch.

@@ -30,7 +30,7 @@ The figures come from the clean run of release 1.0 (`runs/clean_rebuild.rst`, se
 | Size | about 48,000 instances | 43,764 logic cells in the final netlist (28,786 in sign-off's count, buffers and ties aside) | checks/vt_mix.tcl, sign-off |
 | Power | | 104.9 mW with 3 mW for each SRAM | sign-off |
 | Chain bit to MISR | at most 5 cycles | 2 cycles | doc/specification.rst |
-| Hand-off views | committed views equal each new build | 4 of 4 equal; model within 4 ps of the block | sign-off (rebuilt), make views-compare |
+| Hand-off views | committed views equal each new build | 4 of 4 equal; without derates, setup and hold equal at every port, late clock-to-output up to 6.1 ps early on the scan outputs (19 ports over 4 ps) | sign-off (rebuilt), make views-compare |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | sign-off |
 
 The margins of setup, hold and slew are the specification's own (section "Sign-off margins"), not sign-off limits. Setup and slew meet theirs. Hold misses its margin at FF (`signoff/pending`).
@@ -86,7 +86,7 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `make eco` | The ECO stage on the routed database, on its extracted parasitics: same-size LVT swaps for setup, slew and port skew first, then, with `ECO_ROUTE=1` only, a buffer repair and a route of the changed nets for what is still under the specification's margins (nothing when the routed design needs nothing), written as the flow variant `eco`, then the Vt stage on its final report |
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC for `func` and `shift`, in `build/views/` (`runs/views.rst`) |
 | `make views-commit` | Copies the LEF abstract and the three timing models into `views/` |
-| `make views-compare` | The timing models against the routed block at SS and FF |
+| `make views-compare` | The timing models against the routed block at SS and FF at every port, with what the tile must add for each port group (`doc/integration.rst`) |
 | `make signoff` | Rebuilds to GDS through the ECO stage, makes the views, runs the whole sign-off on the ECO variant and then, if it does not fail, the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` records its figures |
 
 `build/` holds everything that is built. A clean checkout rebuilds from the repository and the installed tools. Every flow stage runs at 14 threads (`FLOW_THREADS` in the Makefile), because placement, the clock tree and routing give results that depend on the thread count; `NUM_CORES` (8 by default) sets only the jobs of the sign-off command and the checks. CI runs the flow through global placement at 8 threads.
