@@ -103,6 +103,56 @@ signoff: views
 		--out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) \
 		CHECKS_DB=$(FINAL)/6_final.odb CHECKS_NETLIST=$(FINAL)/6_final.v
+	$(MAKE) --no-print-directory signoff-hold BUILD=$(BUILD)
+
+# Hold ECO on the signed-off database (release 1.1)
+# Delay cells go in at the endpoints under ECO_HOLD_TARGET of hold at FF, in
+# either mode, on the parasitics of the sign-off run above; only their nets
+# are routed. The ECO is signed off with its own configuration, checked, and
+# its views are the hand-off views.
+HOLD := $(WORK)/results/asap7/lbist_ctrl/hold
+HOLD_WORK := $(BUILD)/eco_hold
+HOLD_VIEWS := $(BUILD)/views_hold
+SIGNOFF_HOLD_OUT ?= $(BUILD)/signoff/lbist_ctrl_hold
+SIGNOFF_HOLD_ARGS ?=
+ECO_HOLD_TARGET ?= 5
+ECO_HOLD_SETUP_FLOOR ?= 25
+HOLD_TIMING = HOLD_DB=$(FINAL)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	openroad -no_init -no_splash -exit -threads 4 flow/scripts/eco_hold_timing.tcl
+
+.PHONY: signoff-hold eco-hold views-hold
+
+signoff-hold: views-hold
+	signoff run signoff/lbist_ctrl_hold.toml -D build=$(BUILD) -D variant=hold -j $(NUM_CORES) \
+		--out $(SIGNOFF_HOLD_OUT) $(SIGNOFF_HOLD_ARGS)
+	$(MAKE) --no-print-directory checks BUILD=$(BUILD) \
+		CHECKS_DB=$(HOLD)/6_final.odb CHECKS_NETLIST=$(HOLD)/6_final.v
+
+views-hold: eco-hold
+	$(MAKE) --no-print-directory views-from-db BUILD=$(BUILD) VIEWS_DB_DIR=$(HOLD) VIEWS=$(HOLD_VIEWS)
+
+eco-hold: $(HOLD)/6_final.gds
+
+$(HOLD)/6_final.gds: $(FINAL)/6_final.odb $(SIGNOFF_OUT)/parasitics/FF.spef $(SIGNOFF_OUT)/parasitics/SS.spef \
+		flow/scripts/eco_hold.tcl flow/scripts/eco_hold_timing.tcl flow/scripts/eco_route.tcl
+	rm -rf $(HOLD_WORK) $(HOLD)
+	mkdir -p $(HOLD_WORK)
+	$(MAKE) --no-print-directory -j 2 $(HOLD_WORK)/hold_FF_func.txt $(HOLD_WORK)/hold_FF_shift.txt
+	cat $(HOLD_WORK)/hold_FF_func.txt $(HOLD_WORK)/hold_FF_shift.txt > $(HOLD_WORK)/endpoints.txt
+	$(MAKE) --no-print-directory -j 2 $(HOLD_WORK)/setup_SS_func.txt $(HOLD_WORK)/setup_SS_shift.txt
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
+		HOLD_WORK=$(abspath $(HOLD_WORK)) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_HOLD_SETUP_FLOOR=$(ECO_HOLD_SETUP_FLOOR)
+	$(ORFS) FLOW_VARIANT=hold do-6_report do-gds
+
+$(HOLD_WORK)/hold_FF_%.txt:
+	HOLD_CHECK=hold HOLD_CORNER=FF HOLD_MODE=$* HOLD_BELOW=$(ECO_HOLD_TARGET) \
+		HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef HOLD_OUT=$@ $(HOLD_TIMING) > $(HOLD_WORK)/hold_FF_$*.log 2>&1 \
+		|| { tail -20 $(HOLD_WORK)/hold_FF_$*.log; exit 1; }
+
+$(HOLD_WORK)/setup_SS_%.txt:
+	HOLD_CHECK=setup HOLD_CORNER=SS HOLD_MODE=$* HOLD_ENDPOINTS=$(HOLD_WORK)/endpoints.txt \
+		HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef HOLD_OUT=$@ $(HOLD_TIMING) > $(HOLD_WORK)/setup_SS_$*.log 2>&1 \
+		|| { tail -20 $(HOLD_WORK)/setup_SS_$*.log; exit 1; }
 
 # ECO on the routed database, against its extracted parasitics: first cells
 # become LVT cells of the same size for setup, slew and port skew (no wire

@@ -125,10 +125,14 @@ views-order-bad:
 # them with the views that make views builds.
 VIEWS_COMMITTED := lbist_ctrl.lef $(VIEWS_CORNERS:%=lbist_ctrl_%.lib)
 
+# VIEWS_COMMIT_DIR=views/hold with VIEWS=build/views_hold commits the hold
+# ECO's views.
+VIEWS_COMMIT_DIR ?= views
+
 views-commit:
 	test -s $(VIEWS_LOGS)/views.done
-	mkdir -p views
-	cp $(VIEWS_COMMITTED:%=$(VIEWS)/%) views/
+	mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $(VIEWS_COMMITTED:%=$(VIEWS)/%) $(VIEWS_COMMIT_DIR)/
 
 # Model against block
 # Each model is timed at every port against the routed block (netlist, SPEF

@@ -65,6 +65,7 @@ Release 1.0 is the commit that adds this section. Its RTL, constraints, flow scr
 - Clean run: `make signoff SIGNOFF_ARGS=--record` from a fresh clone of `db0bdf5` with an empty build folder, started 2026-12-21 23:28 UTC and ended 2026-12-22 04:20 UTC (4 h 52 min), with nothing run or edited in that clone. Verdict **SIGNOFF PASS** (28 checks passed; not applicable: lock, which the clone outside the project folder cannot compare, frozen, antenna, levels, faults, record), then `checks: PASS` (`runs/clean_rebuild.rst`, section "Fourth clean rebuild").
 - Release bars: `signoff run signoff/lbist_ctrl.toml -D variant=eco --release`, from a fresh clone of `db0bdf5`, on the clean run's own build folder: **SIGNOFF PASS** (29 checks passed, the record check among them, every recorded figure equal; not applicable: lock, frozen, antenna, levels, faults). An earlier release run on the third clean rebuild's build folder, whose netlist, databases and GDS the clean run made again byte for byte, printed the same (`runs/clean_rebuild.rst`, section "Release run").
 - Hand-off: the LEF abstract and the timing models at SS, TT and FF in `views/`, which sign-off compares with each new build; `make views` writes the GDS, the netlist, the SPEF of each corner, the SDC of `func` and `shift` and the north pin order from the signed-off database; the notes for the tile are in `doc/integration.rst`.
+- A later clean `make signoff` of the release commit `49e6e0a` (fresh clone, empty build folder, no `--record`, 2026-12-22 05:10 to 10:09 UTC, 14 threads) printed **SIGNOFF FAIL**: 29 checks passed, every recorded figure equal, and `rebuilt` failed on `views/lbist_ctrl_TT.lib`, whose two timing groups of `core_rst_n` (related to `core_clk` and to `fabric_clk`) came out in the other order with the same values. `make checks` passed on that database. The timing model writer's output order is not fixed, so a clean rebuild of release 1.0 does not sign off every time; the views are now put in a fixed order by a step of their own (see Release 1.1).
 - Closed: every target in the table above but one, and every sign-off check.
 - Open: the specification's hold margin at FF (+1.7 ps against +5 ps). It is the specification's own margin for flat timing in the tile, not a sign-off limit, so the release bars pass with it; it stands in `signoff/pending` and under Status, with its cause and the attempts made. The SRAMs' timing is an estimate from a typical view.
 
