@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: all platform synth floorplan place place-global cts route final gds picture picture-overview picture-cts views \
-	signoff eco ci ci-function ci-flow early check-floorplan check-floorplan-bad pin-order model-test clean
+	signoff eco eco-route-test ci ci-function ci-flow early check-floorplan check-floorplan-bad pin-order model-test clean
 
 all: place
 
@@ -140,6 +140,12 @@ $(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/e
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt \
 		ECO_VT_SLEW_MARGIN=$(ECO_VT_SLEW_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Route of an ECO's changed nets with every other wire held
+# (flow/scripts/eco_route.tcl), on ORFS's asap7 gcd in a build folder of its
+# own: one ECO of buffers that must pass, and two bad inputs that must fail.
+eco-route-test:
+	tests/cases/eco_route/run.sh $(BUILD)/eco_route
 
 # CI: the model, the bench with its coverage and mutants, and beside them the
 # flow through global placement with the sign-off tool's early checks and the

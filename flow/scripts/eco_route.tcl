@@ -1,0 +1,570 @@
+# Route of an ECO's changed nets with every other wire held
+
+# The detailed router walks the whole die on a routed block, and moves wires
+# of nets that the ECO did not touch. Here the nets are routed in a second
+# openroad session on a copy of the block, in which every other net is a
+# special net whose shapes are special wires: the router takes those as
+# fixed, and never reports a marker between two of them. The new wires are
+# then copied into this session's block from that session's DEF.
+
+set ::eco_route_script [file normalize [info script]]
+
+# Routing of each regular net in a DEF, by net name
+proc eco_route_def_nets {def_file} {
+    set channel [open $def_file r]
+    set text [read $channel]
+    close $channel
+    set first [string first "\nNETS " $text]
+    set last [string first "\nEND NETS" $text]
+    if {$first < 0 || $last < 0} {
+        error "eco_route: no NETS section in $def_file"
+    }
+    set nets {}
+    set records [split [string map [list "\n    - " \x01] \
+        [string range $text [string first "\n" $text [expr {$first + 1}]] $last]] \x01]
+    foreach record [lrange $records 1 end] {
+        set name [lindex [split $record " "] 0]
+        dict set nets $name [string trimright $record]
+    }
+    return $nets
+}
+
+# The routing statements of one net's DEF record, as a list of words
+proc eco_route_words {record} {
+    set start [string first "+ ROUTED " $record]
+    if {$start < 0} {
+        set start [string first "+ FIXED " $record]
+    }
+    if {$start < 0} {
+        return {}
+    }
+    set words {}
+    foreach word [string map {\n " " ( " ( " ) " ) "} [string range $record $start end]] {
+        if {$word eq ";" || ($word eq "+" && [llength $words])} {
+            break
+        }
+        lappend words $word
+    }
+    return [lrange $words 2 end]
+}
+
+# Routing points of one path: each item is {x y extension}, {via name} or
+# {rect dx1 dy1 dx2 dy2}, the extension empty unless given.
+proc eco_route_path_items {words index_name} {
+    upvar $index_name index
+    set items {}
+    set x 0
+    set y 0
+    while {$index < [llength $words]} {
+        set word [lindex $words $index]
+        switch -- $word {
+            NEW {
+                break
+            }
+            ( {
+                set close [lsearch -start $index $words )]
+                set values [lrange $words [expr {$index + 1}] [expr {$close - 1}]]
+                if {[lindex $values 0] ne "*"} {
+                    set x [lindex $values 0]
+                }
+                if {[lindex $values 1] ne "*"} {
+                    set y [lindex $values 1]
+                }
+                lappend items [list $x $y [lindex $values 2]]
+                set index [expr {$close + 1}]
+            }
+            RECT {
+                set values [lrange $words [expr {$index + 2}] [expr {$index + 5}]]
+                lappend items [list rect {*}$values]
+                set index [expr {$index + 7}]
+            }
+            VIRTUAL - MASK - STYLE - TAPERRULE {
+                error "eco_route: $word in a net's routing is not supported"
+            }
+            default {
+                lappend items [list via $word]
+                incr index
+            }
+        }
+    }
+    return $items
+}
+
+# Shapes of one net's DEF routing, each {layer x1 y1 x2 y2} or {via name x y}
+proc eco_route_shapes {tech net words} {
+    set rule [$net getNonDefaultRule]
+    set shapes {}
+    set index 0
+    while {$index < [llength $words]} {
+        if {[lindex $words $index] eq "NEW"} {
+            incr index
+        }
+        set layer [$tech findLayer [lindex $words $index]]
+        if {$layer eq "NULL"} {
+            error "eco_route: net [$net getName] has no layer [lindex $words $index]"
+        }
+        incr index
+        set taper 0
+        if {[lindex $words $index] eq "TAPER"} {
+            set taper 1
+            incr index
+        }
+        set previous {}
+        foreach item [eco_route_path_items $words index] {
+            set width [$layer getWidth]
+            if {!$taper && $rule ne "NULL"} {
+                set layer_rule [$rule getLayerRule $layer]
+                if {$layer_rule ne "NULL"} {
+                    set width [$layer_rule getWidth]
+                }
+            }
+            set half [expr {$width / 2}]
+            switch -- [lindex $item 0] {
+                via {
+                    set name [lindex $item 1]
+                    lassign $previous x y
+                    lappend shapes [list via $name $x $y]
+                    set via [$tech findVia $name]
+                    if {$via eq "NULL"} {
+                        set via [[$net getBlock] findVia $name]
+                    }
+                    if {$via eq "NULL"} {
+                        error "eco_route: net [$net getName] has an unknown via $name"
+                    }
+                    # The path goes on from the via on its other layer
+                    if {[$via getBottomLayer] eq $layer} {
+                        set layer [$via getTopLayer]
+                    } else {
+                        set layer [$via getBottomLayer]
+                    }
+                    set previous [list $x $y {} point]
+                }
+                rect {
+                    lassign $previous x y
+                    lassign [lrange $item 1 4] x1 y1 x2 y2
+                    lappend shapes [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] \
+                        [expr {$x + $x2}] [expr {$y + $y2}]]
+                }
+                default {
+                    lassign $item x y extension
+                    if {[llength $previous] && [lindex $previous 3] eq "point"} {
+                        lassign $previous x0 y0 extension0
+                        if {$extension0 eq ""} {
+                            set extension0 $half
+                        }
+                        if {$extension eq ""} {
+                            set extension1 $half
+                        } else {
+                            set extension1 $extension
+                        }
+                        if {$x0 > $x || $y0 > $y} {
+                            lassign [list $x $y $extension1 $x0 $y0 $extension0] x0 y0 extension0 x1 y1 extension1
+                        } else {
+                            lassign [list $x $y] x1 y1
+                        }
+                        if {$y0 == $y1 && $x0 != $x1} {
+                            lappend shapes [list [$layer getName] [expr {$x0 - $extension0}] [expr {$y0 - $half}] \
+                                [expr {$x1 + $extension1}] [expr {$y1 + $half}]]
+                        } elseif {$x0 == $x1 && $y0 != $y1} {
+                            lappend shapes [list [$layer getName] [expr {$x0 - $half}] [expr {$y0 - $extension0}] \
+                                [expr {$x1 + $half}] [expr {$y1 + $extension1}]]
+                        } elseif {$x0 == $x1 && $y0 == $y1} {
+                            lappend shapes [list [$layer getName] [expr {$x0 - $half}] [expr {$y0 - $half}] \
+                                [expr {$x0 + $half}] [expr {$y0 + $half}]]
+                        } else {
+                            error "eco_route: net [$net getName] has a diagonal segment"
+                        }
+                    }
+                    set previous [list $x $y $extension point]
+                }
+            }
+        }
+    }
+    return $shapes
+}
+
+# Wiring of one net from its DEF routing
+# This follows the DEF reader: a path per statement, the NDR's width unless
+# the path is tapered, and patches relative to the point before them.
+proc eco_route_encode {net words} {
+    set block [$net getBlock]
+    set tech [[$block getDataBase] getTech]
+    set rule [$net getNonDefaultRule]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set index 0
+    while {$index < [llength $words]} {
+        if {[lindex $words $index] eq "NEW"} {
+            incr index
+        }
+        set layer [$tech findLayer [lindex $words $index]]
+        if {$layer eq "NULL"} {
+            error "eco_route: net [$net getName] has no layer [lindex $words $index]"
+        }
+        incr index
+        set taper 0
+        if {[lindex $words $index] eq "TAPER"} {
+            set taper 1
+            incr index
+        }
+        set layer_rule "NULL"
+        if {!$taper && $rule ne "NULL"} {
+            set layer_rule [$rule getLayerRule $layer]
+        }
+        if {$layer_rule ne "NULL"} {
+            $encoder newPath $layer ROUTED $layer_rule
+        } else {
+            $encoder newPath $layer ROUTED
+        }
+        foreach item [eco_route_path_items $words index] {
+            switch -- [lindex $item 0] {
+                via {
+                    set via [$tech findVia [lindex $item 1]]
+                    if {$via ne "NULL"} {
+                        $encoder addTechVia $via
+                    } else {
+                        set via [$block findVia [lindex $item 1]]
+                        if {$via eq "NULL"} {
+                            error "eco_route: net [$net getName] has an unknown via [lindex $item 1]"
+                        }
+                        $encoder addVia $via
+                    }
+                }
+                rect {
+                    $encoder addRect {*}[lrange $item 1 4]
+                }
+                default {
+                    lassign $item x y extension
+                    if {$extension eq ""} {
+                        $encoder addPoint $x $y
+                    } else {
+                        $encoder addPoint $x $y $extension
+                    }
+                }
+            }
+        }
+    }
+    $encoder end
+}
+
+# Every other net becomes a special net whose shapes are special wires
+# Only in the scratch session: the router leaves a special net's regular
+# wires out of its view, so they are destroyed there once copied. A patch
+# odd in both sides can't be a special wire (odb returns none) and grows by
+# 1 nm on its right.
+proc eco_route_hold {block def_nets changed} {
+    set tech [[$block getDataBase] getTech]
+    set held 0
+    set shapes 0
+    set grown 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $changed $name]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            if {![dict exists $def_nets $name]} {
+                error "eco_route: net $name is not in the DEF"
+            }
+            set special_wire [odb::dbSWire_create $net ROUTED]
+            foreach shape [eco_route_shapes $tech $net [eco_route_words [dict get $def_nets $name]]] {
+                if {[lindex $shape 0] eq "via"} {
+                    lassign $shape - via_name x y
+                    set via [$tech findVia $via_name]
+                    if {$via eq "NULL"} {
+                        set via [$block findVia $via_name]
+                    }
+                    set box [odb::dbSBox_create $special_wire $via $x $y STRIPE]
+                } else {
+                    lassign $shape layer_name x1 y1 x2 y2
+                    if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
+                        incr x2
+                        incr grown
+                    }
+                    set box [odb::dbSBox_create $special_wire [$tech findLayer $layer_name] $x1 $y1 $x2 $y2 STRIPE]
+                }
+                if {$box eq "NULL"} {
+                    error "eco_route: no special wire for $shape of net $name"
+                }
+                incr shapes
+            }
+            odb::dbWire_destroy $wire
+        }
+        $net clearGuides
+        $net setSpecial
+        incr held
+    }
+    utl::info FLW 740 "$held nets held as special nets, $shapes shapes ($grown patches grown by 1 nm)"
+}
+
+# Scratch session: route the changed nets among the held ones
+proc eco_route_scratch {scratch names layers} {
+    read_db $scratch/before.odb
+    set block [ord::get_db_block]
+    set changed {}
+    foreach name $names {
+        dict set changed $name 1
+    }
+    eco_route_hold $block [eco_route_def_nets $scratch/before.def] $changed
+
+    # The access points stored in the database by the route stage are
+    # cleared: with them the router crashed at its end, writing access points
+    # back (Writer::updateDbAccessPoints), once the nets were special.
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+
+    # Twenty passes at most: a route that keeps a marker that long fails.
+    # On gcd, 3 markers of a blocked pin stayed through 49 passes (14 min).
+    set_routing_layers -signal $layers
+    global_route -allow_congestion -verbose
+    detailed_route -output_drc $scratch/route_drc.rpt -droute_end_iter 20 -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+
+    write_def $scratch/routed.def
+    set channel [open $scratch/markers.txt w]
+    puts $channel $markers
+    close $channel
+}
+
+# Markers of the router's passes in a session log
+proc eco_route_passes {log_file} {
+    set channel [open $log_file r]
+    set passes {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> count]} {
+            lappend passes $count
+        }
+    }
+    close $channel
+    return $passes
+}
+
+# Markers of a check_drc report that touch one of the given nets
+proc eco_route_net_markers {report changed} {
+    set channel [open $report r]
+    set markers {}
+    set type ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^violation type: (.*)$} $line -> type]} continue
+        if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+            set touched 0
+            foreach source $sources {
+                if {[string match net:* $source] && [dict exists $changed [string range $source 4 end]]} {
+                    set touched 1
+                }
+            }
+            if {$touched} {
+                lappend markers "$type ($sources)"
+            }
+        }
+    }
+    close $channel
+    return $markers
+}
+
+# Every other net's wiring against the DEF written before the route
+proc eco_route_check_held {scratch changed} {
+    set before [eco_route_def_nets $scratch/before.def]
+    write_def $scratch/after.def
+    set after [eco_route_def_nets $scratch/after.def]
+    if {[dict size $after] != [dict size $before]} {
+        error "route_changed_nets: [dict size $before] nets before the route, [dict size $after] after"
+    }
+    set moved {}
+    set open {}
+    set block [ord::get_db_block]
+    dict for {name record} $before {
+        if {[dict exists $changed $name]} continue
+        if {![dict exists $after $name] || [dict get $after $name] ne $record} {
+            lappend moved $name
+        }
+        set net [$block findNet $name]
+        if {![llength [eco_route_words $record]] && [$net getITermCount] + [$net getBTermCount] > 1} {
+            lappend open $name
+        }
+    }
+    if {[llength $moved]} {
+        error "route_changed_nets: wires of [llength $moved] held nets changed: [join [lrange $moved 0 9] {, }]"
+    }
+    # A net whose wires were destroyed and that is not in the list
+    if {[llength $open]} {
+        error "route_changed_nets: [llength $open] held nets have no wires: [join [lrange $open 0 9] {, }]"
+    }
+}
+
+# Route the named nets, every other net's wires held
+# The changed nets' wires may be destroyed or not; no global route is
+# needed, because the scratch session routes them globally among the held
+# wires. Threads: those of this session.
+proc route_changed_nets {names scratch layers} {
+    set start [clock milliseconds]
+    set block [ord::get_db_block]
+    file mkdir $scratch
+
+    # Changed nets
+    set changed {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "route_changed_nets: no net $name"
+        }
+        if {[$net isSpecial]} {
+            error "route_changed_nets: $name is a special net"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        dict set changed $name $net
+    }
+    utl::info FLW 741 "Routing [dict size $changed] changed nets, every other wire held"
+
+    # Every net's wiring before the route
+    write_db $scratch/before.odb
+    write_def $scratch/before.def
+
+    # Scratch session
+    set script [open $scratch/route.tcl w]
+    puts $script [list source $::eco_route_script]
+    puts $script [list eco_route_scratch $scratch [dict keys $changed] $layers]
+    close $script
+    file delete -force $scratch/routed.def $scratch/markers.txt
+    set failed [catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+        $scratch/route.tcl > $scratch/route.log 2>@1} result]
+    set passes [eco_route_passes $scratch/route.log]
+    utl::info FLW 742 "Markers by pass: [join $passes {, }]"
+    if {$failed || ![file exists $scratch/markers.txt]} {
+        error "route_changed_nets: the scratch session failed ($scratch/route.log): $result"
+    }
+    set channel [open $scratch/markers.txt r]
+    set markers [string trim [read $channel]]
+    close $channel
+    if {$markers != 0} {
+        # Held nets in the markers, which a new call may add to the list
+        set held {}
+        set channel [open $scratch/route_drc.rpt r]
+        foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} [read $channel]] {
+            foreach source $sources {
+                if {[string match net:* $source] && ![dict exists $changed [string range $source 4 end]]} {
+                    dict set held [string range $source 4 end] 1
+                }
+            }
+        }
+        close $channel
+        error "route_changed_nets: $markers markers left after the route ($scratch/route_drc.rpt),\
+            held nets in them: [join [dict keys $held] {, }]"
+    }
+
+    # New wires into this block
+    set routed [eco_route_def_nets $scratch/routed.def]
+    set unrouted {}
+    set area {}
+    dict for {name net} $changed {
+        set words {}
+        if {[dict exists $routed $name]} {
+            set words [eco_route_words [dict get $routed $name]]
+        }
+        if {[llength $words]} {
+            eco_route_encode $net $words
+            foreach {- x y} [regexp -all -inline {\( (-?\d+) (-?\d+)} [dict get $routed $name]] {
+                lappend area $x $y
+            }
+        } elseif {[$net getITermCount] + [$net getBTermCount] > 1} {
+            lappend unrouted $name
+        }
+    }
+    if {[llength $unrouted]} {
+        error "route_changed_nets: [llength $unrouted] changed nets unrouted: [join [lrange $unrouted 0 9] {, }]"
+    }
+
+    # Markers of the changed nets in this block
+    # The check runs in a new session: the router's view of a block in a
+    # session where it ran before is not updated for changed connections, and
+    # there check_drc found 43 false markers on 16 new nets of gcd. Markers
+    # between held wires alone are left out: a routed block read again shows
+    # some that its router did not (5 on gcd), and this route changed none
+    # of those wires.
+    set xs {}
+    set ys {}
+    foreach {x y} $area {
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set margin [$block getDbUnitsPerMicron]
+    set box [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
+        [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
+    write_db $scratch/routed.odb
+    set script [open $scratch/check.tcl w]
+    puts $script [list read_db $scratch/routed.odb]
+    puts $script [list drt::check_drc -box $box -output_file $scratch/check_drc.rpt]
+    close $script
+    file delete -force $scratch/check_drc.rpt
+    if {[catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+            $scratch/check.tcl > $scratch/check.log 2>@1} result] || ![file exists $scratch/check_drc.rpt]} {
+        error "route_changed_nets: the check session failed ($scratch/check.log): $result"
+    }
+    set net_markers [eco_route_net_markers $scratch/check_drc.rpt $changed]
+    utl::info FLW 749 "check_drc of the changed nets' area: [llength $net_markers] markers on the changed nets"
+    if {[llength $net_markers]} {
+        error "route_changed_nets: [llength $net_markers] markers on the changed nets: [join [lrange $net_markers 0 4] {; }]"
+    }
+
+    # Antennas of the changed nets
+    # Diodes may go only on changed nets. They are legalized with every other
+    # cell fixed, and their nets are routed again the same way.
+    for {set round 1} {1} {incr round} {
+        set violating {}
+        dict for {name net} $changed {
+            if {[check_antennas -net $name]} {
+                lappend violating $name
+            }
+        }
+        if {![llength $violating]} break
+        if {$round > 3} {
+            error "route_changed_nets: antenna violations left on [llength $violating] changed nets: [join $violating {, }]"
+        }
+        set cells {}
+        foreach inst [$block getInsts] {
+            dict set cells [$inst getName] [$inst getPlacementStatus]
+        }
+        repair_antennas
+        set diodes {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $cells [$inst getName]]} {
+                lappend diodes $inst
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+                        error "route_changed_nets: diode [$inst getName] on held net [$net getName]"
+                    }
+                }
+            } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        utl::info FLW 744 "Antenna round $round: [llength $diodes] diodes on [llength $violating] nets"
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[dict exists $cells [$inst getName]] && [dict get $cells [$inst getName]] eq "PLACED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        global_connect
+        route_changed_nets $violating $scratch/antenna_$round $layers
+    }
+
+    eco_route_check_held $scratch $changed
+
+    utl::info FLW 743 [format "Routed %d nets in %.1f s (markers by pass %s), every other net's wires unchanged" \
+        [dict size $changed] [expr {([clock milliseconds] - $start) / 1000.0}] [join $passes {, }]]
+}
