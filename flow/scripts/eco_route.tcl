@@ -91,7 +91,10 @@ proc eco_route_path_items {words index_name} {
 }
 
 # Shapes of one net's DEF routing, each {layer x1 y1 x2 y2} or {via name x y}
-proc eco_route_shapes {tech net words} {
+# With keep_spacing, the metal of a non-default rule's paths (not tapered)
+# grows by the rule's spacing over the layer's, so that a router that sees
+# them as fixed shapes keeps the rule's spacing from them.
+proc eco_route_shapes {tech net words {keep_spacing 0}} {
     set rule [$net getNonDefaultRule]
     set shapes {}
     set index 0
@@ -112,10 +115,15 @@ proc eco_route_shapes {tech net words} {
         set previous {}
         foreach item [eco_route_path_items $words index] {
             set width [$layer getWidth]
+            set grow 0
+            set keep [expr {$keep_spacing && !$taper && $rule ne "NULL"}]
             if {!$taper && $rule ne "NULL"} {
                 set layer_rule [$rule getLayerRule $layer]
                 if {$layer_rule ne "NULL"} {
                     set width [$layer_rule getWidth]
+                    if {$keep_spacing} {
+                        set grow [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+                    }
                 }
             }
             set half [expr {$width / 2}]
@@ -131,6 +139,18 @@ proc eco_route_shapes {tech net words} {
                     if {$via eq "NULL"} {
                         error "eco_route: net [$net getName] has an unknown via $name"
                     }
+                    if {$keep} {
+                        foreach box [$via getBoxes] {
+                            set box_layer [$box getTechLayer]
+                            if {[$box_layer getType] ne "ROUTING"} continue
+                            set box_rule [$rule getLayerRule $box_layer]
+                            if {$box_rule eq "NULL"} continue
+                            set box_grow [expr {max(0, [$box_rule getSpacing] - [$box_layer getSpacing])}]
+                            lappend shapes [list [$box_layer getName] \
+                                [expr {$x + [$box xMin] - $box_grow}] [expr {$y + [$box yMin] - $box_grow}] \
+                                [expr {$x + [$box xMax] + $box_grow}] [expr {$y + [$box yMax] + $box_grow}]]
+                        }
+                    }
                     # The path goes on from the via on its other layer
                     if {[$via getBottomLayer] eq $layer} {
                         set layer [$via getTopLayer]
@@ -142,8 +162,8 @@ proc eco_route_shapes {tech net words} {
                 rect {
                     lassign $previous x y
                     lassign [lrange $item 1 4] x1 y1 x2 y2
-                    lappend shapes [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] \
-                        [expr {$x + $x2}] [expr {$y + $y2}]]
+                    lappend shapes [list [$layer getName] [expr {$x + $x1 - $grow}] [expr {$y + $y1 - $grow}] \
+                        [expr {$x + $x2 + $grow}] [expr {$y + $y2 + $grow}]]
                 }
                 default {
                     lassign $item x y extension
@@ -163,14 +183,14 @@ proc eco_route_shapes {tech net words} {
                             lassign [list $x $y] x1 y1
                         }
                         if {$y0 == $y1 && $x0 != $x1} {
-                            lappend shapes [list [$layer getName] [expr {$x0 - $extension0}] [expr {$y0 - $half}] \
-                                [expr {$x1 + $extension1}] [expr {$y1 + $half}]]
+                            lappend shapes [list [$layer getName] [expr {$x0 - $extension0 - $grow}] \
+                                [expr {$y0 - $half - $grow}] [expr {$x1 + $extension1 + $grow}] [expr {$y1 + $half + $grow}]]
                         } elseif {$x0 == $x1 && $y0 != $y1} {
-                            lappend shapes [list [$layer getName] [expr {$x0 - $half}] [expr {$y0 - $extension0}] \
-                                [expr {$x1 + $half}] [expr {$y1 + $extension1}]]
+                            lappend shapes [list [$layer getName] [expr {$x0 - $half - $grow}] \
+                                [expr {$y0 - $extension0 - $grow}] [expr {$x1 + $half + $grow}] [expr {$y1 + $extension1 + $grow}]]
                         } elseif {$x0 == $x1 && $y0 == $y1} {
-                            lappend shapes [list [$layer getName] [expr {$x0 - $half}] [expr {$y0 - $half}] \
-                                [expr {$x0 + $half}] [expr {$y0 + $half}]]
+                            lappend shapes [list [$layer getName] [expr {$x0 - $half - $grow}] [expr {$y0 - $half - $grow}] \
+                                [expr {$x0 + $half + $grow}] [expr {$y0 + $half + $grow}]]
                         } else {
                             error "eco_route: net [$net getName] has a diagonal segment"
                         }
@@ -272,7 +292,7 @@ proc eco_route_hold {block def_nets changed} {
                 error "eco_route: net $name is not in the DEF"
             }
             set special_wire [odb::dbSWire_create $net ROUTED]
-            foreach shape [eco_route_shapes $tech $net [eco_route_words [dict get $def_nets $name]]] {
+            foreach shape [eco_route_shapes $tech $net [eco_route_words [dict get $def_nets $name]] 1] {
                 if {[lindex $shape 0] eq "via"} {
                     lassign $shape - via_name x y
                     set via [$tech findVia $via_name]
