@@ -1,10 +1,4 @@
-# Buffers before register data pins on a routed block, routed with route_changed_nets
-#
-# ECO_BUFFERS buffers go before the D pins of registers spread over the die.
-# ECO_RELEASE names held nets to route again as well.
-# ECO_FAULT makes a bad input: "unroutable" blocks one buffer's output pin on
-# every layer; "cut" shortens a held net's wire after the route and repeats
-# the held-wire check.
+# Buffers before register D pins of a routed block, routed with route_changed_nets
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -13,6 +7,7 @@ source $::env(ECO_ROUTE_SCRIPT)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set scratch $::env(ECO_SCRATCH)
+# Bad input to make, if any (ECO_FAULT): unroutable or cut
 set fault [expr {[info exists ::env(ECO_FAULT)] ? $::env(ECO_FAULT) : ""}]
 file mkdir $scratch
 
@@ -22,7 +17,7 @@ remove_fillers
 set registers {}
 foreach inst [$block getInsts] {
     set data [$inst findITerm D]
-    if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+    if {[regexp {^S?DF} [[$inst getMaster] getName]] && $data ne "NULL" && [$data getNet] ne "NULL"} {
         lappend registers [list [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] $inst]
     }
 }
@@ -62,7 +57,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Held nets named by an earlier run's markers, routed again too
+# Held nets named by an earlier run's markers (ECO_RELEASE), routed again too
 if {[info exists ::env(ECO_RELEASE)]} {
     foreach name $::env(ECO_RELEASE) {
         dict set changed $name 1
@@ -76,7 +71,7 @@ foreach name [dict keys $changed] {
     }
 }
 
-# Bad input: the first buffer's output pin blocked on every layer
+# Bad input: the first buffer under a blockage on every routing layer
 if {$fault eq "unroutable"} {
     set buffer [[[[lindex $registers 0 2] findITerm D] getNet] getFirstOutput]
     set box [[$buffer getInst] getBBox]
@@ -92,10 +87,10 @@ route_changed_nets [dict keys $changed] $scratch $::env(MIN_ROUTING_LAYER)-$::en
 
 # Bad input: a held net's last path left out, then the held-wire check again
 if {$fault eq "cut"} {
+    set records [eco_route_def_nets $scratch/after.def]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} continue
-        set record [dict get [eco_route_def_nets $scratch/after.def] [$net getName]]
-        set words [eco_route_words $record]
+        set words [eco_route_words [dict get $records [$net getName]]]
         set last [lsearch -all $words NEW]
         if {[llength $last] < 2} continue
         eco_route_encode $net [lrange $words 0 [expr {[lindex $last end] - 1}]]

@@ -4,7 +4,7 @@
 set -e
 
 BUILD=${1:?build folder}
-BUFFERS=${2:-8}
+BUFFERS=${2:-7}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 LOGS=$BUILD/orfs/logs/asap7/gcd/base
 

@@ -1,0 +1,135 @@
+Route of an ECO's changed nets with every other wire held
+=========================================================
+
+An ECO on the routed block changes a few nets, and only those may get new
+wires. ``route_changed_nets`` (``flow/scripts/eco_route.tcl``) routes a list
+of nets in an openroad session that holds the ECO'd block, with the new
+cells placed and legal. It needs no global route from the caller, and
+destroys what is left of the listed nets' wires itself::
+
+    source flow/scripts/eco_route.tcl
+    route_changed_nets $nets $scratch_folder M2-M7
+
+The proc writes the block as a database and a DEF to the scratch folder and
+starts a second openroad session with the same thread count. There, every
+net that is not in the list becomes a special net whose shapes, read from
+the DEF, are special wires. The router takes special wires as fixed shapes
+of their nets, keeps clear of them, never moves them, and reports no marker
+between two of them. The listed nets are then routed globally and in detail
+(20 passes at most), and that session writes its DEF. Back in the first
+session the proc copies the listed nets' wiring from that DEF into the
+block, as the DEF reader would, and then fails with an error if
+
+- the scratch route ends with a marker (the error names the held nets in
+  the markers),
+- a listed net with two pins or more has no wires,
+- ``check_drc``, in a third session on the spliced database, finds a
+  marker on a listed net in the listed nets' area,
+- a listed net breaks an antenna rule after three rounds of diodes, or
+- the DEF record of any other net differs from its record before the
+  route, or a net outside the list has no wires.
+
+It logs the nets, the markers after each pass and its wall time. The block
+is then ready for ``filler_placement``.
+
+Why the router is not run on the block itself
+---------------------------------------------
+
+On this block the detailed route of a few changed nets walked the whole die
+for 35 to 49 minutes a pass at 14 threads, with 2,000 to 3,500 markers, and
+stopped on a pin without an access point on a net that the ECO had not
+touched (``runs/eco.rst``, ``runs/clean_rebuild.rst``). The ECO stage has
+therefore not routed since. Two cheaper ways were checked first on ORFS's
+asap7 gcd:
+
+- A net marked special (``$net setSpecial``) with its regular wires left in
+  place is not an obstacle. The router reads only the special wires of a
+  special net, and its write-back destroyed the regular wires too: after a
+  route of 16 changed nets, none of the 423 other nets that had wires had
+  any left.
+- ``check_drc`` on a freshly read routed database already shows markers
+  that the route stage's router did not report: 5 on gcd's
+  ``6_final.odb`` (an M2 corner spacing between two nets, and M3 spacing and
+  end-of-line markers within one net), where the route stage ended at 0.
+  The block's own count is in the last section.
+
+Wire type ``FIXED`` was not tried. The ECO notes of the sign-off command
+record that it does not keep the router from moving a net.
+
+What had to change on the way
+-----------------------------
+
+From the database (rather than from a DEF) the scratch router crashed at
+its end, in the write-back of access points
+(``drt::io::Writer::updateDbAccessPoints``, signal 11). Clearing every
+pin's stored access points before the route cured it.
+
+The route guides that the route stage left on the held nets stopped the
+router (``DRT-0218 Guide is not connected to design``), so they are cleared
+in the scratch session.
+
+``check_drc`` in the session where the ECO was made, after a first
+``check_drc`` there, kept the connections that it had read first and
+reported 43 markers on the 16 new nets, 21 of them shorts between a
+register's old and new data net at its D pin. The same spliced block in a
+new session gave none, so every check now runs in a session of its own.
+
+The clock nets carry a non-default rule of twice the layer's spacing, which
+the checker applies to their wires but which a special net loses. In the
+scratch session the held shapes of such a net (its tapered pin paths
+excepted) grow by the rule's spacing less the layer's, so new wires keep
+the rule's distance.
+
+A 1 nm patch odd in both sides can't be a special wire (odb returns
+none); such a patch grows by 1 nm. There were none on gcd.
+
+Test on gcd
+-----------
+
+``make eco-route-test`` builds ORFS's asap7 gcd at 2 threads in its own
+folder, removes the fillers, puts 7 ``BUFx2_ASAP7_75t_R`` before the D pins
+of registers spread over the die, legalizes them with every other cell
+locked, destroys the 14 changed nets' wires, routes them with
+``route_changed_nets`` and places the fillers. A whole-die ``check_drc``
+of the block as read and of the result, each in its own session, must give
+the same markers. Then two bad inputs must fail: a new buffer under a
+blockage on every routing layer, and a held net cut after the route and
+checked again. Its run on the committed scripts (4 min 39 s with the gcd
+build)::
+
+    [INFO FLW-0740] 434 nets held as special nets, 5642 shapes (0 patches grown by 1 nm)
+    [INFO FLW-0742] Markers by pass: 0
+    [INFO FLW-0749] check_drc of the changed nets' area: 0 markers on the changed nets
+    [INFO FLW-0743] Routed 14 nets in 5.2 s (markers by pass 0), every other net's wires unchanged
+    eco_route: 5 markers on the whole die as read, 5 after the ECO
+    Error: eco_buffers.tcl, 86 route_changed_nets: 3 markers left after the route (...), held nets in them: ctrl.state.out[2]
+    Error: eco_buffers.tcl, 101 route_changed_nets: wires of 1 held nets changed: _001_
+
+==========================  =====  ======================  =========  ================
+Run on gcd                  Nets   Markers by pass         Route      Result
+==========================  =====  ======================  =========  ================
+7 buffers                   14     0                       5.2 s      pass
+7 buffers, blocked buffer   14     3, 4, 3 ... 3           2 min 16   fails (markers)
+                                   (13 passes)
+7 buffers, held net cut     14     0                       4.5 s      fails (held net)
+6 buffers                   12     0                       5.3 s      pass
+5, 8 or 10 buffers          10-20  8, 5, 1 ... 4           about      fails (markers,
+                                   (13 passes)             1 min      ``net122``)
+20 buffers                  40     16, 6, 2, 1 ... 4       1 min 8    fails (markers,
+                                   (14 passes)                        ``net122``)
+20 buffers, ``net122``      41     16, 8, 1, 0             10.6 s     pass
+added
+==========================  =====  ======================  =========  ================
+
+The route column is the proc's own time, or the scratch router's where the
+proc failed on its markers.
+
+With 5, 8, 10 or 20 buffers among gcd's 35 registers (the core is 65%
+full), the legalizer put one buffer under an M2 wire of ``net122``, and its
+output pin had no way out that kept 18 nm from that wire (a marker 8 nm
+wide stayed). The route failed as it should and named ``net122``. Given in
+the list as well (``ECO_RELEASE=net122`` in the test), that net was routed
+again with the new ones, clean. So where a held wire blocks a new pin, the
+caller adds that net and routes again, and it then counts as changed. The
+legalizer knows nothing of the wires above a free site, so the test's good
+run uses 7 buffers, which avoid that site.
