@@ -115,9 +115,9 @@ Run on gcd                  Nets   Markers by pass         Route      Result
 6 buffers                   12     0                       5.3 s      pass
 5, 8 or 10 buffers          10-20  8, 5, 1 ... 4           about      fails (markers,
                                    (13 passes)             1 min      ``net122``)
-20 buffers                  40     16, 6, 2, 1 ... 4       1 min 8    fails (markers,
-                                   (14 passes)                        ``net122``)
-20 buffers, ``net122``      41     16, 8, 1, 0             10.6 s     pass
+20 buffers                  40     8, 1, 1 ... 4           1 min 3    fails (markers,
+                                   (13 passes)                        ``net122``)
+20 buffers, ``net122``      41     5, 3, 0                 9.8 s      pass
 added
 ==========================  =====  ======================  =========  ================
 
