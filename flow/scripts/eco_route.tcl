@@ -372,6 +372,7 @@ proc eco_route_net_markers {report changed} {
     set channel [open $report r]
     set markers {}
     set type ""
+    set touched 0
     foreach line [split [read $channel] \n] {
         if {[regexp {^violation type: (.*)$} $line -> type]} continue
         if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
@@ -381,9 +382,9 @@ proc eco_route_net_markers {report changed} {
                     set touched 1
                 }
             }
-            if {$touched} {
-                lappend markers "$type ($sources)"
-            }
+        }
+        if {[regexp {^\s*bbox = (.*)$} $line -> box] && $touched} {
+            lappend markers "$type ($sources) at $box"
         }
     }
     close $channel
@@ -486,7 +487,8 @@ proc route_changed_nets {names scratch layers} {
     # New wires into this block
     set routed [eco_route_def_nets $scratch/routed.def]
     set unrouted {}
-    set area {}
+    set boxes {}
+    set margin [$block getDbUnitsPerMicron]
     dict for {name net} $changed {
         set words {}
         if {[dict exists $routed $name]} {
@@ -494,9 +496,16 @@ proc route_changed_nets {names scratch layers} {
         }
         if {[llength $words]} {
             eco_route_encode $net $words
+            set xs {}
+            set ys {}
             foreach {- x y} [regexp -all -inline {\( (-?\d+) (-?\d+)} [dict get $routed $name]] {
-                lappend area $x $y
+                lappend xs $x
+                lappend ys $y
             }
+            set xs [lsort -integer $xs]
+            set ys [lsort -integer $ys]
+            lappend boxes [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
+                [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
         } elseif {[$net getITermCount] + [$net getBTermCount] > 1} {
             lappend unrouted $name
         }
@@ -508,33 +517,34 @@ proc route_changed_nets {names scratch layers} {
     # Markers of the changed nets in this block
     # The check runs in a new session: the router's view of a block in a
     # session where it ran before is not updated for changed connections, and
-    # there check_drc found 43 false markers on 16 new nets of gcd. Markers
-    # between held wires alone are left out: a routed block read again shows
-    # some that its router did not (5 on gcd), and this route changed none
-    # of those wires.
-    set xs {}
-    set ys {}
-    foreach {x y} $area {
-        lappend xs $x
-        lappend ys $y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set margin [$block getDbUnitsPerMicron]
-    set box [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
-        [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
+    # there check_drc found 43 false markers on 16 new nets of gcd. It covers
+    # each net's own area, since one check of the whole block took over 27 GB.
+    # Markers between held wires alone are left out: a routed block read
+    # again shows some that its router did not (5 on gcd), and this route
+    # changed none of those wires.
     write_db $scratch/routed.odb
     set script [open $scratch/check.tcl w]
     puts $script [list read_db $scratch/routed.odb]
-    puts $script [list drt::check_drc -box $box -output_file $scratch/check_drc.rpt]
+    set index 0
+    foreach box $boxes {
+        puts $script [list drt::check_drc -box $box -output_file $scratch/check_drc_$index.rpt]
+        incr index
+    }
     close $script
-    file delete -force $scratch/check_drc.rpt
+    foreach report [glob -nocomplain $scratch/check_drc_*.rpt] {
+        file delete $report
+    }
     if {[catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
-            $scratch/check.tcl > $scratch/check.log 2>@1} result] || ![file exists $scratch/check_drc.rpt]} {
+            $scratch/check.tcl > $scratch/check.log 2>@1} result]
+        || [llength [glob -nocomplain $scratch/check_drc_*.rpt]] != [llength $boxes]} {
         error "route_changed_nets: the check session failed ($scratch/check.log): $result"
     }
-    set net_markers [eco_route_net_markers $scratch/check_drc.rpt $changed]
-    utl::info FLW 749 "check_drc of the changed nets' area: [llength $net_markers] markers on the changed nets"
+    set net_markers {}
+    foreach report [glob $scratch/check_drc_*.rpt] {
+        lappend net_markers {*}[eco_route_net_markers $report $changed]
+    }
+    set net_markers [lsort -unique $net_markers]
+    utl::info FLW 749 "check_drc of each changed net's area: [llength $net_markers] markers on the changed nets"
     if {[llength $net_markers]} {
         error "route_changed_nets: [llength $net_markers] markers on the changed nets: [join [lrange $net_markers 0 4] {; }]"
     }
