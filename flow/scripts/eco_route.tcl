@@ -324,13 +324,13 @@ proc eco_route_hold {block def_nets changed} {
 
 # Scratch session: route the changed nets among the held ones
 proc eco_route_scratch {scratch names layers} {
-    read_db $scratch/before.odb
+    read_db $scratch/input.odb
     set block [ord::get_db_block]
     set changed {}
     foreach name $names {
         dict set changed $name 1
     }
-    eco_route_hold $block [eco_route_def_nets $scratch/before.def] $changed
+    eco_route_hold $block [eco_route_def_nets $scratch/input.def] $changed
 
     # The access points stored in the database by the route stage are
     # cleared: with them the router crashed at its end, writing access points
@@ -421,6 +421,94 @@ proc eco_route_check_held {scratch changed} {
     }
 }
 
+# The changed nets' wires from the scratch session's DEF
+proc eco_route_splice {scratch changed names} {
+    set routed [eco_route_def_nets $scratch/routed.def]
+    set unrouted {}
+    foreach name $names {
+        set net [dict get $changed $name]
+        set words {}
+        if {[dict exists $routed $name]} {
+            set words [eco_route_words [dict get $routed $name]]
+        }
+        if {[llength $words]} {
+            eco_route_encode $net $words
+        } elseif {[$net getITermCount] + [$net getBTermCount] > 1} {
+            lappend unrouted $name
+        }
+    }
+    if {[llength $unrouted]} {
+        error "route_changed_nets: [llength $unrouted] changed nets unrouted: [join [lrange $unrouted 0 9] {, }]"
+    }
+}
+
+# Markers on the changed nets, by check_drc in new sessions
+# A new session, since the checker in a session where it ran before keeps
+# the connections that it read first: there it found 43 false markers on 16
+# new nets of gcd. It checks tiles of 20 um with a wire of a changed net,
+# ten a session, because one check of the whole block took over 27 GB and
+# each check in a session adds to its memory. Markers between held wires
+# alone are left out: the route changed none of those wires.
+proc eco_route_check {scratch changed} {
+    set block [ord::get_db_block]
+    set tech [[$block getDataBase] getTech]
+    set tile [expr {20 * [$block getDbUnitsPerMicron]}]
+    set margin [$block getDbUnitsPerMicron]
+    set tiles {}
+    set routed [eco_route_def_nets $scratch/routed.def]
+    dict for {name net} $changed {
+        if {![dict exists $routed $name]} continue
+        foreach shape [eco_route_shapes $tech $net [eco_route_words [dict get $routed $name]]] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - - x1 y1
+                set x2 $x1
+                set y2 $y1
+            } else {
+                lassign $shape - x1 y1 x2 y2
+            }
+            for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
+                for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
+                    dict set tiles "$x $y" 1
+                }
+            }
+        }
+    }
+
+    write_db $scratch/routed.odb
+    foreach report [glob -nocomplain $scratch/check_*.rpt] {
+        file delete $report
+    }
+    set keys [dict keys $tiles]
+    set index 0
+    set session 0
+    for {set batch 0} {$batch < [llength $keys]} {incr batch 10} {
+        set script [open $scratch/check_$session.tcl w]
+        puts $script [list read_db $scratch/routed.odb]
+        foreach key [lrange $keys $batch [expr {$batch + 9}]] {
+            lassign $key x y
+            set box [list [expr {$x * $tile - $margin}] [expr {$y * $tile - $margin}] \
+                [expr {($x + 1) * $tile + $margin}] [expr {($y + 1) * $tile + $margin}]]
+            puts $script [list drt::check_drc -box $box -output_file $scratch/check_$index.rpt]
+            incr index
+        }
+        close $script
+        if {[catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+                $scratch/check_$session.tcl > $scratch/check_$session.log 2>@1} result]} {
+            error "route_changed_nets: the check session failed ($scratch/check_$session.log): $result"
+        }
+        incr session
+    }
+    set markers {}
+    for {set report 0} {$report < $index} {incr report} {
+        if {![file exists $scratch/check_$report.rpt]} {
+            error "route_changed_nets: check_drc wrote no $scratch/check_$report.rpt"
+        }
+        lappend markers {*}[eco_route_net_markers $scratch/check_$report.rpt $changed]
+    }
+    utl::info FLW 751 "check_drc of [dict size $tiles] tiles in $session sessions"
+    return [lsort -unique $markers]
+}
+
 # Route the named nets, every other net's wires held
 # The changed nets' wires may be destroyed or not; no global route is
 # needed, because the scratch session routes them globally among the held
@@ -449,104 +537,75 @@ proc route_changed_nets {names scratch layers} {
     utl::info FLW 741 "Routing [dict size $changed] changed nets, every other wire held"
 
     # Every net's wiring before the route
-    write_db $scratch/before.odb
     write_def $scratch/before.def
 
-    # Scratch session
-    set script [open $scratch/route.tcl w]
-    puts $script [list source $::eco_route_script]
-    puts $script [list eco_route_scratch $scratch [dict keys $changed] $layers]
-    close $script
-    file delete -force $scratch/routed.def $scratch/markers.txt
-    set failed [catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
-        $scratch/route.tcl > $scratch/route.log 2>@1} result]
-    set passes [eco_route_passes $scratch/route.log]
-    utl::info FLW 742 "Markers by pass: [join $passes {, }]"
-    if {$failed || ![file exists $scratch/markers.txt]} {
-        error "route_changed_nets: the scratch session failed ($scratch/route.log): $result"
-    }
-    set channel [open $scratch/markers.txt r]
-    set markers [string trim [read $channel]]
-    close $channel
-    if {$markers != 0} {
-        # Held nets in the markers, which a new call may add to the list
-        set held {}
-        set channel [open $scratch/route_drc.rpt r]
-        foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} [read $channel]] {
-            foreach source $sources {
-                if {[string match net:* $source] && ![dict exists $changed [string range $source 4 end]]} {
-                    dict set held [string range $source 4 end] 1
+    # Scratch sessions
+    # A block read again can show markers that its router did not (562 on
+    # the routed block, 5 on gcd), and so can the new wires. The changed nets
+    # in what a check in a new session finds are routed again, with every
+    # other net held, the other changed nets too, three times at most.
+    set passes {}
+    set round_nets [dict keys $changed]
+    for {set round 0} {1} {incr round} {
+        foreach name $round_nets {
+            set wire [[dict get $changed $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        write_db $scratch/input.odb
+        write_def $scratch/input.def
+        set script [open $scratch/route.tcl w]
+        puts $script [list source $::eco_route_script]
+        puts $script [list eco_route_scratch $scratch $round_nets $layers]
+        close $script
+        file delete -force $scratch/routed.def $scratch/markers.txt
+        set failed [catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+            $scratch/route.tcl > $scratch/route_$round.log 2>@1} result]
+        set round_passes [eco_route_passes $scratch/route_$round.log]
+        lappend passes $round_passes
+        utl::info FLW 742 "Route $round of [llength $round_nets] nets, markers by pass: [join $round_passes {, }]"
+        if {$failed || ![file exists $scratch/markers.txt]} {
+            error "route_changed_nets: the scratch session failed ($scratch/route_$round.log): $result"
+        }
+        set channel [open $scratch/markers.txt r]
+        set markers [string trim [read $channel]]
+        close $channel
+        if {$markers != 0} {
+            # Held nets in the markers, which a new call may add to the list
+            set held {}
+            set channel [open $scratch/route_drc.rpt r]
+            foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} [read $channel]] {
+                foreach source $sources {
+                    if {[string match net:* $source] && ![dict exists $changed [string range $source 4 end]]} {
+                        dict set held [string range $source 4 end] 1
+                    }
+                }
+            }
+            close $channel
+            error "route_changed_nets: $markers markers left after the route ($scratch/route_drc.rpt),\
+                held nets in them: [join [dict keys $held] {, }]"
+        }
+
+        eco_route_splice $scratch $changed $round_nets
+        set net_markers [eco_route_check $scratch $changed]
+        utl::info FLW 749 "Check $round in a new session: [llength $net_markers] markers on the changed nets"
+        if {![llength $net_markers]} break
+        foreach marker $net_markers {
+            utl::info FLW 752 "Marker: $marker"
+        }
+        if {$round >= 3} {
+            error "route_changed_nets: [llength $net_markers] markers on the changed nets: [join [lrange $net_markers 0 4] {; }]"
+        }
+        set round_nets {}
+        foreach marker $net_markers {
+            foreach source [regexp -all -inline {net:[^\s)]+} $marker] {
+                set name [string range $source 4 end]
+                if {[dict exists $changed $name] && $name ni $round_nets} {
+                    lappend round_nets $name
                 }
             }
         }
-        close $channel
-        error "route_changed_nets: $markers markers left after the route ($scratch/route_drc.rpt),\
-            held nets in them: [join [dict keys $held] {, }]"
-    }
-
-    # New wires into this block
-    set routed [eco_route_def_nets $scratch/routed.def]
-    set unrouted {}
-    set boxes {}
-    set margin [$block getDbUnitsPerMicron]
-    dict for {name net} $changed {
-        set words {}
-        if {[dict exists $routed $name]} {
-            set words [eco_route_words [dict get $routed $name]]
-        }
-        if {[llength $words]} {
-            eco_route_encode $net $words
-            set xs {}
-            set ys {}
-            foreach {- x y} [regexp -all -inline {\( (-?\d+) (-?\d+)} [dict get $routed $name]] {
-                lappend xs $x
-                lappend ys $y
-            }
-            set xs [lsort -integer $xs]
-            set ys [lsort -integer $ys]
-            lappend boxes [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
-                [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
-        } elseif {[$net getITermCount] + [$net getBTermCount] > 1} {
-            lappend unrouted $name
-        }
-    }
-    if {[llength $unrouted]} {
-        error "route_changed_nets: [llength $unrouted] changed nets unrouted: [join [lrange $unrouted 0 9] {, }]"
-    }
-
-    # Markers of the changed nets in this block
-    # The check runs in a new session: the router's view of a block in a
-    # session where it ran before is not updated for changed connections, and
-    # there check_drc found 43 false markers on 16 new nets of gcd. It covers
-    # each net's own area, since one check of the whole block took over 27 GB.
-    # Markers between held wires alone are left out: a routed block read
-    # again shows some that its router did not (5 on gcd), and this route
-    # changed none of those wires.
-    write_db $scratch/routed.odb
-    set script [open $scratch/check.tcl w]
-    puts $script [list read_db $scratch/routed.odb]
-    set index 0
-    foreach box $boxes {
-        puts $script [list drt::check_drc -box $box -output_file $scratch/check_drc_$index.rpt]
-        incr index
-    }
-    close $script
-    foreach report [glob -nocomplain $scratch/check_drc_*.rpt] {
-        file delete $report
-    }
-    if {[catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
-            $scratch/check.tcl > $scratch/check.log 2>@1} result]
-        || [llength [glob -nocomplain $scratch/check_drc_*.rpt]] != [llength $boxes]} {
-        error "route_changed_nets: the check session failed ($scratch/check.log): $result"
-    }
-    set net_markers {}
-    foreach report [glob $scratch/check_drc_*.rpt] {
-        lappend net_markers {*}[eco_route_net_markers $report $changed]
-    }
-    set net_markers [lsort -unique $net_markers]
-    utl::info FLW 749 "check_drc of each changed net's area: [llength $net_markers] markers on the changed nets"
-    if {[llength $net_markers]} {
-        error "route_changed_nets: [llength $net_markers] markers on the changed nets: [join [lrange $net_markers 0 4] {; }]"
     }
 
     # Antennas of the changed nets
@@ -596,5 +655,5 @@ proc route_changed_nets {names scratch layers} {
     eco_route_check_held $scratch $changed
 
     utl::info FLW 743 [format "Routed %d nets in %.1f s (markers by pass %s), every other net's wires unchanged" \
-        [dict size $changed] [expr {([clock milliseconds] - $start) / 1000.0}] [join $passes {, }]]
+        [dict size $changed] [expr {([clock milliseconds] - $start) / 1000.0}] [join [lmap round $passes {join $round {, }}] {; }]]
 }
