@@ -72,6 +72,8 @@ Fourth clean        sign-off            +39.4     0    +1.7 ps     0         0  
 rebuild, db0bdf5
 Release run,        sign-off            +39.4     0    +1.7 ps     0         0       6,823 um2
 db0bdf5             (--release)
+ECO route trial,    route of 44 nets,   n/a       n/a  n/a         n/a       0       n/a
+20 buffers          others held
 ==================  ==================  ========  ===  ==========  ========  ======  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF
@@ -102,6 +104,11 @@ third rebuild's databases again and printed SIGNOFF PASS; it is the clean
 run of release 1.0, and its release run (``--release``) also printed
 SIGNOFF PASS (``runs/clean_rebuild.rst``, sections "Fourth clean rebuild"
 and "Release run").
+
+The ECO route trial (``runs/eco_route.rst``) routed the nets of 20 dummy
+buffers on a clean rebuild's routed block with every other wire held; its
+DRC column is the router's count, and a check of the block read again
+listed one corner spacing marker on the new wires.
 
 Slack is at the slow corner. Up to detailed placement the clocks are ideal
 and the parasitics come from placement; from the clock tree on the clocks

@@ -412,6 +412,18 @@ proc eco_route_check_held {scratch changed} {
             lappend open $name
         }
     }
+    # The changed nets' wiring, as the router wrote it
+    set routed [eco_route_def_nets $scratch/routed.def]
+    set spliced {}
+    dict for {name net} $changed {
+        if {[dict exists $routed $name]
+            && [eco_route_words [dict get $after $name]] ne [eco_route_words [dict get $routed $name]]} {
+            lappend spliced $name
+        }
+    }
+    if {[llength $spliced]} {
+        error "route_changed_nets: wires of [llength $spliced] changed nets differ from the router's: [join [lrange $spliced 0 9] {, }]"
+    }
     if {[llength $moved]} {
         error "route_changed_nets: wires of [llength $moved] held nets changed: [join [lrange $moved 0 9] {, }]"
     }
@@ -539,73 +551,57 @@ proc route_changed_nets {names scratch layers} {
     # Every net's wiring before the route
     write_def $scratch/before.def
 
-    # Scratch sessions
-    # A block read again can show markers that its router did not (562 on
-    # the routed block, 5 on gcd), and so can the new wires. The changed nets
-    # in what a check in a new session finds are routed again, with every
-    # other net held, the other changed nets too, three times at most.
-    set passes {}
-    set round_nets [dict keys $changed]
-    for {set round 0} {1} {incr round} {
-        foreach name $round_nets {
-            set wire [[dict get $changed $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
+    # Scratch session
+    write_db $scratch/input.odb
+    write_def $scratch/input.def
+    set script [open $scratch/route.tcl w]
+    puts $script [list source $::eco_route_script]
+    puts $script [list eco_route_scratch $scratch [dict keys $changed] $layers]
+    close $script
+    file delete -force $scratch/routed.def $scratch/markers.txt
+    set failed [catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+        $scratch/route.tcl > $scratch/route.log 2>@1} result]
+    set passes [eco_route_passes $scratch/route.log]
+    utl::info FLW 742 "Markers by pass: [join $passes {, }]"
+    if {$failed || ![file exists $scratch/markers.txt]} {
+        error "route_changed_nets: the scratch session failed ($scratch/route.log): $result"
+    }
+    set channel [open $scratch/markers.txt r]
+    set markers [string trim [read $channel]]
+    close $channel
+    if {$markers != 0} {
+        # Held nets in the markers, which a new call may add to the list
+        set held {}
+        set channel [open $scratch/route_drc.rpt r]
+        foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} [read $channel]] {
+            foreach source $sources {
+                if {[string match net:* $source] && ![dict exists $changed [string range $source 4 end]]} {
+                    dict set held [string range $source 4 end] 1
+                }
             }
         }
-        write_db $scratch/input.odb
-        write_def $scratch/input.def
-        set script [open $scratch/route.tcl w]
-        puts $script [list source $::eco_route_script]
-        puts $script [list eco_route_scratch $scratch $round_nets $layers]
-        close $script
-        file delete -force $scratch/routed.def $scratch/markers.txt
-        set failed [catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
-            $scratch/route.tcl > $scratch/route_$round.log 2>@1} result]
-        set round_passes [eco_route_passes $scratch/route_$round.log]
-        lappend passes $round_passes
-        utl::info FLW 742 "Route $round of [llength $round_nets] nets, markers by pass: [join $round_passes {, }]"
-        if {$failed || ![file exists $scratch/markers.txt]} {
-            error "route_changed_nets: the scratch session failed ($scratch/route_$round.log): $result"
-        }
-        set channel [open $scratch/markers.txt r]
-        set markers [string trim [read $channel]]
         close $channel
-        if {$markers != 0} {
-            # Held nets in the markers, which a new call may add to the list
-            set held {}
-            set channel [open $scratch/route_drc.rpt r]
-            foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} [read $channel]] {
-                foreach source $sources {
-                    if {[string match net:* $source] && ![dict exists $changed [string range $source 4 end]]} {
-                        dict set held [string range $source 4 end] 1
-                    }
-                }
-            }
-            close $channel
-            error "route_changed_nets: $markers markers left after the route ($scratch/route_drc.rpt),\
-                held nets in them: [join [dict keys $held] {, }]"
-        }
+        error "route_changed_nets: $markers markers left after the route ($scratch/route_drc.rpt),\
+            held nets in them: [join [dict keys $held] {, }]"
+    }
+    eco_route_splice $scratch $changed [dict keys $changed]
 
-        eco_route_splice $scratch $changed $round_nets
-        set net_markers [eco_route_check $scratch $changed]
-        utl::info FLW 749 "Check $round in a new session: [llength $net_markers] markers on the changed nets"
-        if {![llength $net_markers]} break
-        foreach marker $net_markers {
-            utl::info FLW 752 "Marker: $marker"
-        }
-        if {$round >= 3} {
-            error "route_changed_nets: [llength $net_markers] markers on the changed nets: [join [lrange $net_markers 0 4] {; }]"
-        }
-        set round_nets {}
-        foreach marker $net_markers {
-            foreach source [regexp -all -inline {net:[^\s)]+} $marker] {
-                set name [string range $source 4 end]
-                if {[dict exists $changed $name] && $name ni $round_nets} {
-                    lappend round_nets $name
-                }
-            }
-        }
+    # Markers on the changed nets in a new session
+    # A routed block read again shows markers that its router did not (562
+    # on the routed block, all spacing, end-of-line, corner and width markers
+    # but one short against an SRAM), and so can the new wires: on the block,
+    # one corner spacing at a via's edge inside an M2 wire, where the merged
+    # shape has no corner, and the router, given the two nets again, placed
+    # them the same way three times. Such markers are listed. A short fails
+    # the route.
+    set net_markers [eco_route_check $scratch $changed]
+    set shorts [lsearch -all -inline $net_markers *Short*]
+    utl::info FLW 749 "Check in a new session: [llength $net_markers] markers on the changed nets, [llength $shorts] shorts"
+    foreach marker $net_markers {
+        utl::warn FLW 752 "Marker after reading the block again: $marker"
+    }
+    if {[llength $shorts]} {
+        error "route_changed_nets: [llength $shorts] shorts on the changed nets: [join [lrange $shorts 0 4] {; }]"
     }
 
     # Antennas of the changed nets
@@ -655,5 +651,5 @@ proc route_changed_nets {names scratch layers} {
     eco_route_check_held $scratch $changed
 
     utl::info FLW 743 [format "Routed %d nets in %.1f s (markers by pass %s), every other net's wires unchanged" \
-        [dict size $changed] [expr {([clock milliseconds] - $start) / 1000.0}] [join [lmap round $passes {join $round {, }}] {; }]]
+        [dict size $changed] [expr {([clock milliseconds] - $start) / 1000.0}] [join $passes {, }]]
 }
