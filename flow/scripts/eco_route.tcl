@@ -392,7 +392,7 @@ proc eco_route_net_markers {report changed} {
 }
 
 # Every other net's wiring against the DEF written before the route
-proc eco_route_check_held {scratch changed} {
+proc eco_route_check_held {scratch changed {rerouted {}}} {
     set before [eco_route_def_nets $scratch/before.def]
     write_def $scratch/after.def
     set after [eco_route_def_nets $scratch/after.def]
@@ -412,11 +412,12 @@ proc eco_route_check_held {scratch changed} {
             lappend open $name
         }
     }
-    # The changed nets' wiring, as the router wrote it
+    # The changed nets' wiring, as the router wrote it (antenna rounds
+    # excepted, which compare their own)
     set routed [eco_route_def_nets $scratch/routed.def]
     set spliced {}
     dict for {name net} $changed {
-        if {[dict exists $routed $name]
+        if {[dict exists $routed $name] && $name ni $rerouted
             && [eco_route_words [dict get $after $name]] ne [eco_route_words [dict get $routed $name]]} {
             lappend spliced $name
         }
@@ -607,6 +608,7 @@ proc route_changed_nets {names scratch layers} {
     # Antennas of the changed nets
     # Diodes may go only on changed nets. They are legalized with every other
     # cell fixed, and their nets are routed again the same way.
+    set rerouted {}
     for {set round 1} {1} {incr round} {
         set violating {}
         dict for {name net} $changed {
@@ -646,9 +648,10 @@ proc route_changed_nets {names scratch layers} {
         }
         global_connect
         route_changed_nets $violating $scratch/antenna_$round $layers
+        lappend rerouted {*}$violating
     }
 
-    eco_route_check_held $scratch $changed
+    eco_route_check_held $scratch $changed $rerouted
 
     utl::info FLW 743 [format "Routed %d nets in %.1f s (markers by pass %s), every other net's wires unchanged" \
         [dict size $changed] [expr {([clock milliseconds] - $start) / 1000.0}] [join $passes {, }]]
