@@ -7,16 +7,20 @@ packets, registers and reset behaviour are in *Interface of lbist_ctrl*, and
 the reasons behind the floorplan and the budgets are in *Specification of
 lbist_ctrl*.
 
-The figures below were measured on the ECO variant of the third clean
-rebuild (route stage of commit e5d3817, ECO stage and later of commit
-0df5a03), whose sign-off run of commit c0a809c printed SIGNOFF PASS (run
-record "Clean rebuild of the closure flow", section "Third clean
-rebuild"). The fourth clean rebuild, the clean run of release 1.0 (commit
-db0bdf5, same record, section "Fourth clean rebuild"), made the same
-netlist and databases again and printed SIGNOFF PASS with the same
-figures. The views committed in ``views/`` were made from that database by
-``make views``, and the clock arrivals below are from the logs of that
-``make views``.
+The block is handed over as release 1.1: the database of the hold ECO
+(flow variant ``hold``), which is release 1.0's signed-off database with
+three delay cells added and seven nets routed again (run record "Hold ECO
+on the release 1.0 database"). Its views are committed in ``views/hold/``.
+Release 1.0's views stay in ``views/``. The ECO's figures below are from its
+sign-off run in the build folder of the rebuild of commit 49e6e0a
+(2026-12-22). Every other figure was measured on release 1.0's database,
+which the ECO left unchanged but for those cells and nets: first on the
+ECO variant of the third clean rebuild, whose sign-off run of commit
+c0a809c printed SIGNOFF PASS (run record "Clean rebuild of the closure
+flow", section "Third clean rebuild"), and the fourth clean rebuild (commit
+db0bdf5) and the rebuild of commit 49e6e0a made the same netlist and
+figures again. The clock arrivals below are from the logs of ``make views``
+on the third clean rebuild.
 
 Hand-off views
 --------------
@@ -24,7 +28,12 @@ Hand-off views
 ``make views`` writes every view from one routed database, by default the
 ECO variant's, into ``build/views/``. The LEF abstract and the three timing
 models are also committed in ``views/`` by ``make views-commit``, and
-sign-off checks that they equal the ones just built.
+sign-off checks that they equal the ones just built. ``make views-hold``
+writes the same views from the hold ECO's database into
+``build/views_hold/``, and its LEF abstract and timing models are committed
+in ``views/hold/``. These are the hand-off views. The abstract equals
+release 1.0's byte for byte, and the models differ from release 1.0's by
+0.35 ps at most.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +142,11 @@ requirement of every path through the group's ports, and 0 means that the
 model is not optimistic. The figures are from the ECO variant of the
 rebuild of commit 49e6e0a, built 2026-12-22, whose models equal the
 committed ones byte for byte (run record "Hand-off views and the model
-against the block", section "Figures per port group"). All figures are in
-picoseconds.
+against the block", section "Figures per port group"). ``make
+views-compare`` on the hold ECO's views (``views/hold/``, the hand-off)
+gave the same figure for every group, and the same 19 scan outputs over
+its tolerance, two of them 0.1 ps apart from release 1.0's (run record
+"Hold ECO on the release 1.0 database"). All figures are in picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -447,15 +459,34 @@ Hold margin for flat timing
 Flat timing of the tile reads the block's own hold paths 4 to 6 ps worse
 than the block timed alone. The specification's section "Sign-off margins"
 therefore asks for hold slack of at least +5 ps at FF, beyond the 8 ps
-uncertainty, on the block. The signed-off database misses that margin: its
-sign-off run left +1.7 ps at FF, +4.3 ps at TT and +7.0 ps at SS. The worst
-path at FF is a chain hop, a mask bit of segment 3 into the scan input of a
-seed queue register (+1.7 ps in both modes), and the next is a mask bit
-into a MISR bit in ``func`` (+3.5 ps). Flat timing of the tile can
-therefore show hold misses of up to 4.3 ps at FF inside the block. The miss
-is listed as open in ``signoff/pending`` and in the README; the tile's
-flat hold run must include the block, and any miss it shows there is the
-block's to repair.
+uncertainty, on the block. Release 1.0 left +1.7 ps at FF. The hold ECO
+put a delay cell before the three endpoints under +5 ps, and its sign-off
+run reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hold slack, release 1.0
+     - Hold slack, hold ECO
+     - Above the +5 ps margin
+   * - FF
+     - +1.7 ps
+     - +5.2 ps
+     - 0.2 ps
+   * - TT
+     - +4.3 ps
+     - +6.5 ps
+     - 1.5 ps
+   * - SS
+     - +7.0 ps
+     - +6.9 ps
+     - 1.9 ps
+
+The worst path at FF is now a MISR bit of ``misr_unit[6]`` (group 0, bit
+10, +5.2 ps in both modes), which the ECO did not touch. A flat hold run of
+the tile must still include the block, and a miss there of more than the
+margin above is the block's to repair.
 
 Scan chains
 -----------

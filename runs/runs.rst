@@ -74,6 +74,12 @@ Release run,        sign-off            +39.4     0    +1.7 ps     0         0  
 db0bdf5             (--release)
 ECO route trial,    route of 44 nets,   n/a       n/a  n/a         n/a       0       n/a
 20 buffers          others held
+Rebuild, 49e6e0a    sign-off            +39.4     0    +1.7 ps     0         0       6,823 um2
+Rebuild, 49e6e0a,   sign-off            +39.4     0    +1.7 ps     0         0       6,823 um2
+views ordered
+Hold ECO, 15239ac   route of 7 nets,    n/a       n/a  n/a         n/a       0       n/a
+                    others held
+Hold ECO, 15239ac   sign-off            +39.4     0    +5.2 ps     0         0       6,823 um2
 ==================  ==================  ========  ===  ==========  ========  ======  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF
@@ -117,3 +123,12 @@ figure counts endpoints below zero at either corner in the flow's report, or
 gives the worst hold slack of both corners where the clocks are propagated.
 The first tree stopped in hold repair (see the clock tree record). Cell area
 from global route on includes the SRAMs' Liberty area.
+
+The rows of commit 49e6e0a and of the hold ECO (``runs/eco_hold.rst``) come
+from one build folder: a clean ``make signoff`` of commit ``49e6e0a`` from
+a fresh clone, which printed SIGNOFF FAIL only on the order of the FF
+model's timing groups, then ``make signoff`` of commit ``15239ac`` there,
+which rebuilt the views in a fixed order, printed SIGNOFF PASS for release
+1.0, and made and signed off the hold ECO. Its ECO row is the stage's own
+route; the sign-off row is the second run of the ECO's configuration, after
+an exception that matched no change was taken out of it.

@@ -16,3 +16,20 @@ lbist_ctrl,setup_slack_ns,0.039405
 lbist_ctrl,synth_cells,30795
 lbist_ctrl,timed_endpoints,38972
 lbist_ctrl,wire_length_um,719831
+lbist_ctrl_hold,bench_cycles,8660
+lbist_ctrl_hold,bench_run_end_ns,10668.1
+lbist_ctrl_hold,bench_run_start_ns,1047.2
+lbist_ctrl_hold,bench_shift_gbps,921.7
+lbist_ctrl_hold,cell_area_um2,6823.47
+lbist_ctrl_hold,core_area_um2,47350.7
+lbist_ctrl_hold,die_area_um2,49424.8
+lbist_ctrl_hold,excepted_endpoints,1592
+lbist_ctrl_hold,exceptions,12
+lbist_ctrl_hold,hold_slack_ns,0.005193
+lbist_ctrl_hold,max_delays_ns,1.111
+lbist_ctrl_hold,period_ns,1.111
+lbist_ctrl_hold,power_mw,104.906
+lbist_ctrl_hold,setup_slack_ns,0.039405
+lbist_ctrl_hold,synth_cells,30795
+lbist_ctrl_hold,timed_endpoints,38972
+lbist_ctrl_hold,wire_length_um,719833

@@ -3,13 +3,12 @@
 include = "signoff/lbist_ctrl.toml"
 name = "lbist_ctrl_hold"
 
-# The ECO starts from release 1.0's signed-off database and may only add
-# delay cells beside the loads, in place of fill.
+# The ECO starts from release 1.0's signed-off database. Its delay cells
+# are buffers beside the loads, which the logic comparison allows, and no
+# start cell may move, so nothing needs an exception.
 [frozen]
 start = "$build/orfs/results/asap7/lbist_ctrl/eco/6_final.odb"
 keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["hold_eco_*", "FILLER*"]
-reason = "hold_eco_* are the ECO's delay cells, placed where fill stood; the rows are filled again after the route, so fill cells differ"
 
 # The specification's sign-off margins (section "Sign-off margins")
 [[goal]]

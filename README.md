@@ -8,12 +8,12 @@ The same layout with its signal wires is `runs/layout.png`.
 
 ## Targets and results
 
-The figures come from the clean run of release 1.0 (`runs/clean_rebuild.rst`, section "Fourth clean rebuild"; `runs/signoff.csv`): `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `db0bdf5` with an empty build folder, in one run with nothing else run or edited in that clone, every flow stage at 14 threads. It printed **SIGNOFF PASS** (28 checks passed), and the project's own checks (`make checks`, which `make signoff` runs on the same netlist and database) printed `checks: PASS`. Its routed database is the third clean rebuild's, byte for byte, and every figure below equals that rebuild's. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
+The figures come from the sign-off run of release 1.1, the hold ECO on release 1.0's database (`runs/eco_hold.rst`; `runs/signoff.csv`, rows `lbist_ctrl_hold`): `make signoff` of commit `15239ac` in the build folder of a clean `make signoff` of commit `49e6e0a` (fresh clone, empty build folder, every flow stage at 14 threads), then the ECO's sign-off once more with `--record` after one exception was taken out of its configuration. It printed **SIGNOFF PASS** for release 1.0 (30 checks) and **SIGNOFF PASS** (30 checks passed, frozen and goals among them; not applicable: antenna, levels, faults, and record, which `--record` writes) for the ECO, and `make checks` printed `checks: PASS` on the ECO's netlist and database. Release 1.0's figures, where the ECO changed them, are given beside them. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV, +20 ps margin | +39.4 ps at SS | sign-off |
-| Hold, every corner | 8 ps uncertainty, +5 ps margin at FF | +1.7 ps at FF (**margin missed**), +4.3 at TT, +7.0 at SS | sign-off |
+| Hold, every corner | 8 ps uncertainty, +5 ps margin at FF | +5.2 ps at FF, +6.5 at TT, +6.9 at SS (release 1.0: +1.7, +4.3, +7.0) | sign-off |
 | Port skew at port registers | 5% of the period (55.6 ps) | 47.2 ps at SS, 36.6 at TT, 29.8 at FF | sign-off |
 | Clock pin slew | 60 ps at TT | 41.6 ps | sign-off |
 | Slew | 320 ps, 95% margin (304 ps) | 275.5 ps at SS, 218.1 at TT, 217.7 at FF | sign-off |
@@ -30,10 +30,11 @@ The figures come from the clean run of release 1.0 (`runs/clean_rebuild.rst`, se
 | Size | about 48,000 instances | 43,764 logic cells in the final netlist (28,786 in sign-off's count, buffers and ties aside) | checks/vt_mix.tcl, sign-off |
 | Power | | 104.9 mW with 3 mW for each SRAM | sign-off |
 | Chain bit to MISR | at most 5 cycles | 2 cycles | doc/specification.rst |
-| Hand-off views | committed views equal each new build | 4 of 4 equal; without derates, setup and hold equal at every port, late clock-to-output up to 6.1 ps early on the scan outputs (19 ports over 4 ps) | sign-off (rebuilt), make views-compare |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | sign-off |
+| Hand-off views | committed views equal each new build | 8 of 8 equal (release 1.0's and the ECO's); without derates, setup and hold equal at every port, late clock-to-output up to 6.1 ps early on the scan outputs (19 ports over 4 ps, **own check fails**, `signoff/pending`) | sign-off (rebuilt), make views-compare |
+| ECO | only delay cells added, nothing moved | 3 cells added, 0 removed, resized or moved, 7 nets routed again | sign-off (frozen) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for release 1.0 (30 checks) and for the hold ECO (30 checks) | sign-off |
 
-The margins of setup, hold and slew are the specification's own (section "Sign-off margins"), not sign-off limits. Setup and slew meet theirs. Hold misses its margin at FF (`signoff/pending`).
+The margins of setup, hold and slew are the specification's own (section "Sign-off margins"), not sign-off limits, and the ECO's configuration holds setup and hold to them as goals. All three are met; the hold margin at FF by 0.2 ps.
 
 ## Status
 
@@ -48,19 +49,32 @@ Closed:
 - The power grid: static drop 1.14% on VDD and 1.23% on VSS in the last sign-off run, against 3% (`runs/clean_rebuild.rst`).
 - One clean `make signoff` from a fresh clone of commit `db0bdf5`, in one run with nothing edited (the fourth clean rebuild, above): SIGNOFF PASS with 28 checks passed and the own checks passing, among them slack, electrical, clocks, gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints, exceptions and the committed views. Every stage's database from placement to routing equals the third clean rebuild's, so the result reproduces at 14 threads. `signoff run --release` passes on that database (`runs/clean_rebuild.rst`, section "Release run").
 - The cause of each class of sign-off miss on that design, measured between its global-route estimates and its extracted parasitics, and a fix in the stage that makes it (`runs/closure.rst`): slew and fanout limits under the sign-off limits from placement on, a repair after global route with margins from the measured steps, and extra hold at the scan inputs. In the clean rebuild of that flow, the route stage's own output met the hold margin at FF (+6.8 ps) and had 4 pins over the slew limit instead of 60.
+- The specification's hold margin at FF, by the hold ECO on release 1.0's database (`make signoff-hold`, `runs/eco_hold.rst`): three delay cells beside the loads of the endpoints under +5 ps, seven nets routed again with every other wire held (68.5 s, 0 markers), hold +5.2 ps at FF and setup +39.4 ps at SS. The cause of the miss is measured in `runs/closure.rst` (section "Hold at FF on the third clean rebuild"); the route of changed nets that walked the whole die is replaced by a route in which every other net is held as special wiring (`runs/eco_route.rst`).
+- The timing models come out in a fixed order: a clean rebuild of release 1.0 had printed SIGNOFF FAIL on the order of two timing groups in one model (Release 1.0, below), and `make views` now sorts them (`runs/views.rst`).
 - Hand-off views (`make views`, `runs/views.rst`), committed from the signed-off database and compared by sign-off with each new build: LEF abstract, timing models at SS, TT and FF, SPEF, netlist, SDC for each mode, the model against the block within 4 ps, and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- The specification's hold margin (+5 ps at FF, for flat timing in the tile) is missed: +1.7 ps at FF, on a chain hop into a seed queue register's scan input, and +3.5 ps on a mask bit into a MISR bit (`signoff/pending`). Flat timing in the tile, which reads a block's hold 4 to 6 ps worse than the block alone, can read these paths up to 4.3 ps under zero. The cause is measured (`runs/closure.rst`, section "Hold at FF on the third clean rebuild"): the global route's estimate reads the clock tree's short nets high, so two registers whose clocks part near the root lost up to 27 ps of hold between the estimate and the routed design. Three attempts did not close it: the repair after global route to 20 ps, LVT swaps on the capture clock path, and a 32 ps margin at global route, whose hold repair was stopped after 1 h 18 min without converging. Three endpoints are under +5 ps at FF, so three hold buffers in an ECO would close it, but the ECO stage's route of changed nets walks the whole die (`runs/clean_rebuild.rst`), so the stage makes swaps only.
+- Release 1.1 was not made by one clean `make signoff` from a fresh clone: the hold ECO, its views and its sign-off ran in the build folder of a clean run of commit `49e6e0a` whose flow stages were up to date, and the ECO's sign-off was run again by hand after a fix to its configuration (`runs/eco_hold.rst`). A clean run through the ECO takes about three and a half hours.
+- `make views-compare` fails: the models' late clock-to-output of 19 scan outputs is up to 5.4 ps early at SS and 6.1 ps at FF against its 4 ps tolerance, because the model leaves out the wire from the last driver to the pin (`signoff/pending`). The integration notes give the tile the figure to add.
 - The route stage's own output misses what the repair after global route aimed at: setup -1.7 ps (the log read path, read at +38.1 ps at global route), hold +1.7 ps at FF and port registers within 63.2 ps of the mean. The ECO stage's LVT swaps close setup and port skew on the routed database.
 - The SRAMs have a typical timing view only, so paths through them are estimates.
 
 The block has one level, so its flat timing is its own timing and needs no separate flat run.
 
+## Release 1.1
+
+Release 1.1 is the commit that adds this section. It keeps release 1.0's RTL, constraints, flow stages and sign-off configuration, and adds the hold ECO on release 1.0's signed-off database.
+
+- What changed from 1.0: the hold ECO (`make signoff-hold`: `flow/scripts/eco_hold.tcl`, `eco_hold_timing.tcl` and `eco_route.tcl`, its configuration `signoff/lbist_ctrl_hold.toml` with `[frozen]` and the specification's setup and hold margins as goals), which `make signoff` runs after release 1.0's sign-off and checks; the timing models put in a fixed order by `make views` (release 1.0's committed models reordered, no value changed); the model-against-block table at every port with the figure that the tile must add for each port group; the route of the LEF abstract in a small top, in CI.
+- Run: `make signoff SIGNOFF_HOLD_ARGS=--record` of commit `15239ac` (2026-12-22 17:52 to 18:50 UTC) in the build folder of a clean `make signoff` of commit `49e6e0a` (fresh clone, empty build folder, 14:35 to 16:59 UTC), whose flow stages were up to date. Release 1.0: **SIGNOFF PASS** (30 checks, lock and rebuilt among them), `checks: PASS`. The ECO: SIGNOFF FAIL on `frozen` alone, whose configuration listed two exceptions that matched no change; with them taken out, `signoff run signoff/lbist_ctrl_hold.toml -D variant=hold --record` printed **SIGNOFF PASS** (30 checks passed, frozen and goals among them; not applicable: antenna, levels, faults, and record, which `--record` writes), and `make checks` on the ECO's netlist and database printed `checks: PASS` (`runs/eco_hold.rst`).
+- Release bars: RELEASE_HOLD_VERDICT
+- Hand-off: the ECO's database (flow variant `hold`), its LEF abstract and timing models at SS, TT and FF in `views/hold/`, which sign-off compares with each new build; `make views-hold` writes the GDS, netlist, SPEF, SDC and pin order from it; the notes for the tile are in `doc/integration.rst`.
+- Not done: one clean `make signoff` from a fresh clone through the ECO (Status, Open).
+
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its RTL, constraints, flow scripts, views and sign-off configuration are those of commit `db0bdf5`; the commits after it change records, notes and pictures only.
+Release 1.0 is commit `49e6e0a`. Its RTL, constraints, flow scripts, views and sign-off configuration are those of commit `db0bdf5`; the commits between them change records, notes and pictures only. Release 1.1 later reordered the timing groups of its committed models without changing a value.
 
 - Clean run: `make signoff SIGNOFF_ARGS=--record` from a fresh clone of `db0bdf5` with an empty build folder, started 2026-12-21 23:28 UTC and ended 2026-12-22 04:20 UTC (4 h 52 min), with nothing run or edited in that clone. Verdict **SIGNOFF PASS** (28 checks passed; not applicable: lock, which the clone outside the project folder cannot compare, frozen, antenna, levels, faults, record), then `checks: PASS` (`runs/clean_rebuild.rst`, section "Fourth clean rebuild").
 - Release bars: `signoff run signoff/lbist_ctrl.toml -D variant=eco --release`, from a fresh clone of `db0bdf5`, on the clean run's own build folder: **SIGNOFF PASS** (29 checks passed, the record check among them, every recorded figure equal; not applicable: lock, frozen, antenna, levels, faults). An earlier release run on the third clean rebuild's build folder, whose netlist, databases and GDS the clean run made again byte for byte, printed the same (`runs/clean_rebuild.rst`, section "Release run").
@@ -89,7 +103,9 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `make views-commit` | Copies the LEF abstract and the three timing models into `views/` |
 | `make views-compare` | The timing models against the routed block at SS and FF at every port, with what the tile must add for each port group (`doc/integration.rst`) |
 | `make check-abstract-route` | Places the committed LEF abstract in a small top and routes nets to pins of every group on M2 to M7; fails on any marker of the router or any net whose wire does not join its pins (`make check-abstract-route-bad` shows it failing) |
-| `make signoff` | Rebuilds to GDS through the ECO stage, makes the views, runs the whole sign-off on the ECO variant and then, if it does not fail, the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` records its figures |
+| `make signoff` | Rebuilds to GDS through the ECO stage, makes the views, runs the whole sign-off on the ECO variant and then, if it does not fail, the project's own checks (`make checks`), then `make signoff-hold`; `SIGNOFF_ARGS=--record` records its figures |
+| `make signoff-hold` | The hold ECO on the signed-off database (`make eco-hold`, flow variant `hold`), its views (`make views-hold`, `build/views_hold/`), its sign-off with `signoff/lbist_ctrl_hold.toml` and `make checks` on it; `SIGNOFF_HOLD_ARGS=--record` records its figures |
+| `make eco-route-test` | The route of changed nets with every other wire held, on the flow's small example design, with two bad inputs that must fail |
 
 `build/` holds everything that is built. A clean checkout rebuilds from the repository and the installed tools. Every flow stage runs at 14 threads (`FLOW_THREADS` in the Makefile), because placement, the clock tree and routing give results that depend on the thread count; `NUM_CORES` (8 by default) sets only the jobs of the sign-off command and the checks. CI runs the flow through global placement at 8 threads.
 
@@ -101,7 +117,7 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `tb/` | Testbench, SRAM models and the vectors from the model |
 | `model/` | Reference model in Python with its tests |
 | `flow/` | ORFS settings, Tcl hooks, constraints, the view scripts and the north pin order |
-| `views/` | The LEF abstract and timing models that `make views-commit` copied from the third clean rebuild's database; sign-off compares them with each new build (`[[rebuilt]]`) |
+| `views/` | Release 1.0's LEF abstract and timing models (from the third clean rebuild's database), and in `views/hold/` the hold ECO's, the hand-off views of release 1.1; sign-off compares each set with a new build (`[[rebuilt]]`) |
 | `checks/` | The project's own checks: Vt mix, four-state reset, scan shift, routed layout |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `doc/` | Specification, interface, design review and integration notes |
