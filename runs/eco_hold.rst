@@ -151,6 +151,14 @@ and failed on the same 19 scan outputs (late clock-to-output up to 5.4 ps
 early at SS and 6.1 ps at FF, against 4 ps), which ``signoff/pending``
 lists.
 
+Release run
+-----------
+
+``signoff run signoff/lbist_ctrl_hold.toml -D variant=hold --release`` from
+commit 2696fed on the same build folder printed SIGNOFF PASS with 31 checks
+passed (lock, record, frozen and goals among them; not applicable: antenna,
+levels, faults) in 15 min.
+
 What was not run
 ----------------
 

@@ -68,7 +68,7 @@ Release 1.1 is the commit that adds this section. It keeps release 1.0's RTL, co
 
 - What changed from 1.0: the hold ECO (`make signoff-hold`: `flow/scripts/eco_hold.tcl`, `eco_hold_timing.tcl` and `eco_route.tcl`, its configuration `signoff/lbist_ctrl_hold.toml` with `[frozen]` and the specification's setup and hold margins as goals), which `make signoff` runs after release 1.0's sign-off and checks; the timing models put in a fixed order by `make views` (release 1.0's committed models reordered, no value changed); the model-against-block table at every port with the figure that the tile must add for each port group; the route of the LEF abstract in a small top, in CI.
 - Run: `make signoff SIGNOFF_HOLD_ARGS=--record` of commit `15239ac` (2026-12-22 17:52 to 18:50 UTC) in the build folder of a clean `make signoff` of commit `49e6e0a` (fresh clone, empty build folder, 14:35 to 16:59 UTC), whose flow stages were up to date. Release 1.0: **SIGNOFF PASS** (30 checks, lock and rebuilt among them), `checks: PASS`. The ECO: SIGNOFF FAIL on `frozen` alone, whose configuration listed two exceptions that matched no change; with them taken out, `signoff run signoff/lbist_ctrl_hold.toml -D variant=hold --record` printed **SIGNOFF PASS** (30 checks passed, frozen and goals among them; not applicable: antenna, levels, faults, and record, which `--record` writes), and `make checks` on the ECO's netlist and database printed `checks: PASS` (`runs/eco_hold.rst`).
-- Release bars: RELEASE_HOLD_VERDICT
+- Release bars: `signoff run signoff/lbist_ctrl_hold.toml -D variant=hold --release` on the same build folder, from commit `2696fed`: **SIGNOFF PASS** (31 checks passed, lock, record, frozen and goals among them, every recorded figure equal; not applicable: antenna, levels, faults).
 - Hand-off: the ECO's database (flow variant `hold`), its LEF abstract and timing models at SS, TT and FF in `views/hold/`, which sign-off compares with each new build; `make views-hold` writes the GDS, netlist, SPEF, SDC and pin order from it; the notes for the tile are in `doc/integration.rst`.
 - Not done: one clean `make signoff` from a fresh clone through the ECO (Status, Open).
 
