@@ -13,7 +13,10 @@ three delay cells added and seven nets routed again (run record "Hold ECO
 on the release 1.0 database"). Its views are committed in ``views/hold/``.
 Release 1.0's views stay in ``views/``. The ECO's figures below are from its
 sign-off run in the build folder of the rebuild of commit 49e6e0a
-(2026-12-22). Every other figure was measured on release 1.0's database,
+(2026-12-22); one clean ``make signoff`` of commit 99acd62 through the ECO
+made the same netlists, DEF files and views and the same sign-off figures
+again (run record "Hold ECO on the release 1.0 database", section "Clean
+run through the ECO"). Every other figure was measured on release 1.0's database,
 which the ECO left unchanged but for those cells and nets: first on the
 ECO variant of the third clean rebuild, whose sign-off run of commit
 c0a809c printed SIGNOFF PASS (run record "Clean rebuild of the closure

@@ -350,7 +350,7 @@ Worst slew at SS, TT, FF        473.1 ps at SS                   333.7, 311.8, 3
 Static drop VDD, VSS            1.27%                            1.14%, 1.27%
 Power                           104.4 mW                         104.4 mW
 Routing, DRC, LVS               pass                             pass
-Verdict                         FAIL (setup, clocks, electrical) FAIL (electrical, one pin)
+Verdict                         FAIL: setup, clocks, electrical  FAIL (electrical, one pin)
 ==============================  ===============================  ===============================
 
 Because ``make signoff`` stops when sign-off fails, the project's own

@@ -22,7 +22,7 @@ the global-route estimate to the extracted parasitics:
 ==========================  =========  ================  ===============  ===============
 Group                       Endpoints  FF, median (ps)   FF, worst (ps)   SS, worst (ps)
 ==========================  =========  ================  ===============  ===============
-Chain hops into scan inputs 7,770      -0.7              -18.1            -29.1
+Chain hops to scan inputs   7,770      -0.7              -18.1            -29.1
 Register to register data   3,771      -1.2              -17.4            -29.0
 Register to SRAM inputs     708        -1.8              -22.9            n/a
 Ports to port registers     1,547      -2.4              -13.1            -16.8
@@ -159,16 +159,16 @@ flow's written constraints and both corners loaded, endpoints under 60 ps
 in either view. The step from the estimate to the extracted parasitics,
 by group:
 
-==========================  =========  =========  ==========  ==========  ==========
-Group                       Endpoints  FF median  FF worst    FF worst    SS worst
-                            at FF      step (ps)  step (ps)   routed (ps) routed (ps)
-==========================  =========  =========  ==========  ==========  ==========
-Chain hops into scan inputs 7,027      -0.7       -23.7       +1.7        +26.1
-Register to register data   3,736      -2.0       -26.9       +3.5        +8.8
-Register to SRAM inputs     520        -2.3       -22.7       +10.4       over 60
-Ports to port registers     1,500      +4.3       -12.4       +22.1       +57.7
-Scan inputs to chain heads  11         -6.5       -16.3       +30.7       over 60
-==========================  =========  =========  ==========  ==========  ==========
+==========================  =========  =========  ==========  ===========  ===========
+Group                       Endpoints  FF median  FF worst    FF worst     SS worst
+                            at FF      step (ps)  step (ps)   routed (ps)  routed (ps)
+==========================  =========  =========  ==========  ===========  ===========
+Chain hops to scan inputs   7,027      -0.7       -23.7       +1.7         +26.1
+Register to register data   3,736      -2.0       -26.9       +3.5         +8.8
+Register to SRAM inputs     520        -2.3       -22.7       +10.4        over 60
+Ports to port registers     1,500      +4.3       -12.4       +22.1        +57.7
+Scan inputs to chain heads  11         -6.5       -16.3       +30.7        over 60
+==========================  =========  =========  ==========  ===========  ===========
 
 The two worst endpoints at FF, taken apart stage by stage:
 

@@ -159,11 +159,74 @@ commit 2696fed on the same build folder printed SIGNOFF PASS with 31 checks
 passed (lock, record, frozen and goals among them; not applicable: antenna,
 levels, faults) in 15 min.
 
+Clean run through the ECO
+-------------------------
+
+``make signoff`` from a fresh clone of commit 99acd62 (whose design,
+flow, views and configurations are those of 2696fed), with an empty build
+folder, no ``--record`` and nothing run or edited in the clone, ran from
+2026-12-22 19:49 to 22:37 UTC (2 h 48 min, flow stages at 14 threads,
+sign-off at 8). Times from the results' dates:
+
+======================================  ===========
+Step                                    Ended (UTC)
+======================================  ===========
+Route stage, ``base/6_final.odb``       21:20
+ECO stage (LVT swaps) and GDS           21:43
+Views of release 1.0                    21:48
+Release 1.0 sign-off                    22:04
+``make checks``, then hold timing       22:06
+Hold ECO, route of changed nets         22:10
+Hold ECO's report and GDS               22:16
+ECO's views                             22:20
+ECO's sign-off                          22:36
+``make checks`` on the ECO              22:37
+======================================  ===========
+
+- Release 1.0's configuration: SIGNOFF PASS, 30 checks passed (lock,
+  rebuilt and record among them); not applicable: frozen, antenna,
+  levels, faults. ``checks: PASS``.
+- The hold ECO found the same three endpoints (1.73, 3.51 and 4.61 ps at
+  FF in both modes), added the same three cells, and routed 6 nets, then 7
+  with the held net ``_02103_`` (markers by pass 5, 1, ..., 1, then 4, 0;
+  the stage's log reads "Routed 7 nets in 93.3 s", against 68.5 s in the
+  run above; the cause of the difference was not looked into). A check in
+  a new session
+  found 0 markers and 0 shorts on the changed nets.
+- The ECO's configuration: SIGNOFF PASS, 31 checks passed (lock, rebuilt,
+  frozen, goals and record among them, every recorded figure equal);
+  not applicable: antenna, levels, faults. ``checks: PASS``.
+- Figures: hold +5.19 ps at FF, +6.53 at TT, +6.94 at SS; setup +39.4 ps
+  at SS; slew 275.5 ps at SS, 218.1 at TT, 217.7 at FF; port skew 47.2 ps
+  at SS; ``frozen``: 3 cells added, 0 removed, resized or moved, 7 nets
+  rerouted. The committed views of release 1.0 and of the ECO
+  (``views/hold/``) equalled the rebuilt ones (``rebuilt``).
+
+The verdict lines of that run's log, in order::
+
+    SIGNOFF PASS lbist_ctrl: 30 passed; not applicable: frozen, antenna, levels, faults
+    checks: PASS
+    SIGNOFF PASS lbist_ctrl_hold: 31 passed; not applicable: antenna, levels, faults
+    checks: PASS
+
+The netlists and DEF files of the route stage, the ECO stage and the hold
+ECO equal those of the run above byte for byte. The ``.odb`` files from
+global route on differ in a few hundred bytes while their DEF files are
+equal. The SDC that the clock tree stage writes groups the cells of its
+exceptions in another order: a one-off script (not committed), which
+expanded each exception into its from-to pairs of cells and was seen to
+find 1,270 differing pairs after one cell name was changed in a copy,
+found the same 8,447,150 pairs in both. Neither difference changed a
+written layout or netlist.
+
+``signoff run signoff/lbist_ctrl_hold.toml -D variant=hold --release`` on
+the clean run's build folder, from the same clone with its own ``--out``
+(22:44 to 22:59 UTC, 8 threads), then printed SIGNOFF PASS with 31 checks
+passed (lock, rebuilt, frozen, goals and record among them, every recorded
+figure equal; not applicable: antenna, levels, faults).
+
 What was not run
 ----------------
 
-The ECO was made and signed off in the build folder described above, not
-in one clean ``make signoff`` from a fresh clone, because such a run takes
-about three and a half hours and did not fit the session once the stage
-worked. Placing the new cells away from held M2 wires was not tried; the
+Placing the new cells away from held M2 wires was not tried; the
 stage instead routes the one blocking net again.

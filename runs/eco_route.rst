@@ -193,14 +193,14 @@ list (``ECO_RELEASE``)::
     [WARNING FLW-0752] Marker after reading the block again: Corner Spacing (net:net12369 net:eco_net_920903) at (97.9790, 103.7340) - (97.9870, 103.7520) on Layer M2
     [INFO FLW-0743] Routed 44 nets in 408.4 s (markers by pass 78, 5, 1, 0), every other net's wires unchanged
 
-===========================  =====  ===================  ========  ======  ===================
-Run on the routed block      Nets   Markers by pass      Time      Memory  Result
-===========================  =====  ===================  ========  ======  ===================
-20 buffers                   40     49, 9, 5, 4 and 10   6 min 36  11.2 GB fails, 4 held nets
-                                    passes more at 4                       in M2 shorts
-20 buffers, 4 nets added     44     78, 5, 1, 0          6 min 48  8.0 GB  pass, 1 marker
-                                                                           listed
-===========================  =====  ===================  ========  ======  ===================
+===========================  =====  ===================  ========  =======  ===================
+Run on the routed block      Nets   Markers by pass      Time      Memory   Result
+===========================  =====  ===================  ========  =======  ===================
+20 buffers                   40     49, 9, 5, 4 and 10   6 min 36  11.2 GB  fails, 4 held nets
+                                    passes more at 4                        in M2 shorts
+20 buffers, 4 nets added     44     78, 5, 1, 0          6 min 48  8.0 GB   pass, 1 marker
+                                                                            listed
+===========================  =====  ===================  ========  =======  ===================
 
 Time is the proc's own in the second run and the whole session's in the
 first (the scratch router alone took 5 min 45 s there). Memory is the

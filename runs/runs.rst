@@ -1,86 +1,95 @@
 Runs
 ====
 
-==================  ==================  ========  ===  ==========  ========  ======  ==============
-Run                 Stage reached       WNS (ps)  TNS  Hold        Overflow  DRC     Cell area
-==================  ==================  ========  ===  ==========  ========  ======  ==============
-Stand-in netlist    detailed placement  n/a       n/a  n/a         n/a       n/a     4,198 um2 (GP)
-Full RTL, first     floorplan (SDC)     n/a       n/a  n/a         n/a       n/a     n/a
-Full RTL            detailed placement  +116.6    0    1 endpoint  n/a       n/a     5,765 um2
-CI, empty build     global placement    n/a       n/a  n/a         n/a       n/a     5,746 um2 (GP)
-27 chains           detailed placement  +38.3     0    n/a         n/a       n/a     n/a
-Tree, first         clock tree          n/a       n/a  -59.3 ps    n/a       n/a     n/a
-Tree, second        global route        +6.4      0    +9.3 ps     0         n/a     24,648 um2
-Tree, second        detailed route,     n/a       n/a  n/a         0         26,906 n/a
+==================  ==================  ========  ===  ==========  ========  ========  ==============
+Run                 Stage reached       WNS (ps)  TNS  Hold        Overflow  DRC       Cell area
+==================  ==================  ========  ===  ==========  ========  ========  ==============
+Stand-in netlist    detailed placement  n/a       n/a  n/a         n/a       n/a       4,198 um2 (GP)
+Full RTL, first     floorplan (SDC)     n/a       n/a  n/a         n/a       n/a       n/a
+Full RTL            detailed placement  +116.6    0    1 endpoint  n/a       n/a       5,765 um2
+CI, empty build     global placement    n/a       n/a  n/a         n/a       n/a       5,746 um2 (GP)
+27 chains           detailed placement  +38.3     0    n/a         n/a       n/a       n/a
+Tree, first         clock tree          n/a       n/a  -59.3 ps    n/a       n/a       n/a
+Tree, second        global route        +6.4      0    +9.3 ps     0         n/a       24,648 um2
+Tree, second        detailed route,     n/a       n/a  n/a         0         26,906    n/a
                     first pass only
-M5 grid feed        detailed route,     +52.7     0    +4.0 ps     0         13,668 n/a
+M5 grid feed        detailed route,     +52.7     0    +4.0 ps     0         13,668    n/a
 (old RTL)           first pass only
-Second review RTL   global route        +49.5     0    +10.0 ps    0         n/a     24,555 um2
-Second review RTL   sign-off            +49.5     0    -1.3 ps     0         0       6,206 um2
-ECO, second run     repair only; route  +49.5     0    +5.1 ps     n/a       n/a     n/a
+Second review RTL   global route        +49.5     0    +10.0 ps    0         n/a       24,555 um2
+Second review RTL   sign-off            +49.5     0    -1.3 ps     0         0         6,206 um2
+ECO, second run     repair only; route  +49.5     0    +5.1 ps     n/a       n/a       n/a
                     stopped at 20%
-Fourth grid, port   clock tree          +111.6    0    +8.3 ps     n/a       n/a     n/a
+Fourth grid, port   clock tree          +111.6    0    +8.3 ps     n/a       n/a       n/a
 balance
-Fourth grid, port   global route        +30.3     0    +9.4 ps     0         n/a     24,601 um2
+Fourth grid, port   global route        +30.3     0    +9.4 ps     0         n/a       24,601 um2
 balance
-Fourth grid, port   detailed route      n/a       n/a  n/a         0         0       n/a
+Fourth grid, port   detailed route      n/a       n/a  n/a         0         0         n/a
 balance
-ECO, third run      repair; route       +12.8     0    +8.0 ps     n/a       1,465   n/a
+ECO, third run      repair; route       +12.8     0    +8.0 ps     n/a       1,465     n/a
                     stopped (DRT-1231)
-ECO, fourth run     repair; route       +39.3     0    +12.0 ps    n/a       2,518   n/a
+ECO, fourth run     repair; route       +39.3     0    +12.0 ps    n/a       2,518     n/a
                     stopped in pass 2
-ECO, fifth run      final report        +20.2     0    +3.0 ps     0         0       24,633 um2
-ECO, fifth run      sign-off            +20.2     0    +3.0 ps     0         0       6,284 um2
-ECO, sixth run      final report        +48.5     0    +2.4 ps     0         0       n/a
-ECO, sixth run      sign-off            +48.5     0    +2.4 ps     0         0       6,284 um2
-ECO, seventh run    final report        +24.1     0    -3.0 ps     0         0       24,636 um2
-ECO, seventh run    sign-off            +24.1     0    -3.0 ps     0         0       6,286 um2
-Vt stage            final report        +40.0     0    +4.3 ps     0         0       24,636 um2
-Vt stage            sign-off            +40.0     0    +4.3 ps     0         0       6,286 um2
-Clean rebuild,      clock tree          +34.0     0    +8.9 ps     n/a       n/a     n/a
+ECO, fifth run      final report        +20.2     0    +3.0 ps     0         0         24,633 um2
+ECO, fifth run      sign-off            +20.2     0    +3.0 ps     0         0         6,284 um2
+ECO, sixth run      final report        +48.5     0    +2.4 ps     0         0         n/a
+ECO, sixth run      sign-off            +48.5     0    +2.4 ps     0         0         6,284 um2
+ECO, seventh run    final report        +24.1     0    -3.0 ps     0         0         24,636 um2
+ECO, seventh run    sign-off            +24.1     0    -3.0 ps     0         0         6,286 um2
+Vt stage            final report        +40.0     0    +4.3 ps     0         0         24,636 um2
+Vt stage            sign-off            +40.0     0    +4.3 ps     0         0         6,286 um2
+Clean rebuild,      clock tree          +34.0     0    +8.9 ps     n/a       n/a       n/a
 a09e6fb
-Clean rebuild,      global route        -10.6     -11  +16.6 ps    0         n/a     n/a
+Clean rebuild,      global route        -10.6     -11  +16.6 ps    0         n/a       n/a
 a09e6fb
-Clean rebuild,      final report        -30.1     n/a  +6.8 ps     0         0       24,793 um2
+Clean rebuild,      final report        -30.1     n/a  +6.8 ps     0         0         24,793 um2
 a09e6fb
-Second clean        global route        +47.8     0    +16.6 ps    0         n/a     n/a
+Second clean        global route        +47.8     0    +16.6 ps    0         n/a       n/a
 rebuild, eedb133
-Second clean        ECO stage, before   +28.3     n/a  +5.7 ps     n/a       0       n/a
+Second clean        ECO stage, before   +28.3     n/a  +5.7 ps     n/a       0         n/a
 rebuild, eedb133    swaps
-Second clean        ECO stage, after    +28.3     n/a  +5.7 ps     n/a       n/a     n/a
+Second clean        ECO stage, after    +28.3     n/a  +5.7 ps     n/a       n/a       n/a
 rebuild, 3d0ee8c    16 swaps, no route
-Second clean        sign-off            +28.3     0    +5.7 ps     0         0       6,442 um2
+Second clean        sign-off            +28.3     0    +5.7 ps     0         0         6,442 um2
 rebuild, 3d0ee8c
-Third clean         global route        +38.1     0    +19.9 ps    0         n/a     n/a
+Third clean         global route        +38.1     0    +19.9 ps    0         n/a       n/a
 rebuild, e5d3817
-Third clean         final report        -1.7      n/a  +1.7 ps     0         0       25,173 um2
+Third clean         final report        -1.7      n/a  +1.7 ps     0         0         25,173 um2
 rebuild, e5d3817
-Third clean         ECO stage, after    +39.4     n/a  +1.7 ps     n/a       n/a     n/a
+Third clean         ECO stage, after    +39.4     n/a  +1.7 ps     n/a       n/a       n/a
 rebuild, 0df5a03    22 swaps
-Third clean         sign-off            +39.4     0    +1.7 ps     0         0       n/a
+Third clean         sign-off            +39.4     0    +1.7 ps     0         0         n/a
 rebuild, c0a809c
-Hold margin 32 ps   global route,       n/a       n/a  +10.0 ps    n/a       n/a     n/a
+Hold margin 32 ps   global route,       n/a       n/a  +10.0 ps    n/a       n/a       n/a
 trial               stopped in hold
                     repair
-Fourth clean        global route        +38.1     0    +19.9 ps    0         n/a     n/a
+Fourth clean        global route        +38.1     0    +19.9 ps    0         n/a       n/a
 rebuild, db0bdf5
-Fourth clean        final report        -1.7      n/a  +1.7 ps     0         0       25,173 um2
+Fourth clean        final report        -1.7      n/a  +1.7 ps     0         0         25,173 um2
 rebuild, db0bdf5
-Fourth clean        ECO stage, after    +39.4     n/a  +1.7 ps     n/a       n/a     n/a
+Fourth clean        ECO stage, after    +39.4     n/a  +1.7 ps     n/a       n/a       n/a
 rebuild, db0bdf5    22 swaps
-Fourth clean        sign-off            +39.4     0    +1.7 ps     0         0       6,823 um2
+Fourth clean        sign-off            +39.4     0    +1.7 ps     0         0         6,823 um2
 rebuild, db0bdf5
-Release run,        sign-off            +39.4     0    +1.7 ps     0         0       6,823 um2
+Release run,        sign-off            +39.4     0    +1.7 ps     0         0         6,823 um2
 db0bdf5             (--release)
-ECO route trial,    route of 44 nets,   n/a       n/a  n/a         n/a       0       n/a
+ECO route trial,    route of 44 nets,   n/a       n/a  n/a         n/a       0         n/a
 20 buffers          others held
-Rebuild, 49e6e0a    sign-off            +39.4     0    +1.7 ps     0         0       6,823 um2
-Rebuild, 49e6e0a,   sign-off            +39.4     0    +1.7 ps     0         0       6,823 um2
+Rebuild, 49e6e0a    sign-off            +39.4     0    +1.7 ps     0         0         6,823 um2
+Rebuild, 49e6e0a,   sign-off            +39.4     0    +1.7 ps     0         0         6,823 um2
 views ordered
-Hold ECO, 15239ac   route of 7 nets,    n/a       n/a  n/a         n/a       0       n/a
+Hold ECO, 15239ac   route of 7 nets,    n/a       n/a  n/a         n/a       0         n/a
                     others held
-Hold ECO, 15239ac   sign-off            +39.4     0    +5.2 ps     0         0       6,823 um2
-==================  ==================  ========  ===  ==========  ========  ======  ==============
+Hold ECO, 15239ac   sign-off            +39.4     0    +5.2 ps     0         0         6,823 um2
+Clean run through   sign-off            +39.4     0    +1.7 ps     0         0         6,823 um2
+the ECO, 99acd62
+Clean run through   route of 7 nets,    n/a       n/a  n/a         n/a       0         n/a
+the ECO, 99acd62    others held
+Clean run through   sign-off of the     +39.4     0    +5.2 ps     0         0         6,823 um2
+the ECO, 99acd62    hold ECO
+Release run,        sign-off of the     +39.4     0    +5.2 ps     0         0         6,823 um2
+99acd62             hold ECO
+                    (--release)
+==================  ==================  ========  ===  ==========  ========  ========  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF
 for hold, with extracted parasitics; their cell area excludes the SRAMs.
@@ -132,3 +141,9 @@ which rebuilt the views in a fixed order, printed SIGNOFF PASS for release
 1.0, and made and signed off the hold ECO. Its ECO row is the stage's own
 route; the sign-off row is the second run of the ECO's configuration, after
 an exception that matched no change was taken out of it.
+
+The rows of commit 99acd62 come from one ``make signoff`` from a fresh
+clone with an empty build folder and no ``--record``, which signed off
+release 1.0, made the hold ECO and signed it off (``runs/eco_hold.rst``,
+section "Clean run through the ECO"); the release run used the same build
+folder.

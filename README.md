@@ -8,7 +8,7 @@ The same layout with its signal wires is `runs/layout.png`.
 
 ## Targets and results
 
-The figures come from the sign-off run of release 1.1, the hold ECO on release 1.0's database (`runs/eco_hold.rst`; `runs/signoff.csv`, rows `lbist_ctrl_hold`): `make signoff` of commit `15239ac` in the build folder of a clean `make signoff` of commit `49e6e0a` (fresh clone, empty build folder, every flow stage at 14 threads), then the ECO's sign-off once more with `--record` after one exception was taken out of its configuration. It printed **SIGNOFF PASS** for release 1.0 (30 checks) and **SIGNOFF PASS** (30 checks passed, frozen and goals among them; not applicable: antenna, levels, faults, and record, which `--record` writes) for the ECO, and `make checks` printed `checks: PASS` on the ECO's netlist and database. Release 1.0's figures, where the ECO changed them, are given beside them. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
+The figures come from the sign-off run of release 1.1, the hold ECO on release 1.0's database (`runs/eco_hold.rst`; `runs/signoff.csv`, rows `lbist_ctrl_hold`): one `make signoff` from a fresh clone of commit `99acd62` with an empty build folder and no `--record` (2026-12-22 19:49 to 22:37 UTC, flow stages at 14 threads), which printed **SIGNOFF PASS** for release 1.0 (30 checks) and **SIGNOFF PASS** for the ECO (31 checks passed, frozen, goals and record among them, every recorded figure equal; not applicable: antenna, levels, faults), and `make checks` printed `checks: PASS` on both databases. Release 1.0's figures, where the ECO changed them, are given beside them. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,7 +32,7 @@ The figures come from the sign-off run of release 1.1, the hold ECO on release 1
 | Chain bit to MISR | at most 5 cycles | 2 cycles | doc/specification.rst |
 | Hand-off views | committed views equal each new build | 8 of 8 equal (release 1.0's and the ECO's); without derates, setup and hold equal at every port, late clock-to-output up to 6.1 ps early on the scan outputs (19 ports over 4 ps, **own check fails**, `signoff/pending`) | sign-off (rebuilt), make views-compare |
 | ECO | only delay cells added, nothing moved | 3 cells added, 0 removed, resized or moved, 7 nets routed again | sign-off (frozen) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for release 1.0 (30 checks) and for the hold ECO (30 checks) | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for release 1.0 (30 checks) and for the hold ECO (31 checks), in one clean run | sign-off |
 
 The margins of setup, hold and slew are the specification's own (section "Sign-off margins"), not sign-off limits, and the ECO's configuration holds setup and hold to them as goals. All three are met; the hold margin at FF by 0.2 ps.
 
@@ -49,13 +49,13 @@ Closed:
 - The power grid: static drop 1.14% on VDD and 1.23% on VSS in the last sign-off run, against 3% (`runs/clean_rebuild.rst`).
 - One clean `make signoff` from a fresh clone of commit `db0bdf5`, in one run with nothing edited (the fourth clean rebuild, above): SIGNOFF PASS with 28 checks passed and the own checks passing, among them slack, electrical, clocks, gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints, exceptions and the committed views. Every stage's database from placement to routing equals the third clean rebuild's, so the result reproduces at 14 threads. `signoff run --release` passes on that database (`runs/clean_rebuild.rst`, section "Release run").
 - The cause of each class of sign-off miss on that design, measured between its global-route estimates and its extracted parasitics, and a fix in the stage that makes it (`runs/closure.rst`): slew and fanout limits under the sign-off limits from placement on, a repair after global route with margins from the measured steps, and extra hold at the scan inputs. In the clean rebuild of that flow, the route stage's own output met the hold margin at FF (+6.8 ps) and had 4 pins over the slew limit instead of 60.
+- One clean `make signoff` from a fresh clone of commit `99acd62` through the hold ECO (2 h 48 min, nothing run or edited in the clone, no `--record`): SIGNOFF PASS for release 1.0 (30 checks) and for the ECO (31 checks, record among them, every recorded figure equal), `checks: PASS` on both databases, and the committed views of both equal to the rebuilt ones. The route stage's, ECO stage's and hold ECO's netlists and DEF files equal those of the earlier rebuild byte for byte. `signoff run --release` on the ECO's configuration passes on that build folder (`runs/eco_hold.rst`, section "Clean run through the ECO").
 - The specification's hold margin at FF, by the hold ECO on release 1.0's database (`make signoff-hold`, `runs/eco_hold.rst`): three delay cells beside the loads of the endpoints under +5 ps, seven nets routed again with every other wire held (68.5 s, 0 markers), hold +5.2 ps at FF and setup +39.4 ps at SS. The cause of the miss is measured in `runs/closure.rst` (section "Hold at FF on the third clean rebuild"); the route of changed nets that walked the whole die is replaced by a route in which every other net is held as special wiring (`runs/eco_route.rst`).
 - The timing models come out in a fixed order: a clean rebuild of release 1.0 had printed SIGNOFF FAIL on the order of two timing groups in one model (Release 1.0, below), and `make views` now sorts them (`runs/views.rst`).
 - Hand-off views (`make views`, `runs/views.rst`), committed from the signed-off database and compared by sign-off with each new build: LEF abstract, timing models at SS, TT and FF, SPEF, netlist, SDC for each mode, the model against the block within 4 ps, and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- Release 1.1 was not made by one clean `make signoff` from a fresh clone: the hold ECO, its views and its sign-off ran in the build folder of a clean run of commit `49e6e0a` whose flow stages were up to date, and the ECO's sign-off was run again by hand after a fix to its configuration (`runs/eco_hold.rst`). A clean run through the ECO takes about three and a half hours.
 - `make views-compare` fails: the models' late clock-to-output of 19 scan outputs is up to 5.4 ps early at SS and 6.1 ps at FF against its 4 ps tolerance, because the model leaves out the wire from the last driver to the pin (`signoff/pending`). The integration notes give the tile the figure to add.
 - The route stage's own output misses what the repair after global route aimed at: setup -1.7 ps (the log read path, read at +38.1 ps at global route), hold +1.7 ps at FF and port registers within 63.2 ps of the mean. The ECO stage's LVT swaps close setup and port skew on the routed database.
 - The SRAMs have a typical timing view only, so paths through them are estimates.
@@ -64,13 +64,13 @@ The block has one level, so its flat timing is its own timing and needs no separ
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section. It keeps release 1.0's RTL, constraints, flow stages and sign-off configuration, and adds the hold ECO on release 1.0's signed-off database.
+Release 1.1 is the commit that records its clean run in this section; its design, flow, views and sign-off configurations are those of commit `2696fed`, and the commits after it change records and notes only. It keeps release 1.0's RTL, constraints, flow stages and sign-off configuration, and adds the hold ECO on release 1.0's signed-off database.
 
 - What changed from 1.0: the hold ECO (`make signoff-hold`: `flow/scripts/eco_hold.tcl`, `eco_hold_timing.tcl` and `eco_route.tcl`, its configuration `signoff/lbist_ctrl_hold.toml` with `[frozen]` and the specification's setup and hold margins as goals), which `make signoff` runs after release 1.0's sign-off and checks; the timing models put in a fixed order by `make views` (release 1.0's committed models reordered, no value changed); the model-against-block table at every port with the figure that the tile must add for each port group; the route of the LEF abstract in a small top, in CI.
-- Run: `make signoff SIGNOFF_HOLD_ARGS=--record` of commit `15239ac` (2026-12-22 17:52 to 18:50 UTC) in the build folder of a clean `make signoff` of commit `49e6e0a` (fresh clone, empty build folder, 14:35 to 16:59 UTC), whose flow stages were up to date. Release 1.0: **SIGNOFF PASS** (30 checks, lock and rebuilt among them), `checks: PASS`. The ECO: SIGNOFF FAIL on `frozen` alone, whose configuration listed two exceptions that matched no change; with them taken out, `signoff run signoff/lbist_ctrl_hold.toml -D variant=hold --record` printed **SIGNOFF PASS** (30 checks passed, frozen and goals among them; not applicable: antenna, levels, faults, and record, which `--record` writes), and `make checks` on the ECO's netlist and database printed `checks: PASS` (`runs/eco_hold.rst`).
-- Release bars: `signoff run signoff/lbist_ctrl_hold.toml -D variant=hold --release` on the same build folder, from commit `2696fed`: **SIGNOFF PASS** (31 checks passed, lock, record, frozen and goals among them, every recorded figure equal; not applicable: antenna, levels, faults).
+- Clean run: `make signoff` from a fresh clone of commit `99acd62` with an empty build folder, no `--record` and nothing run or edited in the clone, 2026-12-22 19:49 to 22:37 UTC (2 h 48 min; flow stages at 14 threads, sign-off jobs at 8). Release 1.0: **SIGNOFF PASS** (30 checks passed, lock, rebuilt and record among them; not applicable: frozen, antenna, levels, faults), `checks: PASS`. The ECO: the same three endpoints, three delay cells and seven nets routed again with 0 markers, then **SIGNOFF PASS** (31 checks passed, lock, rebuilt, frozen, goals and record among them, every recorded figure equal; not applicable: antenna, levels, faults) and `checks: PASS` on the ECO's netlist and database (`runs/eco_hold.rst`, section "Clean run through the ECO").
+- Release bars: `signoff run signoff/lbist_ctrl_hold.toml -D variant=hold --release` on the clean run's build folder, from the same clone (22:44 to 22:59 UTC): **SIGNOFF PASS** (31 checks passed, lock, rebuilt, frozen, goals and record among them, every recorded figure equal; not applicable: antenna, levels, faults).
+- Earlier run: the figures were first recorded by `make signoff SIGNOFF_HOLD_ARGS=--record` of commit `15239ac` in the build folder of a clean run of commit `49e6e0a`, whose first sign-off of the ECO failed on `frozen` alone (an exception that matched no change, then taken out), and whose release run from commit `2696fed` printed SIGNOFF PASS with 31 checks (`runs/eco_hold.rst`).
 - Hand-off: the ECO's database (flow variant `hold`), its LEF abstract and timing models at SS, TT and FF in `views/hold/`, which sign-off compares with each new build; `make views-hold` writes the GDS, netlist, SPEF, SDC and pin order from it; the notes for the tile are in `doc/integration.rst`.
-- Not done: one clean `make signoff` from a fresh clone through the ECO (Status, Open).
 
 ## Release 1.0
 
