@@ -103,6 +103,7 @@ signoff: views
 		--out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) \
 		CHECKS_DB=$(FINAL)/6_final.odb CHECKS_NETLIST=$(FINAL)/6_final.v
+	$(MAKE) --no-print-directory views-compare views-compare-bad views-derate-bad BUILD=$(BUILD)
 	$(MAKE) --no-print-directory signoff-hold BUILD=$(BUILD)
 
 # Hold ECO on the signed-off database (release 1.1)
@@ -120,13 +121,14 @@ ECO_HOLD_SETUP_FLOOR ?= 25
 HOLD_TIMING = HOLD_DB=$(FINAL)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
 	openroad -no_init -no_splash -exit -threads 4 flow/scripts/eco_hold_timing.tcl
 
-.PHONY: signoff-hold eco-hold views-hold
+.PHONY: signoff-hold eco-hold views-hold ci-views
 
 signoff-hold: views-hold
 	signoff run signoff/lbist_ctrl_hold.toml -D build=$(BUILD) -D variant=hold -j $(NUM_CORES) \
 		--out $(SIGNOFF_HOLD_OUT) $(SIGNOFF_HOLD_ARGS)
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) \
 		CHECKS_DB=$(HOLD)/6_final.odb CHECKS_NETLIST=$(HOLD)/6_final.v
+	$(MAKE) --no-print-directory views-compare views-compare-bad views-derate-bad BUILD=$(BUILD) VIEWS=$(HOLD_VIEWS)
 
 views-hold: eco-hold
 	$(MAKE) --no-print-directory views-from-db BUILD=$(BUILD) VIEWS_DB_DIR=$(HOLD) VIEWS=$(HOLD_VIEWS)
@@ -204,6 +206,14 @@ eco-route-test:
 # side by side, four cores, eight and two.
 ci: platform
 	$(MAKE) --no-print-directory -j 3 ci-function ci-flow ci-abstract BUILD=$(BUILD) FLOW_THREADS=8
+	$(MAKE) --no-print-directory ci-views BUILD=$(BUILD)
+
+# The views' own checks that need no routed database: the model-against-block
+# table on hand-written figures, and the order of the committed models.
+ci-views:
+	$(MAKE) --no-print-directory views-compare-cases views-order-bad views-read-bad BUILD=$(BUILD)
+	$(MAKE) --no-print-directory views-order-check BUILD=$(BUILD) VIEWS_ORDER_DIR=views
+	$(MAKE) --no-print-directory views-order-check BUILD=$(BUILD) VIEWS_ORDER_DIR=views/hold VIEWS=$(BUILD)/views_hold
 
 ci-function: model-test platform
 	signoff run signoff/lbist_ctrl.toml -D build=$(BUILD) -j 4 \

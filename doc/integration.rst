@@ -29,7 +29,7 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from one routed database, by default the
-ECO variant's, into ``build/views/``. The LEF abstract and the three timing
+ECO variant's, into ``build/views/``. The LEF abstract and the six timing
 models are also committed in ``views/`` by ``make views-commit``, and
 sign-off checks that they equal the ones just built. ``make views-hold``
 writes the same views from the hold ECO's database into
@@ -56,19 +56,19 @@ release 1.0's byte for byte, and the models differ from release 1.0's by
      - all
      - all
      - Signal pins as placed, supply pins on M9, M1 to M8 obstructed
-   * - Timing model
-     - ``lbist_ctrl_SS.lib``
+   * - Timing models
+     - ``lbist_ctrl_SS_late.lib``, ``lbist_ctrl_SS_early.lib``
      - SS, 0.63 V, 100 C
      - ``func``
-     - One corner's libraries in the session, no port driving cell, clock
-       source latency 0
-   * - Timing model
-     - ``lbist_ctrl_TT.lib``
+     - Late and early model with the block's derated figures (below);
+       clock source latency 0
+   * - Timing models
+     - ``lbist_ctrl_TT_late.lib``, ``lbist_ctrl_TT_early.lib``
      - TT, 0.70 V, 25 C
      - ``func``
      - As above
-   * - Timing model
-     - ``lbist_ctrl_FF.lib``
+   * - Timing models
+     - ``lbist_ctrl_FF_late.lib``, ``lbist_ctrl_FF_early.lib``
      - FF, 0.77 V, 0 C
      - ``func``
      - As above
@@ -125,213 +125,86 @@ timing in ``shift``.
 The timing models
 ~~~~~~~~~~~~~~~~~
 
-A tile that is timed on the models must add the figures below to its own
-checks on the paths through the block's ports, or it can pass where the
-block fails. The models carry no OCV, because OpenSTA's
-``write_timing_model`` sets the derates aside. The tile's 5% derate then
-reaches the model's delay arcs but not its setup and hold constraints, so
-these read better than the block's own derated checks. A model also has
-one clock-to-output value per edge, the late one, which the tile takes for
-hold as well.
+Each corner has a late and an early model, ``lbist_ctrl_<corner>_late.lib``
+(library ``lbist_ctrl_<corner>_late``) and ``lbist_ctrl_<corner>_early.lib``
+(library ``lbist_ctrl_<corner>_early``), each with the one cell
+``lbist_ctrl``. They carry the block's own derated timing: the block's SDC
+derates its cells and nets by 5% (early 0.95, late 1.05) and the SRAMs by
+10%, and every clock-to-output, setup and hold figure of the models is the
+one that those derates give on the routed block. The late model holds the
+late clock-to-output of each output, the early model the early one, taken
+from the earliest path; their setup and hold constraints are equal.
 
-``make views-compare`` times every port twice at SS and FF: on the model,
-read with the derates of the block's SDC as the tile reads it, and on the
-routed block with its own derated checks. For each port group the table
-gives the largest amount by which the model is better than the block. For
-setup this is the setup time of an input or the late clock-to-output of an
-output, and for hold the hold time of an input or the early clock-to-output
-of an output. The tile must add that figure to the setup or hold
-requirement of every path through the group's ports, and 0 means that the
-model is not optimistic. The figures are from the ECO variant of the
-rebuild of commit 49e6e0a, built 2026-12-22, whose models equal the
-committed ones byte for byte (run record "Hand-off views and the model
-against the block", section "Figures per port group"). ``make
-views-compare`` on the hold ECO's views (``views/hold/``, the hand-off)
-gave the same figure for every group, and the same 19 scan outputs over
-its tolerance, two of them 0.1 ps apart from release 1.0's (run record
-"Hold ECO on the release 1.0 database"). All figures are in picoseconds.
+At each corner the tile reads both models beside its own libraries of that
+corner, and sets a derate of 1.0 on the block's instance after its own
+derates, so that its derates reach the wires and cells around the block but
+not the block's figures a second time. With the instance named ``u_lbist``,
+at SS:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: tcl
 
-   * - Port group
-     - Direction
-     - Clock
-     - Ports
-     - Setup, SS
-     - Hold, SS
-     - Setup, FF
-     - Hold, FF
-   * - ``chain_drive``
-     - out
-     - ``core_clk``
-     - 1,024
-     - 1.2
-     - 24.4
-     - 1.1
-     - 11.5
-   * - ``chain_return``
-     - in
-     - ``core_clk``
-     - 1,024
-     - 35.4
-     - 33.5
-     - 18.6
-     - 18.1
-   * - ``capture_req``
-     - out
-     - ``core_clk``
-     - 1
-     - 2.7
-     - 17.3
-     - 2.9
-     - 7.8
-   * - ``capture_ack``
-     - in
-     - ``core_clk``
-     - 1
-     - 30.7
-     - 29.9
-     - 16.4
-     - 16.2
-   * - ``fabric_rx_data``
-     - in
-     - ``fabric_clk``
-     - 64
-     - 12.2
-     - 12.5
-     - 6.5
-     - 7.0
-   * - ``fabric_rx_last``
-     - in
-     - ``fabric_clk``
-     - 1
-     - 17.3
-     - 11.9
-     - 9.0
-     - 6.6
-   * - ``fabric_rx_valid``
-     - in
-     - ``fabric_clk``
-     - 1
-     - 37.9
-     - 14.5
-     - 19.2
-     - 7.7
-   * - ``fabric_rx_ready``
-     - out
-     - ``fabric_clk``
-     - 1
-     - 0.5
-     - 79.1
-     - 0.5
-     - 37.4
-   * - ``fabric_tx_data``
-     - out
-     - ``fabric_clk``
-     - 64
-     - 2.8
-     - 19.2
-     - 2.4
-     - 7.9
-   * - ``fabric_tx_last``
-     - out
-     - ``fabric_clk``
-     - 1
-     - 0.9
-     - 14.1
-     - 0.9
-     - 6.3
-   * - ``fabric_tx_valid``
-     - out
-     - ``fabric_clk``
-     - 1
-     - 0.5
-     - 34.4
-     - 0.5
-     - 17.5
-   * - ``fabric_tx_ready``
-     - in
-     - ``fabric_clk``
-     - 1
-     - 43.3
-     - 13.1
-     - 21.9
-     - 6.8
-   * - ``scan_in``
-     - in
-     - ``fabric_clk``
-     - 2
-     - 18.4
-     - 18.5
-     - 9.2
-     - 9.3
-   * - ``scan_in``
-     - in
-     - ``core_clk``
-     - 25
-     - 39.3
-     - 39.8
-     - 20.8
-     - 20.5
-   * - ``scan_out``
-     - out
-     - ``fabric_clk``
-     - 2
-     - 2.4
-     - 15.4
-     - 2.1
-     - 6.3
-   * - ``scan_out``
-     - out
-     - ``core_clk``
-     - 25
-     - 5.6
-     - 23.2
-     - 6.4
-     - 10.5
-   * - ``core_rst_n``
-     - in
-     - ``core_clk``
-     - 1
-     - 395.4
-     - none
-     - 227.2
-     - none
-   * - ``core_rst_n``
-     - in
-     - ``fabric_clk``
-     - 1
-     - 144.6
-     - none
-     - 80.6
-     - none
-   * - ``fabric_rst_n``
-     - in
-     - ``fabric_clk``
-     - 1
-     - 136.2
-     - none
-     - 75.6
-     - none
+   # The tile's own libraries of the SS corner first
+   read_liberty -max views/hold/lbist_ctrl_SS_late.lib
+   read_liberty -min views/hold/lbist_ctrl_SS_early.lib
+   # ... read_verilog, link_design, the tile's SDC with its own
+   # set_timing_derate, and propagated clocks ...
+   foreach type {-cell_delay -cell_check} {
+       set_timing_derate $type -early 1.0 [get_cells u_lbist]
+       set_timing_derate $type -late 1.0 [get_cells u_lbist]
+   }
 
-Most of these figures are the derate on the block's own clock and data
-paths, which the model's constraints leave out. The hold figures of the
-outputs are mostly the early clock-to-output that the model does not hold,
-the largest on ``fabric_rx_ready`` and ``fabric_tx_valid``, which are fed
-from several registers. Without derates, setup and hold agree exactly at
-every input, and the late clock-to-output is 0.2 to 6.1 ps early in the
-model. The largest of these are on the scan outputs. The model adds the
-tile's load through the last driver's table only, so it leaves out the
-resistance of the wire between that driver and the pin. On
-``scan_out[11]`` at FF, with 4 fF, the block gives 378.7 ps and the model
-372.7 ps, of which the load adds only 1.2 ps.
+At TT and FF the file names change to ``_TT_`` and ``_FF_``. Read so, the
+models need no figure added to any path through the block's ports.
 
 The reset inputs are bounded inside the block by one core period without
-clock latency, and they have no hold check. The model writes their checks
-against its clock pins with the block's clock latency taken off. A tile
-that bounds the path to a reset pin in the same way must therefore add the
-figures in the table, which are close to the block's clock latency.
+clock latency, and they have no hold check. The models' setup groups of
+``core_rst_n`` (at ``core_clk`` and at ``fabric_clk``) and of
+``fabric_rst_n`` (at ``fabric_clk``) hold the block's figure against that
+bound. The tile times the path to a reset pin as the block's SDC does:
+``set_max_delay -ignore_clock_latency 1111`` from the reset's source, and
+``set_false_path -hold`` on it, so that the clock's arrival at the block's
+clock pins is left out.
+
+Other points for the tile:
+
+- The figures are exact at the block SDC's port conditions: inputs driven
+  by ``BUFx2_ASAP7_75t_R`` and outputs loaded with 4 fF. An output's tables
+  follow the last driver's table for other loads, and leave out the
+  resistance of the wire from that driver to the pin, which the 4 fF point
+  includes. The setup and hold constraints are single values, so a slower
+  input slew than a ``BUFx2``'s moves the block's own figure by the change
+  of delay on its input net, which the model does not see.
+- The clock pins' ``max_clock_tree_path`` and ``min_clock_tree_path``
+  groups are as ``write_timing_model`` wrote them, without derates. With
+  propagated clocks they do not change any port's figure. With ideal clocks
+  OpenSTA takes them off the clock-to-output, as for any macro's internal
+  clock latency.
+- The models hold the ``func`` mode. The scan ports' figures are those of
+  ``func``, which times them at a fifth of the core period.
+
+``make views`` makes the models in steps. ``write_timing_model`` writes a
+model without derates, because it sets the derates aside: read with the
+tile's derates, release 1.1's models were better than the block by up to
+43.3 ps of setup and 79.1 ps of hold at SS, and the tile had to add a
+figure for each port group. The routed block is then
+timed at every port and edge with its netlist, SPEF and the written
+``func`` SDC with its derates, driving cells and loads, and the written
+model is timed the same way as the tile reads it. Each table of a
+clock-to-output, setup or hold group is moved by the difference between
+the two for its port, edge and clock: the late figure into the late model,
+the early figure into the early one. A missing figure on either side stops
+the step.
+
+``make views-compare`` then reads each corner's two models at SS and FF as
+above, with the SDC's derates standing for the tile's own, and compares
+every port's figures with the block's derated ones at each edge: the late
+and early clock-to-output of each output, the setup and hold time of each
+input, and each reset's figure against its bound at both clocks. It fails
+where the model is better than the block by more than 1 ps or worse by more
+than 10 ps. On the hand-off models (``views/hold/``) the largest difference
+at SS and at FF in any port group was 0.01 ps, from rounding (run record
+"Hand-off views and the model against the block", section "Models that
+carry the block's derated timing"). All figures are in picoseconds.
 
 Hold at the tile on the block's ports can also come from flat timing (the
 netlist, SPEF and SDC above).

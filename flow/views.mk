@@ -4,6 +4,8 @@
 # hand-off, or any other folder of an ORFS result given as VIEWS_DB_DIR.
 # Each corner's model is written in a session with only that corner loaded,
 # because with several corners the fast model gets the slow clock-to-output.
+# Each corner then gets a late and an early model that carry the block's own
+# derated timing (views_derate_model.tcl).
 VIEWS_DB_DIR ?= $(FINAL)
 VIEWS ?= $(BUILD)/views
 VIEWS_LOGS = $(VIEWS)/logs
@@ -13,30 +15,32 @@ VIEWS_STA = sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_ENV = VIEWS_DB_DIR=$(VIEWS_DB_DIR) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR)
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
+VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(corner)_late $(corner)_early)
 
 # Runs a step with its log, and shows the log's end when it fails
 views_step = $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 || { tail -30 $(VIEWS_LOGS)/$(1).log; echo "views: step $(1) failed"; exit 1; }
 
 # Views made as prerequisites are kept.
-.SECONDARY: $(VIEWS)/lbist_ctrl.v $(VIEWS)/lbist_ctrl.lef $(VIEWS_CORNERS:%=$(VIEWS)/lbist_ctrl_%.lib) \
-	$(VIEWS_MODES:%=$(VIEWS)/lbist_ctrl_%.sdc)
+.SECONDARY: $(VIEWS)/lbist_ctrl.v $(VIEWS)/lbist_ctrl.lef $(VIEWS_MODELS:%=$(VIEWS)/lbist_ctrl_%.lib) \
+	$(VIEWS_MODES:%=$(VIEWS)/lbist_ctrl_%.sdc) $(VIEWS_CORNERS:%=$(VIEWS)/work/model_%.lib) \
+	$(VIEWS_CORNERS:%=$(VIEWS)/work/derate/block_%.txt) $(VIEWS_CORNERS:%=$(VIEWS)/work/derate/model_%.txt)
 
 .PHONY: views views-from-db views-commit views-check-lef-bad views-compare views-compare-bad views-order-check \
-	views-order-bad views-compare-cases
+	views-order-bad views-compare-cases views-derate-bad views-read-bad
 
 views: eco
 	$(MAKE) --no-print-directory views-from-db BUILD=$(BUILD)
 
-# Every view is made again, two sessions at a time.
+# Every view is made again, three sessions at a time.
 views-from-db:
 	test -s $(VIEWS_DB_DIR)/6_final.odb
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS_LOGS)
-	$(MAKE) --no-print-directory -j 2 $(VIEWS_LOGS)/views.done
+	$(MAKE) --no-print-directory -j 3 $(VIEWS_LOGS)/views.done
 	ls -l $(VIEWS)
 
 $(VIEWS_LOGS)/views.done: $(VIEWS_LOGS)/lef_check.log $(VIEWS_MODES:%=$(VIEWS_LOGS)/sdc_check_%.log) \
-		$(VIEWS)/lbist_ctrl.gds $(VIEWS)/pin_order.txt
+		$(VIEWS_MODELS:%=$(VIEWS_LOGS)/read_%.log) $(VIEWS)/lbist_ctrl.gds $(VIEWS)/pin_order.txt
 	echo "views of $(VIEWS_DB_DIR)" > $@
 
 # Layout, netlist and north pin order
@@ -56,17 +60,53 @@ $(VIEWS)/lbist_ctrl.lef:
 $(VIEWS_LOGS)/lef_check.log: $(VIEWS)/lbist_ctrl.lef
 	tclsh flow/scripts/views_check_lef.tcl $< flow/pin_order.txt > $@ 2>&1 || { cat $@; exit 1; }
 
-# Parasitics and timing model of each corner
-# The order of the timing groups under a pin that write_timing_model gives
-# changes from run to run, so every model is put in a fixed order.
-$(VIEWS)/lbist_ctrl_%.lib:
+# Parasitics and the written timing model of each corner, without derates
+$(VIEWS)/work/model_%.lib:
 	$(call views_step,corner_$*,VIEWS_CORNER=$* $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/scripts/views.tcl)
-	$(call views_step,order_$*,tclsh flow/scripts/views_order_liberty.tcl $(VIEWS)/work/corner_$*/lbist_ctrl_$*.lib $@)
+
+# Late and early models of each corner
+# The routed block's derated figures at every port and edge, and the same
+# figures on the written model, both at the SDC's driving cells and loads,
+# give each table's offset (views_derate_model.tcl). The order of the timing
+# groups under a pin that write_timing_model gives changes from run to run,
+# so every model is then put in a fixed order.
+VIEWS_DERATE = $(VIEWS)/work/derate
+
+$(VIEWS_DERATE)/block_%.txt: $(VIEWS)/lbist_ctrl_func.sdc $(VIEWS)/lbist_ctrl.v $(VIEWS)/work/model_%.lib
+	mkdir -p $(VIEWS_DERATE)
+	$(call views_step,derate_block_$*,COMPARE_SIDE=block COMPARE_CORNER=$* COMPARE_OUT=$@ $(VIEWS_ENV) \
+		$(VIEWS_STA) flow/scripts/views_compare.tcl)
+
+$(VIEWS_DERATE)/model_%.txt: $(VIEWS)/lbist_ctrl_func.sdc $(VIEWS)/lbist_ctrl.v $(VIEWS)/work/model_%.lib
+	mkdir -p $(VIEWS_DERATE)
+	$(call views_step,derate_model_$*,COMPARE_SIDE=model COMPARE_CORNER=$* COMPARE_OUT=$@ \
+		COMPARE_MODEL=$(VIEWS)/work/model_$*.lib $(VIEWS_ENV) $(VIEWS_STA) flow/scripts/views_compare.tcl)
+
+$(VIEWS)/lbist_ctrl_%_late.lib $(VIEWS)/lbist_ctrl_%_early.lib: $(VIEWS_DERATE)/block_%.txt $(VIEWS_DERATE)/model_%.txt
+	$(call views_step,derate_$*,tclsh flow/scripts/views_derate_model.tcl $* $(VIEWS)/work/model_$*.lib $^ \
+		$(VIEWS_DERATE)/late_$*.lib $(VIEWS_DERATE)/early_$*.lib)
+	$(call views_step,order_$*_late,tclsh flow/scripts/views_order_liberty.tcl $(VIEWS_DERATE)/late_$*.lib \
+		$(VIEWS)/lbist_ctrl_$*_late.lib)
+	$(call views_step,order_$*_early,tclsh flow/scripts/views_order_liberty.tcl $(VIEWS_DERATE)/early_$*.lib \
+		$(VIEWS)/lbist_ctrl_$*_early.lib)
+
+# Each model read alone in a fresh sta session: any warning or error fails.
+views_read_check = VIEWS_MODEL=$(1) $(VIEWS_STA) flow/scripts/views_read_model.tcl > $(2) 2>&1 \
+	&& ! grep -E -i "warning|error" $(2) && grep "^views_read_model: read " $(2)
+
+$(VIEWS_LOGS)/read_%.log: $(VIEWS)/lbist_ctrl_%.lib
+	$(call views_read_check,$<,$@) || { cat $@; exit 1; }
+
+# The read check must fail on a model with a timing group without related_pin.
+views-read-bad:
+	mkdir -p $(VIEWS_LOGS)/bad
+	$(call views_read_check,tests/cases/liberty_no_related_pin.lib,$(VIEWS_LOGS)/bad/read.log); test $$? -ne 0
+	grep -i "warning" $(VIEWS_LOGS)/bad/read.log
 
 # Constraints of each mode, then each read alone in sta. Any warning from
 # the SDC on fails the check, but for the note that the functional clocks
 # have no common period.
-$(VIEWS)/lbist_ctrl_%.sdc: $(VIEWS_CORNERS:%=$(VIEWS)/lbist_ctrl_%.lib)
+$(VIEWS)/lbist_ctrl_%.sdc: $(VIEWS_CORNERS:%=$(VIEWS)/work/model_%.lib)
 	$(call views_step,sdc_$*,VIEWS_MODE=$* $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/scripts/views_sdc.tcl)
 
 $(VIEWS_LOGS)/sdc_check_%.log: $(VIEWS)/lbist_ctrl_%.sdc $(VIEWS)/lbist_ctrl.v
@@ -86,22 +126,23 @@ views-check-lef-bad:
 	grep "^FAIL: an obstruction on M9" $(VIEWS_LOGS)/bad/lef_check.log
 
 # Fixed order of the models
-# The committed TT model with the two timing groups of core_rst_n swapped
-# must be ordered into exactly the bytes of the committed model ordered, and
-# each committed model must already be in that order.
+# The committed TT late model with the two timing groups of core_rst_n
+# swapped must be ordered into exactly the bytes of the committed model
+# ordered, and each committed model must already be in that order.
 VIEWS_ORDER = $(VIEWS_LOGS)/order
+VIEWS_ORDER_DIR ?= views
 
 views-order-check:
 	rm -rf $(VIEWS_ORDER)
 	mkdir -p $(VIEWS_ORDER)
-	tclsh flow/scripts/views_swap_timing.tcl views/lbist_ctrl_TT.lib core_rst_n $(VIEWS_ORDER)/swapped_TT.lib
-	! cmp -s views/lbist_ctrl_TT.lib $(VIEWS_ORDER)/swapped_TT.lib
+	tclsh flow/scripts/views_swap_timing.tcl $(VIEWS_ORDER_DIR)/lbist_ctrl_TT_late.lib core_rst_n $(VIEWS_ORDER)/swapped_TT.lib
+	! cmp -s $(VIEWS_ORDER_DIR)/lbist_ctrl_TT_late.lib $(VIEWS_ORDER)/swapped_TT.lib
 	tclsh flow/scripts/views_order_liberty.tcl $(VIEWS_ORDER)/swapped_TT.lib $(VIEWS_ORDER)/swapped_TT_ordered.lib
-	for corner in $(VIEWS_CORNERS); do \
-		tclsh flow/scripts/views_order_liberty.tcl views/lbist_ctrl_$$corner.lib $(VIEWS_ORDER)/lbist_ctrl_$$corner.lib \
-			&& cmp views/lbist_ctrl_$$corner.lib $(VIEWS_ORDER)/lbist_ctrl_$$corner.lib || exit 1; \
+	for model in $(VIEWS_MODELS); do \
+		tclsh flow/scripts/views_order_liberty.tcl $(VIEWS_ORDER_DIR)/lbist_ctrl_$$model.lib $(VIEWS_ORDER)/lbist_ctrl_$$model.lib \
+			&& cmp $(VIEWS_ORDER_DIR)/lbist_ctrl_$$model.lib $(VIEWS_ORDER)/lbist_ctrl_$$model.lib || exit 1; \
 	done
-	cmp $(VIEWS_ORDER)/lbist_ctrl_TT.lib $(VIEWS_ORDER)/swapped_TT_ordered.lib
+	cmp $(VIEWS_ORDER)/lbist_ctrl_TT_late.lib $(VIEWS_ORDER)/swapped_TT_ordered.lib
 	@echo "views-order-check: PASS"
 
 # The order step must fail on a model whose braces do not balance, and on
@@ -120,10 +161,10 @@ views-order-bad:
 	test ! -e $(VIEWS_ORDER)/bad/unbalanced.lib
 	test ! -e $(VIEWS_ORDER)/bad/no_related_pin.lib
 
-# Committed views: the abstract and the three models, each with its header
+# Committed views: the abstract and the six models, each with its header
 # line. They must come from the signed-off database, since sign-off compares
 # them with the views that make views builds.
-VIEWS_COMMITTED := lbist_ctrl.lef $(VIEWS_CORNERS:%=lbist_ctrl_%.lib)
+VIEWS_COMMITTED := lbist_ctrl.lef $(VIEWS_MODELS:%=lbist_ctrl_%.lib)
 
 # VIEWS_COMMIT_DIR=views/hold with VIEWS=build/views_hold commits the hold
 # ECO's views.
@@ -135,24 +176,30 @@ views-commit:
 	cp $(VIEWS_COMMITTED:%=$(VIEWS)/%) $(VIEWS_COMMIT_DIR)/
 
 # Model against block
-# Each model is timed at every port against the routed block (netlist, SPEF
-# and the written func SDC) at SS and FF, one corner a session. The table
-# fails on a difference over the tolerance, and gives for each port group
-# how much the tile must add to the model's setup and hold figures, read
-# with the SDC's derates, to meet the block's own derated checks.
+# At SS and FF, one corner a session, the routed block's own derated figures
+# (netlist, SPEF and the written func SDC with its derates) stand against
+# the corner's late and early models read as the integration notes tell the
+# tile: read_liberty -max for the late model and -min for the early one, the
+# SDC's derates as the tile's own, and a derate of 1.0 on the block's
+# instance. Both sides have the SDC's driving cells and loads. At every
+# port and edge, the late and early clock-to-output of an output, the setup
+# and hold time of an input, and a reset's figure against its bound at each
+# clock may be better in the model by VIEWS_COMPARE_BETTER and worse by
+# VIEWS_COMPARE_WORSE at most; the table gives both for each port group.
 VIEWS_COMPARE = $(VIEWS)/compare
 VIEWS_COMPARE_CORNERS := SS FF
-VIEWS_COMPARE_TOLERANCE ?= 4
+VIEWS_COMPARE_BETTER ?= 1
+VIEWS_COMPARE_WORSE ?= 10
 VIEWS_COMPARE_FIGURES = $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(VIEWS_COMPARE)/block_$(corner).txt $(VIEWS_COMPARE)/model_$(corner).txt)
+views_compare_table = tclsh flow/scripts/views_compare_table.tcl $(VIEWS_COMPARE_BETTER) $(VIEWS_COMPARE_WORSE)
 
 views-compare:
 	rm -rf $(VIEWS_COMPARE)
 	mkdir -p $(VIEWS_COMPARE)
-	$(MAKE) --no-print-directory -j 2 $(VIEWS_COMPARE)/table.txt
+	$(MAKE) --no-print-directory -j 4 $(VIEWS_COMPARE)/table.txt
 
 $(VIEWS_COMPARE)/table.txt: $(VIEWS_COMPARE_FIGURES)
-	tclsh flow/scripts/views_compare_table.tcl $(VIEWS_COMPARE_TOLERANCE) $@ $^ > $(VIEWS_COMPARE)/table.log 2>&1 \
-		|| { cat $(VIEWS_COMPARE)/table.log; exit 1; }
+	$(views_compare_table) $@ $^ > $(VIEWS_COMPARE)/table.log 2>&1 || { cat $(VIEWS_COMPARE)/table.log; exit 1; }
 	cat $(VIEWS_COMPARE)/table.log
 
 $(VIEWS_COMPARE)/block_%.txt:
@@ -161,45 +208,83 @@ $(VIEWS_COMPARE)/block_%.txt:
 		|| { tail -30 $(VIEWS_COMPARE)/block_$*.log; exit 1; }
 
 $(VIEWS_COMPARE)/model_%.txt:
-	COMPARE_SIDE=model COMPARE_CORNER=$* COMPARE_OUT=$@ COMPARE_MODEL=$(VIEWS)/lbist_ctrl_$*.lib $(VIEWS_ENV) \
+	COMPARE_SIDE=tile COMPARE_CORNER=$* COMPARE_OUT=$@ COMPARE_LATE=$(VIEWS)/lbist_ctrl_$*_late.lib \
+		COMPARE_EARLY=$(VIEWS)/lbist_ctrl_$*_early.lib $(VIEWS_ENV) \
 		$(VIEWS_STA) flow/scripts/views_compare.tcl > $(VIEWS_COMPARE)/model_$*.log 2>&1 \
 		|| { tail -30 $(VIEWS_COMPARE)/model_$*.log; exit 1; }
 
 # The table on small hand-written figures must give the expected table, and
-# fail on a late clock-to-output 10 ps off and on a missing figure.
+# fail on a late clock-to-output 5 ps early, on an early clock-to-output
+# replaced by the late one, on a hold time 11 ps high and on a missing figure.
 VIEWS_COMPARE_CASES = $(VIEWS_LOGS)/compare_cases
 
 views-compare-cases:
 	rm -rf $(VIEWS_COMPARE_CASES)
 	mkdir -p $(VIEWS_COMPARE_CASES)
-	tclsh flow/scripts/views_compare_table.tcl 4 $(VIEWS_COMPARE_CASES)/table.txt tests/cases/compare_table/block_SS.txt \
+	$(views_compare_table) $(VIEWS_COMPARE_CASES)/table.txt tests/cases/compare_table/block_SS.txt \
 		tests/cases/compare_table/model_SS.txt > $(VIEWS_COMPARE_CASES)/table.log 2>&1 \
 		|| { cat $(VIEWS_COMPARE_CASES)/table.log; exit 1; }
 	diff tests/cases/compare_table/table.txt $(VIEWS_COMPARE_CASES)/table.txt
-	tclsh flow/scripts/views_compare_table.tcl 4 $(VIEWS_COMPARE_CASES)/bad_table.txt tests/cases/compare_table/block_SS.txt \
+	$(views_compare_table) $(VIEWS_COMPARE_CASES)/bad_table.txt tests/cases/compare_table/block_SS.txt \
 		tests/cases/compare_table_bad/model_SS.txt > $(VIEWS_COMPARE_CASES)/bad_table.log 2>&1; test $$? -ne 0
-	grep "^FAIL: SS chain_drive\[1\] clock to output, late: model 578.5 ps, block 568.3 ps, 10.2 ps apart, over 4 ps" \
+	grep "^FAIL: SS chain_drive\[1\] clock to output, late rise: model 563.3 ps, block 568.3 ps, model better by 5.0 ps, over 1 ps" \
 		$(VIEWS_COMPARE_CASES)/bad_table.log
-	grep "^FAIL: SS chain_return\[0\] hold: a figure is missing" $(VIEWS_COMPARE_CASES)/bad_table.log
+	grep "^FAIL: SS chain_drive\[0\] clock to output, early fall: model 598.7 ps, block 514.3 ps, model better by 84.4 ps, over 1 ps" \
+		$(VIEWS_COMPARE_CASES)/bad_table.log
+	grep "^FAIL: SS scan_in\[0\] hold rise: model 26.9 ps, block 15.9 ps, model worse by 11.0 ps, over 10 ps" \
+		$(VIEWS_COMPARE_CASES)/bad_table.log
+	grep "^FAIL: SS chain_return\[0\] hold fall: a figure is missing" $(VIEWS_COMPARE_CASES)/bad_table.log
 	@echo "views-compare-cases: PASS"
 
-# The table must fail on an SS model whose chain_drive[0] rise arc is 10 ps
-# late, against the block's figures of the last views-compare.
+# On the built models and the block's figures of the last views-compare, the
+# table must fail on an SS late model whose chain_drive[0] rise arc is 5 ps
+# early (on that figure only), and on an SS early model that is the late one
+# under the early model's name.
 VIEWS_COMPARE_BAD = $(VIEWS_COMPARE)/bad
 
 views-compare-bad:
 	test -s $(VIEWS_COMPARE)/block_SS.txt
 	rm -rf $(VIEWS_COMPARE_BAD)
-	mkdir -p $(VIEWS_COMPARE_BAD)
-	tclsh flow/scripts/views_bad_model.tcl $(VIEWS)/lbist_ctrl_SS.lib $(VIEWS_COMPARE_BAD)/lbist_ctrl_SS.lib
-	cp $(VIEWS_COMPARE)/block_SS.txt $(VIEWS_COMPARE_BAD)/
-	COMPARE_SIDE=model COMPARE_CORNER=SS COMPARE_OUT=$(VIEWS_COMPARE_BAD)/model_SS.txt \
-		COMPARE_MODEL=$(VIEWS_COMPARE_BAD)/lbist_ctrl_SS.lib $(VIEWS_ENV) \
-		$(VIEWS_STA) flow/scripts/views_compare.tcl > $(VIEWS_COMPARE_BAD)/model_SS.log 2>&1
-	tclsh flow/scripts/views_compare_table.tcl $(VIEWS_COMPARE_TOLERANCE) $(VIEWS_COMPARE_BAD)/table.txt \
-		$(VIEWS_COMPARE_BAD)/block_SS.txt $(VIEWS_COMPARE_BAD)/model_SS.txt > $(VIEWS_COMPARE_BAD)/table.log 2>&1; \
-		test $$? -ne 0
-	grep "^FAIL: SS chain_drive\[0\] clock to output, late: model" $(VIEWS_COMPARE_BAD)/table.log
+	mkdir -p $(VIEWS_COMPARE_BAD)/optimistic $(VIEWS_COMPARE_BAD)/early_late
+	tclsh flow/scripts/views_bad_model.tcl $(VIEWS)/lbist_ctrl_SS_late.lib -5 $(VIEWS_COMPARE_BAD)/optimistic/late_SS.lib
+	sed 's/^library (lbist_ctrl_SS_late) {$$/library (lbist_ctrl_SS_early) {/' $(VIEWS)/lbist_ctrl_SS_late.lib \
+		> $(VIEWS_COMPARE_BAD)/early_late/early_SS.lib
+	grep -q "^library (lbist_ctrl_SS_early) {" $(VIEWS_COMPARE_BAD)/early_late/early_SS.lib
+	for case in optimistic early_late; do \
+		cp $(VIEWS_COMPARE)/block_SS.txt $(VIEWS_COMPARE_BAD)/$$case/ || exit 1; \
+	done
+	COMPARE_SIDE=tile COMPARE_CORNER=SS COMPARE_OUT=$(VIEWS_COMPARE_BAD)/optimistic/model_SS.txt \
+		COMPARE_LATE=$(VIEWS_COMPARE_BAD)/optimistic/late_SS.lib COMPARE_EARLY=$(VIEWS)/lbist_ctrl_SS_early.lib \
+		$(VIEWS_ENV) $(VIEWS_STA) flow/scripts/views_compare.tcl > $(VIEWS_COMPARE_BAD)/optimistic/model_SS.log 2>&1
+	COMPARE_SIDE=tile COMPARE_CORNER=SS COMPARE_OUT=$(VIEWS_COMPARE_BAD)/early_late/model_SS.txt \
+		COMPARE_LATE=$(VIEWS)/lbist_ctrl_SS_late.lib COMPARE_EARLY=$(VIEWS_COMPARE_BAD)/early_late/early_SS.lib \
+		$(VIEWS_ENV) $(VIEWS_STA) flow/scripts/views_compare.tcl > $(VIEWS_COMPARE_BAD)/early_late/model_SS.log 2>&1
+	for case in optimistic early_late; do \
+		$(views_compare_table) $(VIEWS_COMPARE_BAD)/$$case/table.txt $(VIEWS_COMPARE_BAD)/$$case/block_SS.txt \
+			$(VIEWS_COMPARE_BAD)/$$case/model_SS.txt > $(VIEWS_COMPARE_BAD)/$$case/table.log 2>&1; \
+		test $$? -ne 0 || exit 1; \
+	done
+	grep "^FAIL: SS chain_drive\[0\] clock to output, late rise: .* model better by 5.0 ps, over 1 ps" \
+		$(VIEWS_COMPARE_BAD)/optimistic/table.log
+	test $$(grep -c "^FAIL: " $(VIEWS_COMPARE_BAD)/optimistic/table.log) -eq 1
+	grep "^FAIL: SS chain_drive\[0\] clock to output, early rise: .* model better by" \
+		$(VIEWS_COMPARE_BAD)/early_late/table.log
+	@echo "views-compare-bad: PASS, $$(grep -c '^FAIL: ' $(VIEWS_COMPARE_BAD)/early_late/table.log) figures fail with the late model read as the early one"
+
+# A derate step that cannot find a figure must fail and write nothing: the
+# SS model against block figures without the chain_drive[0] lines.
+views-derate-bad:
+	test -s $(VIEWS_DERATE)/block_SS.txt
+	rm -rf $(VIEWS_DERATE)/bad
+	mkdir -p $(VIEWS_DERATE)/bad
+	grep -v '^chain_drive\[0\] ' $(VIEWS_DERATE)/block_SS.txt > $(VIEWS_DERATE)/bad/block_SS.txt
+	tclsh flow/scripts/views_derate_model.tcl SS $(VIEWS)/work/model_SS.lib $(VIEWS_DERATE)/bad/block_SS.txt \
+		$(VIEWS_DERATE)/model_SS.txt $(VIEWS_DERATE)/bad/late_SS.lib $(VIEWS_DERATE)/bad/early_SS.lib \
+		> $(VIEWS_DERATE)/bad/derate.log 2>&1; test $$? -ne 0
+	grep "^FAIL: .* chain_drive\[0\] late rise at core_clk has no block figure" $(VIEWS_DERATE)/bad/derate.log
+	test ! -e $(VIEWS_DERATE)/bad/late_SS.lib
+	test ! -e $(VIEWS_DERATE)/bad/early_SS.lib
+	@echo "views-derate-bad: PASS"
 
 # Abstract in a tile
 # The committed abstract is placed in a small top with 21.6 um of routing

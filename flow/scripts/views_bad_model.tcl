@@ -1,7 +1,11 @@
-# Bad input for the model-against-block table: a copy of a model whose chain_drive[0] rise arc is 10 ps late
-# Usage: tclsh flow/scripts/views_bad_model.tcl MODEL COPY
+# Bad input for the model-against-block table: a copy of a model whose chain_drive[0] rise arc is moved
+# Usage: tclsh flow/scripts/views_bad_model.tcl MODEL SHIFT_PS COPY
 
-lassign $argv model copy
+lassign $argv model shift copy
+if {[llength $argv] != 3 || ![string is double -strict $shift]} {
+    puts "views_bad_model: usage: tclsh views_bad_model.tcl MODEL SHIFT_PS COPY"
+    exit 1
+}
 set handle [open $model]
 set lines [split [read $handle] \n]
 close $handle
@@ -15,7 +19,7 @@ foreach line $lines {
     } elseif {$pin >= 0 && $rise < 0 && [string match *cell_rise* $line]} {
         set rise $index
     } elseif {$rise >= 0 && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
-        set shifted [lmap value [split $values ,] {format %.5f [expr {$value + 10.0}]}]
+        set shifted [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}]
         lset lines $index "$head[join $shifted ,]$tail"
         break
     }
@@ -29,4 +33,4 @@ if {$rise < 0 || $index == [llength $lines]} {
 set handle [open $copy w]
 puts -nonewline $handle [join $lines \n]
 close $handle
-puts "views_bad_model: chain_drive\[0\] cell_rise 10 ps late in $copy"
+puts "views_bad_model: chain_drive\[0\] cell_rise moved by $shift ps in $copy"

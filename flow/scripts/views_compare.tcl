@@ -1,6 +1,17 @@
-# Port timing of the routed block or of its timing model at one corner, for the model-against-block table
-# Usage: sta -no_init -no_splash -exit flow/scripts/views_compare.tcl, with COMPARE_SIDE (block or model),
-# COMPARE_CORNER, COMPARE_OUT, VIEWS_DIR, PLATFORM_DIR and, for the model, COMPARE_MODEL
+# Port timing of the routed block or of its timing models at one corner, edge by edge
+# Usage: sta -no_init -no_splash -exit flow/scripts/views_compare.tcl, with COMPARE_SIDE, COMPARE_CORNER,
+# COMPARE_OUT, VIEWS_DIR, PLATFORM_DIR, and COMPARE_MODEL or COMPARE_LATE and COMPARE_EARLY
+#
+# COMPARE_SIDE is one of
+#   block  the routed block (netlist, SPEF, the written func SDC with its derates)
+#   model  one timing model (COMPARE_MODEL), read for early and late alike
+#   tile   the late and early models of the corner (COMPARE_LATE, COMPARE_EARLY),
+#          the late model with read_liberty -max, the early one with -min, as
+#          the integration notes tell the tile to read them
+# On the model and tile sides the SDC's derates stand for the tile's own on
+# every cell and net, and the block's instance gets a derate of 1.0, as the
+# integration notes tell the tile.
+# Every side has the driving cells and loads of the block's SDC.
 
 source flow/scripts/views_libraries.tcl
 set side $::env(COMPARE_SIDE)
@@ -92,14 +103,24 @@ foreach command $commands {
 
 # Design
 suppress_msg 1212
+set libraries [views_corner_libraries $platform $corner [file rootname $::env(COMPARE_OUT)]_liberty]
 if {$side eq "block"} {
-    foreach library [views_corner_libraries $platform $corner [file rootname $::env(COMPARE_OUT)]_liberty] {
+    foreach library $libraries {
         read_liberty $library
     }
     read_verilog $netlist
     link_design lbist_ctrl
-} elseif {$side eq "model"} {
-    read_liberty $::env(COMPARE_MODEL)
+} elseif {$side in {model tile}} {
+    # The standard cells give the SDC's driving cell.
+    foreach library $libraries {
+        read_liberty $library
+    }
+    if {$side eq "model"} {
+        read_liberty $::env(COMPARE_MODEL)
+    } else {
+        read_liberty -max $::env(COMPARE_LATE)
+        read_liberty -min $::env(COMPARE_EARLY)
+    }
     set wrapper [file rootname $::env(COMPARE_OUT)].v
     set handle [open $wrapper w]
     puts $handle "module lbist_ctrl_tile ([join [lmap declaration $declarations {lindex $declaration 2}] {, }]);"
@@ -116,22 +137,22 @@ if {$side eq "block"} {
     read_verilog $wrapper
     link_design lbist_ctrl_tile
 } else {
-    puts "FAIL: COMPARE_SIDE is $side, not block or model"
+    puts "FAIL: COMPARE_SIDE is $side, not block, model or tile"
     exit 1
 }
 
 # Constraints
-# The block reads the written SDC without its driving cells and port delays,
-# as the model was written. The model takes the commands that name only
-# ports, clocks and the whole design, the resets' bounds among them.
+# Each side reads the written SDC without its port delays. The models take
+# the commands that name only ports, clocks and the whole design, the
+# driving cells, loads, derates and the resets' bounds among them.
 set kept $::env(COMPARE_OUT).sdc
 set handle [open $kept w]
 foreach command $commands {
     set name [lindex [split $command] 0]
-    if {$name in {current_design set_driving_cell set_input_delay set_output_delay}} {
+    if {$name in {current_design set_input_delay set_output_delay}} {
         continue
     }
-    if {$side eq "model" && ([regexp {get_pins|get_cells|get_lib_cells|get_nets} $command] ||
+    if {$side ne "block" && ([regexp {get_pins|get_cells|get_lib_cells|get_nets} $command] ||
                              $name in {set_max_transition set_max_fanout})} {
         continue
     }
@@ -139,6 +160,13 @@ foreach command $commands {
 }
 close $handle
 read_sdc $kept
+if {$side in {model tile}} {
+    foreach type {-cell_delay -cell_check} {
+        foreach edge {-early -late} {
+            set_timing_derate $type $edge 1.0 [get_cells u_block]
+        }
+    }
+}
 
 # A load set after the SPEF is read is timed wrongly, so the SPEF comes last.
 if {$side eq "block"} {
@@ -169,50 +197,53 @@ proc worst_arrival {args} {
     return [expr {$path eq "" ? "none" : [get_property [lindex [get_property $path points] end] arrival]}]
 }
 
-# A bounded input's figure at a clock is the bound less its slack: the
-# time before the bound ends at which the port must be stable.
-proc measure {label} {
+# Every figure is taken for a rising and a falling edge at the port: the
+# data edge at an input, the output's edge at an output. A bounded input's
+# figure at a clock is the bound less its slack: the time before the bound
+# ends at which the port must be stable.
+proc measure {} {
     global compared port_clock port_bound figures
     foreach port $compared {
         set clock [get_clocks $port_clock($port)]
-        if {[get_property [get_ports $port] direction] eq "input"} {
-            set period [get_property $clock period]
-            if {[info exists port_bound($port)]} {
-                foreach target [all_clocks] {
-                    set late [worst_slack -from [get_ports $port] -to $target -path_delay max]
-                    lappend figures $port bound_[get_name $target] $label \
-                        [expr {$late eq "none" ? "none" : $port_bound($port) - $late}]
+        foreach edge {rise fall} {
+            if {[get_property [get_ports $port] direction] eq "input"} {
+                set period [get_property $clock period]
+                if {[info exists port_bound($port)]} {
+                    foreach target [all_clocks] {
+                        set late [worst_slack -${edge}_from [get_ports $port] -to $target -path_delay max]
+                        lappend figures $port bound_[get_name $target] $edge \
+                            [expr {$late eq "none" ? "none" : $port_bound($port) - $late}]
+                    }
+                } else {
+                    set late [worst_slack -${edge}_from [get_ports $port] -to $clock -path_delay max]
+                    lappend figures $port setup $edge [expr {$late eq "none" ? "none" : $period - $late}]
                 }
+                set early [worst_slack -${edge}_from [get_ports $port] -to $clock -path_delay min]
+                lappend figures $port hold $edge [expr {$early eq "none" ? "none" : -$early}]
             } else {
-                set late [worst_slack -from [get_ports $port] -to $clock -path_delay max]
-                lappend figures $port setup $label [expr {$late eq "none" ? "none" : $period - $late}]
+                lappend figures $port late $edge \
+                    [worst_arrival -from $clock -${edge}_to [get_ports $port] -path_delay max]
+                lappend figures $port early $edge \
+                    [worst_arrival -from $clock -${edge}_to [get_ports $port] -path_delay min]
             }
-            set early [worst_slack -from [get_ports $port] -to $clock -path_delay min]
-            lappend figures $port hold $label [expr {$early eq "none" ? "none" : -$early}]
-        } else {
-            lappend figures $port late $label [worst_arrival -from $clock -to [get_ports $port] -path_delay max]
-            lappend figures $port early $label [worst_arrival -from $clock -to [get_ports $port] -path_delay min]
         }
     }
 }
 
-# With the SDC's derates, then without, which is how the model was written
 set figures {}
 set started [clock seconds]
-measure ocv
-unset_timing_derate
-measure bare
+measure
 
 # Each port's clock, for the groups of the table
 set handle [open $::env(COMPARE_OUT) w]
 foreach port $compared {
     puts $handle "$port clock sdc $port_clock($port)"
 }
-foreach {port figure label value} $figures {
+foreach {port figure edge value} $figures {
     if {$value ne "none"} {
         set value [format %.2f $value]
     }
-    puts $handle "$port $figure $label $value"
+    puts $handle "$port $figure $edge $value"
 }
 close $handle
 puts "views_compare: $side at $corner, [llength $compared] ports, [expr {[llength $figures] / 4}] figures in\
