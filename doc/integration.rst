@@ -7,11 +7,13 @@ packets, registers and reset behaviour are in *Interface of lbist_ctrl*, and
 the reasons behind the floorplan and the budgets are in *Specification of
 lbist_ctrl*.
 
-The block is handed over as release 1.1: the database of the hold ECO
+The block is handed over as release 1.2: the database of the hold ECO
 (flow variant ``hold``), which is release 1.0's signed-off database with
 three delay cells added and seven nets routed again (run record "Hold ECO
-on the release 1.0 database"). Its views are committed in ``views/hold/``.
-Release 1.0's views stay in ``views/``. The ECO's figures below are from its
+on the release 1.0 database"). Release 1.2 keeps that database and gives
+it late and early timing models that carry the block's derated timing
+(below). Its views are committed in ``views/hold/``. Release 1.0's views,
+made again by the same steps, stay in ``views/``. The ECO's figures below are from its
 sign-off run in the build folder of the rebuild of commit 49e6e0a
 (2026-12-22); one clean ``make signoff`` of commit 99acd62 through the ECO
 made the same netlists, DEF files and views and the same sign-off figures
@@ -36,7 +38,7 @@ writes the same views from the hold ECO's database into
 ``build/views_hold/``, and its LEF abstract and timing models are committed
 in ``views/hold/``. These are the hand-off views. The abstract equals
 release 1.0's byte for byte, and the models differ from release 1.0's by
-0.35 ps at most.
+0.34 ps at most.
 
 .. list-table::
    :header-rows: 1
@@ -167,13 +169,19 @@ clock pins is left out.
 
 Other points for the tile:
 
-- The figures are exact at the block SDC's port conditions: inputs driven
-  by ``BUFx2_ASAP7_75t_R`` and outputs loaded with 4 fF. An output's tables
-  follow the last driver's table for other loads, and leave out the
-  resistance of the wire from that driver to the pin, which the 4 fF point
-  includes. The setup and hold constraints are single values, so a slower
-  input slew than a ``BUFx2``'s moves the block's own figure by the change
-  of delay on its input net, which the model does not see.
+- The figures hold at the block SDC's port conditions, which are the
+  interface's: inputs driven by ``BUFx2_ASAP7_75t_R`` and outputs loaded
+  with 4 fF. An output's tables follow the last driver's table without
+  derate for other loads, and leave out the resistance of the wire from
+  that driver to the pin. The setup and hold constraints are single values,
+  so they do not follow a slower input slew. A probe at SS (run record
+  "Hand-off views and the model against the block", section "Away from the
+  SDC's port conditions") found the models better than the block for setup
+  by up to 17.6 ps with 16 fF on every output (``scan_out``) and up to
+  21.9 ps with ``INVx1`` drivers on every input (``scan_in``), and later by
+  up to 1.5 ps in early clock-to-output at 16 fF. A tile that loads the
+  block's outputs with more than 4 fF or drives its inputs more weakly
+  than a ``BUFx2`` times those ports flat (netlist, SPEF and SDC above).
 - The clock pins' ``max_clock_tree_path`` and ``min_clock_tree_path``
   groups are as ``write_timing_model`` wrote them, without derates. With
   propagated clocks they do not change any port's figure. With ideal clocks
@@ -201,8 +209,9 @@ every port's figures with the block's derated ones at each edge: the late
 and early clock-to-output of each output, the setup and hold time of each
 input, and each reset's figure against its bound at both clocks. It fails
 where the model is better than the block by more than 1 ps or worse by more
-than 10 ps. On the hand-off models (``views/hold/``) the largest difference
-at SS and at FF in any port group was 0.01 ps, from rounding (run record
+than 10 ps. On the hand-off models (``views/hold/``) and on release
+1.0's, in the clean run of commit f9720f6, the largest difference at SS
+and at FF in any port group was 0.01 ps, from rounding (run record
 "Hand-off views and the model against the block", section "Models that
 carry the block's derated timing"). All figures are in picoseconds.
 

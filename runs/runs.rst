@@ -89,6 +89,15 @@ the ECO, 99acd62    hold ECO
 Release run,        sign-off of the     +39.4     0    +5.2 ps     0         0         6,823 um2
 99acd62             hold ECO
                     (--release)
+Clean run,          sign-off            +39.4     0    +1.7 ps     0         0         6,823 um2
+f9720f6
+Clean run,          route of 7 nets,    n/a       n/a  n/a         n/a       0         n/a
+f9720f6             others held
+Clean run,          sign-off of the     +39.4     0    +5.2 ps     0         0         6,823 um2
+f9720f6             hold ECO
+Release run,        sign-off of the     +39.4     0    +5.2 ps     0         0         6,823 um2
+f9720f6             hold ECO
+                    (--release)
 ==================  ==================  ========  ===  ==========  ========  ========  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF
@@ -147,3 +156,10 @@ clone with an empty build folder and no ``--record``, which signed off
 release 1.0, made the hold ECO and signed it off (``runs/eco_hold.rst``,
 section "Clean run through the ECO"); the release run used the same build
 folder.
+
+The rows of commit f9720f6 come from one ``make signoff`` from a fresh
+clone with an empty build folder and no ``--record``, the clean run of
+release 1.2, which also made the late and early timing models of both
+databases and passed ``make views-compare`` on each (``runs/views.rst``,
+section "Models that carry the block's derated timing"); the release run
+used the same build folder.

@@ -8,7 +8,7 @@ The same layout with its signal wires is `runs/layout.png`.
 
 ## Targets and results
 
-The figures come from the sign-off run of release 1.1, the hold ECO on release 1.0's database (`runs/eco_hold.rst`; `runs/signoff.csv`, rows `lbist_ctrl_hold`): one `make signoff` from a fresh clone of commit `99acd62` with an empty build folder and no `--record` (2026-12-22 19:49 to 22:37 UTC, flow stages at 14 threads), which printed **SIGNOFF PASS** for release 1.0 (30 checks) and **SIGNOFF PASS** for the ECO (31 checks passed, frozen, goals and record among them, every recorded figure equal; not applicable: antenna, levels, faults), and `make checks` printed `checks: PASS` on both databases. Release 1.0's figures, where the ECO changed them, are given beside them. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
+The figures come from the clean run of release 1.2, whose database is the hold ECO on release 1.0's database (`runs/eco_hold.rst`, `runs/views.rst`; `runs/signoff.csv`, rows `lbist_ctrl_hold`): one `make signoff` from a fresh clone of commit `f9720f6` with an empty build folder and no `--record` (2026-12-22 23:50 to 2026-12-23 02:50 UTC, flow stages at 14 threads), which printed **SIGNOFF PASS** for release 1.0 (30 checks) and **SIGNOFF PASS** for the ECO (31 checks passed, frozen, goals and record among them, every recorded figure equal; not applicable: antenna, levels, faults), and `checks: PASS` and a passing `make views-compare` on both databases. Its figures equal those of release 1.1's clean run. Release 1.0's figures, where the ECO changed them, are given beside them. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,7 +30,8 @@ The figures come from the sign-off run of release 1.1, the hold ECO on release 1
 | Size | about 48,000 instances | 43,764 logic cells in the final netlist (28,786 in sign-off's count, buffers and ties aside) | checks/vt_mix.tcl, sign-off |
 | Power | | 104.9 mW with 3 mW for each SRAM | sign-off |
 | Chain bit to MISR | at most 5 cycles | 2 cycles | doc/specification.rst |
-| Hand-off views | committed views equal each new build | 8 of 8 equal (release 1.0's and the ECO's); without derates, setup and hold equal at every port, late clock-to-output up to 6.1 ps early on the scan outputs (19 ports over 4 ps, **own check fails**, `signoff/pending`) | sign-off (rebuilt), make views-compare |
+| Hand-off views | committed views equal each new build | 14 of 14 equal (release 1.0's and the ECO's LEF abstract and six models each) | sign-off (rebuilt) |
+| Timing models against the block | at every port and edge, at SS and FF, read as the integration notes say: at most 1 ps better and 10 ps worse than the block's derated figures | 0.01 ps at most either way, release 1.0's and the ECO's models; at the SDC's port conditions only (see Open) | make views-compare |
 | ECO | only delay cells added, nothing moved | 3 cells added, 0 removed, resized or moved, 7 nets routed again | sign-off (frozen) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS for release 1.0 (30 checks) and for the hold ECO (31 checks), in one clean run | sign-off |
 
@@ -52,15 +53,25 @@ Closed:
 - One clean `make signoff` from a fresh clone of commit `99acd62` through the hold ECO (2 h 48 min, nothing run or edited in the clone, no `--record`): SIGNOFF PASS for release 1.0 (30 checks) and for the ECO (31 checks, record among them, every recorded figure equal), `checks: PASS` on both databases, and the committed views of both equal to the rebuilt ones. The route stage's, ECO stage's and hold ECO's netlists and DEF files equal those of the earlier rebuild byte for byte. `signoff run --release` on the ECO's configuration passes on that build folder (`runs/eco_hold.rst`, section "Clean run through the ECO").
 - The specification's hold margin at FF, by the hold ECO on release 1.0's database (`make signoff-hold`, `runs/eco_hold.rst`): three delay cells beside the loads of the endpoints under +5 ps, seven nets routed again with every other wire held (68.5 s, 0 markers), hold +5.2 ps at FF and setup +39.4 ps at SS. The cause of the miss is measured in `runs/closure.rst` (section "Hold at FF on the third clean rebuild"); the route of changed nets that walked the whole die is replaced by a route in which every other net is held as special wiring (`runs/eco_route.rst`).
 - The timing models come out in a fixed order: a clean rebuild of release 1.0 had printed SIGNOFF FAIL on the order of two timing groups in one model (Release 1.0, below), and `make views` now sorts them (`runs/views.rst`).
-- Hand-off views (`make views`, `runs/views.rst`), committed from the signed-off database and compared by sign-off with each new build: LEF abstract, timing models at SS, TT and FF, SPEF, netlist, SDC for each mode, the model against the block within 4 ps, and the integration notes (`doc/integration.rst`).
+- Hand-off views (`make views`, `runs/views.rst`), committed from the signed-off database and compared by sign-off with each new build: LEF abstract, a late and an early timing model at SS, TT and FF, SPEF, netlist, SDC for each mode, and the integration notes (`doc/integration.rst`).
+- Timing models that carry the block's derated timing (release 1.2): each table of the written model is moved to the routed block's own derated figure at its port, edge and clock, the late figure into the late model and the early one into the early model (`flow/scripts/views_derate_model.tcl`). Read with `read_liberty -max` and `-min` and a derate of 1.0 on the block's instance, they give every port's setup, hold, late and early clock-to-output and reset bound within 0.01 ps of the block's at SS and FF; the tile adds no figure, and `make views-compare` passes.
 
 Open:
 
-- `make views-compare` fails: the models' late clock-to-output of 19 scan outputs is up to 5.4 ps early at SS and 6.1 ps at FF against its 4 ps tolerance, because the model leaves out the wire from the last driver to the pin (`signoff/pending`). The integration notes give the tile the figure to add.
+- The timing models hold the block's figures at the SDC's port conditions only (`BUFx2` drivers, 4 fF loads). A probe at SS found them better than the block for setup by up to 17.6 ps with 16 fF on the outputs and 21.9 ps with `INVx1` drivers on the inputs, because the output tables keep the written slope and the setup and hold constraints are single values (`runs/views.rst`, section "Away from the SDC's port conditions"). The integration notes tell the tile to time such ports flat.
 - The route stage's own output misses what the repair after global route aimed at: setup -1.7 ps (the log read path, read at +38.1 ps at global route), hold +1.7 ps at FF and port registers within 63.2 ps of the mean. The ECO stage's LVT swaps close setup and port skew on the routed database.
 - The SRAMs have a typical timing view only, so paths through them are estimates.
 
 The block has one level, so its flat timing is its own timing and needs no separate flat run.
+
+## Release 1.2
+
+Release 1.2 is the commit that records its clean run in this section; its design, flow, views and sign-off configurations are those of commit `f9720f6`, and the commits after it change records and notes only. It keeps release 1.1's RTL, constraints, flow stages and both databases, and changes only the timing models, their comparison with the block and the notes.
+
+- What changed from 1.1: `make views` writes a late and an early model per corner (`lbist_ctrl_<corner>_late.lib`, `lbist_ctrl_<corner>_early.lib`) in place of one, each carrying the block's derated figures at the SDC's driving cells and loads, and reads each alone in a fresh `sta` session, where any warning fails; `make views-compare` reads them as the tile does and holds every port and edge at SS and FF to 1 ps better and 10 ps worse than the block's derated figures, and runs in `make signoff` on both databases with its bad inputs; the adder table is gone from the integration notes; `signoff/pending` is empty. Release 1.0's committed models were made again by the same steps (`views/`), and so were the ECO's (`views/hold/`); the LEF abstracts are unchanged.
+- Clean run: `make signoff` from a fresh clone of commit `f9720f6` with an empty build folder, no `--record` and nothing run or edited in the clone, 2026-12-22 23:50 to 2026-12-23 02:50 UTC (3 h 0 min; flow stages at 14 threads, sign-off jobs at 8). Release 1.0: **SIGNOFF PASS** (30 checks passed, lock, rebuilt and record among them; not applicable: frozen, antenna, levels, faults), `checks: PASS`, `make views-compare` passes (0.01 ps at most), and its bad inputs fail as required. The ECO: the same three delay cells and seven nets routed again with 0 markers (69.1 s), then **SIGNOFF PASS** (31 checks passed, lock, rebuilt, frozen, goals and record among them, every recorded figure equal; not applicable: antenna, levels, faults), `checks: PASS` and `make views-compare` passing on the ECO's database (`runs/views.rst`, section "Models that carry the block's derated timing"). The built models equal the committed ones byte for byte.
+- Release bars: `signoff run signoff/lbist_ctrl_hold.toml -D variant=hold --release` on the clean run's build folder, from the same clone: **SIGNOFF PASS** (2026-12-23 02:51 to 03:07 UTC; 31 checks passed, lock, rebuilt, frozen, goals and record among them, every recorded figure equal; not applicable: antenna, levels, faults).
+- Hand-off: the ECO's database (flow variant `hold`), its LEF abstract and its late and early timing models at SS, TT and FF in `views/hold/`, which sign-off compares with each new build; `make views-hold` writes the GDS, netlist, SPEF, SDC and pin order from it; the notes for the tile, with the commands that read the models, are in `doc/integration.rst`.
 
 ## Release 1.1
 
@@ -70,7 +81,7 @@ Release 1.1 is the commit that records its clean run in this section; its design
 - Clean run: `make signoff` from a fresh clone of commit `99acd62` with an empty build folder, no `--record` and nothing run or edited in the clone, 2026-12-22 19:49 to 22:37 UTC (2 h 48 min; flow stages at 14 threads, sign-off jobs at 8). Release 1.0: **SIGNOFF PASS** (30 checks passed, lock, rebuilt and record among them; not applicable: frozen, antenna, levels, faults), `checks: PASS`. The ECO: the same three endpoints, three delay cells and seven nets routed again with 0 markers, then **SIGNOFF PASS** (31 checks passed, lock, rebuilt, frozen, goals and record among them, every recorded figure equal; not applicable: antenna, levels, faults) and `checks: PASS` on the ECO's netlist and database (`runs/eco_hold.rst`, section "Clean run through the ECO").
 - Release bars: `signoff run signoff/lbist_ctrl_hold.toml -D variant=hold --release` on the clean run's build folder, from the same clone (22:44 to 22:59 UTC): **SIGNOFF PASS** (31 checks passed, lock, rebuilt, frozen, goals and record among them, every recorded figure equal; not applicable: antenna, levels, faults).
 - Earlier run: the figures were first recorded by `make signoff SIGNOFF_HOLD_ARGS=--record` of commit `15239ac` in the build folder of a clean run of commit `49e6e0a`, whose first sign-off of the ECO failed on `frozen` alone (an exception that matched no change, then taken out), and whose release run from commit `2696fed` printed SIGNOFF PASS with 31 checks (`runs/eco_hold.rst`).
-- Hand-off: the ECO's database (flow variant `hold`), its LEF abstract and timing models at SS, TT and FF in `views/hold/`, which sign-off compares with each new build; `make views-hold` writes the GDS, netlist, SPEF, SDC and pin order from it; the notes for the tile are in `doc/integration.rst`.
+- Hand-off: the ECO's database (flow variant `hold`), its LEF abstract and timing models at SS, TT and FF in `views/hold/` (replaced in release 1.2 by the late and early models), which sign-off compared with each new build; `make views-hold` writes the GDS, netlist, SPEF, SDC and pin order from it; the notes for the tile are in `doc/integration.rst`.
 
 ## Release 1.0
 
@@ -85,13 +96,13 @@ Release 1.0 is commit `49e6e0a`. Its RTL, constraints, flow scripts, views and s
 
 ## Tools
 
-The project needs the installed `signoff` command (the sign-off tool; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog 13, OpenROAD, KLayout, Python 3 with NumPy and pytest, and GNU make.
+The project needs the installed `signoff` command (the sign-off tool; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog 13, OpenROAD with OpenSTA (`sta`), KLayout, Tcl (`tclsh`), Python 3 with NumPy and pytest, and GNU make.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl.toml --only lock,design,bench,mutants,coverage`, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs, and the route of the LEF abstract with its bad inputs |
+| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl.toml --only lock,design,bench,mutants,coverage`, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs, and the route of the LEF abstract with its bad inputs; then the views' checks that need no database (`make ci-views`: the model-against-block table on hand-written figures, the order of the committed models, and the read check's bad input) |
 | `tb/run.sh` | Builds the bench with Verilator and runs its twelve runs |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair |
 | `make cts` | Clock tree with the SRAMs hung on the register tree, and repair at both corners |
@@ -99,12 +110,12 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `make picture-overview` | The picture above (macros, placed cells and pins, no signal wires), from the final database of the ECO variant |
 | `make picture` | The same with the signal wires (`runs/layout.png`) |
 | `make eco` | The ECO stage on the routed database, on its extracted parasitics: same-size LVT swaps for setup, slew and port skew first, then, with `ECO_ROUTE=1` only, a buffer repair and a route of the changed nets for what is still under the specification's margins (nothing when the routed design needs nothing), written as the flow variant `eco`, then the Vt stage on its final report |
-| `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC for `func` and `shift`, in `build/views/` (`runs/views.rst`) |
-| `make views-commit` | Copies the LEF abstract and the three timing models into `views/` |
-| `make views-compare` | The timing models against the routed block at SS and FF at every port, with what the tile must add for each port group (`doc/integration.rst`) |
+| `make views` | GDS, LEF abstract, a late and an early timing model at SS, TT and FF that carry the block's derated timing, netlist, SPEF and SDC for `func` and `shift`, in `build/views/` (`runs/views.rst`) |
+| `make views-commit` | Copies the LEF abstract and the six timing models into `views/` |
+| `make views-compare` | The timing models, read as the integration notes tell the tile, against the routed block's own derated figures at SS and FF at every port and edge; fails where a model is more than 1 ps better or 10 ps worse (`make views-compare-bad`, `views-derate-bad`, `views-read-bad` and `views-compare-cases` show the checks failing on bad inputs) |
 | `make check-abstract-route` | Places the committed LEF abstract in a small top and routes nets to pins of every group on M2 to M7; fails on any marker of the router or any net whose wire does not join its pins (`make check-abstract-route-bad` shows it failing) |
-| `make signoff` | Rebuilds to GDS through the ECO stage, makes the views, runs the whole sign-off on the ECO variant and then, if it does not fail, the project's own checks (`make checks`), then `make signoff-hold`; `SIGNOFF_ARGS=--record` records its figures |
-| `make signoff-hold` | The hold ECO on the signed-off database (`make eco-hold`, flow variant `hold`), its views (`make views-hold`, `build/views_hold/`), its sign-off with `signoff/lbist_ctrl_hold.toml` and `make checks` on it; `SIGNOFF_HOLD_ARGS=--record` records its figures |
+| `make signoff` | Rebuilds to GDS through the ECO stage, makes the views, runs the whole sign-off on the ECO variant and then, if it does not fail, the project's own checks (`make checks`) and `make views-compare` with its bad inputs, then `make signoff-hold`; `SIGNOFF_ARGS=--record` records its figures |
+| `make signoff-hold` | The hold ECO on the signed-off database (`make eco-hold`, flow variant `hold`), its views (`make views-hold`, `build/views_hold/`), its sign-off with `signoff/lbist_ctrl_hold.toml`, and `make checks` and `make views-compare` on it; `SIGNOFF_HOLD_ARGS=--record` records its figures |
 | `make eco-route-test` | The route of changed nets with every other wire held, on the flow's small example design, with two bad inputs that must fail |
 
 `build/` holds everything that is built. A clean checkout rebuilds from the repository and the installed tools. Every flow stage runs at 14 threads (`FLOW_THREADS` in the Makefile), because placement, the clock tree and routing give results that depend on the thread count; `NUM_CORES` (8 by default) sets only the jobs of the sign-off command and the checks. CI runs the flow through global placement at 8 threads.
@@ -117,7 +128,7 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `tb/` | Testbench, SRAM models and the vectors from the model |
 | `model/` | Reference model in Python with its tests |
 | `flow/` | ORFS settings, Tcl hooks, constraints, the view scripts and the north pin order |
-| `views/` | Release 1.0's LEF abstract and timing models (from the third clean rebuild's database), and in `views/hold/` the hold ECO's, the hand-off views of release 1.1; sign-off compares each set with a new build (`[[rebuilt]]`) |
+| `views/` | Release 1.0's LEF abstract and late and early timing models (from the third clean rebuild's database), and in `views/hold/` the hold ECO's, the hand-off views; sign-off compares each set with a new build (`[[rebuilt]]`) |
 | `checks/` | The project's own checks: Vt mix, four-state reset, scan shift, routed layout |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `doc/` | Specification, interface, design review and integration notes |
