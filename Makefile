@@ -103,7 +103,7 @@ signoff: views
 		--out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) \
 		CHECKS_DB=$(FINAL)/6_final.odb CHECKS_NETLIST=$(FINAL)/6_final.v
-	$(MAKE) --no-print-directory views-compare views-compare-bad views-derate-bad BUILD=$(BUILD)
+	$(MAKE) --no-print-directory views-compare views-compare-bad views-table-bad BUILD=$(BUILD)
 	$(MAKE) --no-print-directory signoff-hold BUILD=$(BUILD)
 
 # Hold ECO on the signed-off database (release 1.1)
@@ -128,7 +128,7 @@ signoff-hold: views-hold
 		--out $(SIGNOFF_HOLD_OUT) $(SIGNOFF_HOLD_ARGS)
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) \
 		CHECKS_DB=$(HOLD)/6_final.odb CHECKS_NETLIST=$(HOLD)/6_final.v
-	$(MAKE) --no-print-directory views-compare views-compare-bad views-derate-bad BUILD=$(BUILD) VIEWS=$(HOLD_VIEWS)
+	$(MAKE) --no-print-directory views-compare views-compare-bad views-table-bad BUILD=$(BUILD) VIEWS=$(HOLD_VIEWS)
 
 views-hold: eco-hold
 	$(MAKE) --no-print-directory views-from-db BUILD=$(BUILD) VIEWS_DB_DIR=$(HOLD) VIEWS=$(HOLD_VIEWS)
@@ -209,9 +209,11 @@ ci: platform
 	$(MAKE) --no-print-directory ci-views BUILD=$(BUILD)
 
 # The views' own checks that need no routed database: the model-against-block
-# table on hand-written figures, and the order of the committed models.
+# table on hand-written figures, the range check on a hand-written model and
+# on the committed models, and the order of the committed models.
 ci-views:
-	$(MAKE) --no-print-directory views-compare-cases views-order-bad views-read-bad BUILD=$(BUILD)
+	$(MAKE) --no-print-directory views-compare-cases views-order-bad views-read-bad views-range-bad views-range-committed \
+		BUILD=$(BUILD)
 	$(MAKE) --no-print-directory views-order-check BUILD=$(BUILD) VIEWS_ORDER_DIR=views
 	$(MAKE) --no-print-directory views-order-check BUILD=$(BUILD) VIEWS_ORDER_DIR=views/hold VIEWS=$(BUILD)/views_hold
 

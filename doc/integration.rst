@@ -11,9 +11,12 @@ The block is handed over as release 1.2: the database of the hold ECO
 (flow variant ``hold``), which is release 1.0's signed-off database with
 three delay cells added and seven nets routed again (run record "Hold ECO
 on the release 1.0 database"). Release 1.2 keeps that database and gives
-it late and early timing models that carry the block's derated timing
-(below). Its views are committed in ``views/hold/``. Release 1.0's views,
-made again by the same steps, stay in ``views/``. The ECO's figures below are from its
+it late and early timing models that carry the block's derated timing.
+Release 1.3, which is not done, keeps that database too and writes every
+table of the models from the block at each point of a stated range
+(below); its check over that range does not pass yet, and it has had no
+clean run. The views are committed in ``views/hold/``. Release 1.0's
+views, made by the same steps, stay in ``views/``. The ECO's figures below are from its
 sign-off run in the build folder of the rebuild of commit 49e6e0a
 (2026-12-22); one clean ``make signoff`` of commit 99acd62 through the ECO
 made the same netlists, DEF files and views and the same sign-off figures
@@ -37,8 +40,9 @@ sign-off checks that they equal the ones just built. ``make views-hold``
 writes the same views from the hold ECO's database into
 ``build/views_hold/``, and its LEF abstract and timing models are committed
 in ``views/hold/``. These are the hand-off views. The abstract equals
-release 1.0's byte for byte, and the models differ from release 1.0's by
-0.34 ps at most.
+release 1.0's byte for byte. Release 1.2's models of the two differed by
+0.34 ps at most; that difference was not measured for the models now
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -132,10 +136,12 @@ Each corner has a late and an early model, ``lbist_ctrl_<corner>_late.lib``
 (library ``lbist_ctrl_<corner>_early``), each with the one cell
 ``lbist_ctrl``. They carry the block's own derated timing: the block's SDC
 derates its cells and nets by 5% (early 0.95, late 1.05) and the SRAMs by
-10%, and every clock-to-output, setup and hold figure of the models is the
-one that those derates give on the routed block. The late model holds the
-late clock-to-output of each output, the early model the early one, taken
-from the earliest path; their setup and hold constraints are equal.
+10%, and every clock-to-output, output transition, setup and hold table of
+the models holds the figures that those derates give on the routed block,
+at each point of the range below. The late model holds the late
+clock-to-output and transition of each output, the early model the early
+ones, taken from the earliest path; their setup and hold constraints are
+equal.
 
 At each corner the tile reads both models beside its own libraries of that
 corner, and sets a derate of 1.0 on the block's instance after its own
@@ -156,64 +162,247 @@ at SS:
    }
 
 At TT and FF the file names change to ``_TT_`` and ``_FF_``. Read so, the
-models need no figure added to any path through the block's ports.
+models need no figure added to any path through the block's ports, within
+the range below.
 
-The reset inputs are bounded inside the block by one core period without
-clock latency, and they have no hold check. The models' setup groups of
-``core_rst_n`` (at ``core_clk`` and at ``fabric_clk``) and of
-``fabric_rst_n`` (at ``fabric_clk``) hold the block's figure against that
-bound. The tile times the path to a reset pin as the block's SDC does:
-``set_max_delay -ignore_clock_latency 1111`` from the reset's source, and
-``set_false_path -hold`` on it, so that the clock's arrival at the block's
-clock pins is left out.
+Range of the timing models
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Other points for the tile:
+The models hold over the following conditions at the block's pins. Each
+limit is written into the models, so that the tile's timing and electrical
+checks flag a pin beyond it: ``max_transition`` on every input pin and
+``max_capacitance`` on every output pin.
 
-- The figures hold at the block SDC's port conditions, which are the
-  interface's: inputs driven by ``BUFx2_ASAP7_75t_R`` and outputs loaded
-  with 4 fF. An output's tables follow the last driver's table without
-  derate for other loads, and leave out the resistance of the wire from
-  that driver to the pin. The setup and hold constraints are single values,
-  so they do not follow a slower input slew. A probe at SS (run record
-  "Hand-off views and the model against the block", section "Away from the
-  SDC's port conditions") found the models better than the block for setup
-  by up to 17.6 ps with 16 fF on every output (``scan_out``) and up to
-  21.9 ps with ``INVx1`` drivers on every input (``scan_in``), and later by
-  up to 1.5 ps in early clock-to-output at 16 fF. A tile that loads the
-  block's outputs with more than 4 fF or drives its inputs more weakly
-  than a ``BUFx2`` times those ports flat (netlist, SPEF and SDC above).
-- The clock pins' ``max_clock_tree_path`` and ``min_clock_tree_path``
-  groups are as ``write_timing_model`` wrote them, without derates. With
-  propagated clocks they do not change any port's figure. With ideal clocks
-  OpenSTA takes them off the clock-to-output, as for any macro's internal
-  clock latency.
-- The models hold the ``func`` mode. The scan ports' figures are those of
-  ``func``, which times them at a fifth of the core period.
+.. list-table::
+   :header-rows: 1
 
-``make views`` makes the models in steps. ``write_timing_model`` writes a
-model without derates, because it sets the derates aside: read with the
-tile's derates, release 1.1's models were better than the block by up to
-43.3 ps of setup and 79.1 ps of hold at SS, and the tile had to add a
-figure for each port group. The routed block is then
-timed at every port and edge with its netlist, SPEF and the written
-``func`` SDC with its derates, driving cells and loads, and the written
-model is timed the same way as the tile reads it. Each table of a
-clock-to-output, setup or hold group is moved by the difference between
-the two for its port, edge and clock: the late figure into the late model,
-the early figure into the early one. A missing figure on either side stops
-the step.
+   * - Pin
+     - From
+     - To
+     - Table points
+   * - Data and reset inputs, transition at the pin
+     - 2.5 ps
+     - 320 ps (``max_transition``)
+     - 2.5, 5, 10, 20, 40, 60, 80, 120, 160, 240, 320 ps
+   * - ``core_clk`` and ``fabric_clk``, transition at the pin
+     - 2.5 ps
+     - 320 ps (``max_transition``)
+     - as for the inputs
+   * - Outputs, load
+     - 1.44 fF
+     - each output's ``max_capacitance`` (below), at most 92.16 fF
+     - 1.44, 2.88, 5.76, then every 5.76 fF from 11.52 to 92.16 fF
 
-``make views-compare`` then reads each corner's two models at SS and FF as
+How each end was set:
+
+- Fastest input transition: the fastest that any buffer or inverter of the
+  kit gives at the first point of its own tables at FF is 3.94 ps
+  (``INVx3_ASAP7_75t_L``, falling; 4.63 ps at TT and 5.93 ps at SS, by
+  ``flow/scripts/views_fastest_transition.py`` on the platform's Liberty
+  files). The first point, 2.5 ps, lies below anything that the tile can
+  present.
+- Slowest input and clock transition: the slew limit of 320 ps, which the
+  specification names for every pin (section "Sign-off margins"; the
+  block's own margin is 95% of it). The clock pins get the same limit,
+  since the specification gives them no other at the block's pins; the
+  block's SDC drives them with ``BUFx2_ASAP7_75t_R``, whose transition lies
+  inside the range.
+- Smallest load: 1.44 fF, the first point of the load index of the model
+  that ``write_timing_model`` writes, which is the kit's own.
+- Largest load: the load at which the block's own late output transition
+  reaches 320 ps at any clock transition of the range, found on the table
+  points (linear between the two points around it) and at most 92.16 fF,
+  the last point. It is each output's ``max_capacitance`` and differs by
+  corner:
+
+.. list-table:: ``max_capacitance`` per output group (fF, the smallest and largest of the group)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - SS
+     - TT
+     - FF
+   * - ``chain_drive``
+     - 1,024
+     - 34.05 to 41.75
+     - 55.63 to 66.68
+     - 78.36 to 92.16
+   * - ``scan_out``
+     - 27
+     - 22.72 to 72.28
+     - 38.82 to 80.15
+     - 42.47 to 85.29
+   * - ``fabric_tx_data``
+     - 64
+     - 27.80 to 41.69
+     - 41.51 to 66.08
+     - 52.20 to 92.16
+   * - ``fabric_tx_last``
+     - 1
+     - 37.96
+     - 60.08
+     - 84.70
+   * - ``fabric_tx_valid``
+     - 1
+     - 39.66
+     - 63.73
+     - 92.16
+   * - ``fabric_rx_ready``
+     - 1
+     - 39.80
+     - 63.60
+     - 91.71
+   * - ``capture_req``
+     - 1
+     - 24.66
+     - 37.28
+     - 46.54
+
+The tile's timing reads the ``max_capacitance`` of the library of the
+corner it times, so a load that passes at FF can be flagged at SS. These
+figures are from the models of the route stage's database of a rebuild of
+commit 5aa687a (run record "Hand-off views and the model against the
+block", section "Models that hold over a range"); the committed models
+carry their own, made the same way.
+
+How the tables are made
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``write_timing_model`` writes each corner's model without derates and at
+one clock transition (``flow/scripts/views.tcl``). ``make views`` keeps its
+pins, timing groups and input capacitances and writes every table of a
+clock-to-output, output transition, setup or hold group anew from the
+routed block (``flow/scripts/views_table_model.tcl``). The block is timed
+with its netlist, SPEF and the written ``func`` SDC with its derates, in
+four ``sta`` sessions a corner, each with a share of the loads
+(``flow/scripts/views_compare.tcl``). At each of 198 points it sets one
+transition on every data and reset input, one on both clock pins and one
+load on every output, and writes every port's derated late and early
+figures:
+
+- clock-to-output and output transition tables (``cell_rise``,
+  ``cell_fall``, ``rise_transition``, ``fall_transition``), indexed by the
+  clock pin's transition and the output's load, the late figure into the
+  late model and the early one into the early model;
+- setup and hold tables (``rise_constraint``, ``fall_constraint``), indexed
+  by the clock pin's transition and the input's transition;
+- the resets' setup tables, which hold each reset's figure against its
+  bound at both clocks.
+
+An output's capacitance in the models is 0, since the block's figures at
+each load already hold its own wire from the last driver to the pin.
+
+Margins
+^^^^^^^
+
+An input pin of the models is a lumped capacitance, so the tile's driver
+is slower into it than into the block's wire and first cells, and the tile
+times the model's arcs from a slower transition than the block sees at the
+same driver. At the SDC's own point (``BUFx2_ASAP7_75t_R`` on every input
+and 4 fF) and with ``INVx1_ASAP7_75t_R`` on every data and reset input, the
+models without margins were better than the block by up to 6.38 ps at SS.
+``make views`` therefore times the models without margins as the tile
+reads them at those two points, and where a figure is better in the model
+than in the block it adds the larger of the two differences to every
+table of that port, figure and edge: a late clock-to-output, setup, hold
+or bound table is raised by it, an early clock-to-output table lowered.
+Transition tables get none. The largest margin per port group:
+
+=======================  ===========================  =====  =====
+Group                    Figure                       SS     FF
+=======================  ===========================  =====  =====
+``scan_in``              setup                        6.38   4.93
+``scan_out``             clock to output, early       6.33   5.14
+``chain_drive``          clock to output, early       6.32   5.09
+``chain_return``         setup                        5.62   4.95
+``capture_req``          clock to output, early       5.49   4.96
+``capture_ack``          setup                        5.21   4.03
+``fabric_rx_data``       hold                         5.14   4.95
+``fabric_tx_data``       clock to output, early       2.71   1.98
+``fabric_rx_data``       setup                        2.64   1.62
+=======================  ===========================  =====  =====
+
+The other groups' margins are under 2.8 ps. The figures are from the same
+run as the table above.
+
+Model against block
+^^^^^^^^^^^^^^^^^^^
+
+``make views-compare`` reads each corner's two models at SS and FF as
 above, with the SDC's derates standing for the tile's own, and compares
-every port's figures with the block's derated ones at each edge: the late
-and early clock-to-output of each output, the setup and hold time of each
-input, and each reset's figure against its bound at both clocks. It fails
-where the model is better than the block by more than 1 ps or worse by more
-than 10 ps. On the hand-off models (``views/hold/``) and on release
-1.0's, in the clean run of commit f9720f6, the largest difference at SS
-and at FF in any port group was 0.01 ps, from rounding (run record
-"Hand-off views and the model against the block", section "Models that
-carry the block's derated timing"). All figures are in picoseconds.
+every port's figures with the block's derated ones at every table point,
+at one point halfway between each pair of neighbouring points on each
+axis and on both, and at three conditions away from the table: 16 fF on
+every output with the SDC's ``BUFx2_ASAP7_75t_R`` drivers, ``INVx1_ASAP7_75t_R``
+on every data and reset input with 4 fF, and both. That is 739 points a
+corner. At each point and for every port and edge it compares the late and
+early clock-to-output and late and early transition of each output, the
+setup and hold time of each input, and each reset's figure against its
+bound at both clocks. It fails where the model is better than the block by
+more than 1 ps or worse by more than 10 ps. Figures of an output at a
+point where the block's own transition reaches 320 ps lie beyond that
+output's ``max_capacitance`` and are not compared.
+
+The grid of table points is denser than the kit's doubling steps, because
+a point halfway between doubling steps was up to 3.0 ps better in the
+model than in the block, and between 11.52 fF steps up to 6.8 ps at FF
+near an output's ``max_capacitance`` (run record "Hand-off views and the
+model against the block", section "Models that hold over a range"). The
+margins above close the rest at the driver points.
+
+The first run of this check over the whole range, on the route stage's
+database of a rebuild of commit 5aa687a (the ``base`` variant, before the
+ECO stage's swaps and the hold ECO's three cells; run record "Hand-off
+views and the model against the block", section "Models that hold over a
+range"), did not pass: 3,449 figures at SS and 25,506 at FF were better in
+the model than in the block by more than 1 ps, every one an output's
+transition or late clock-to-output at a point between two load points. No
+figure was worse than the block by more than 10 ps. Per port group, the
+most that the model was better than the block (timing: setup, hold, late
+and early clock-to-output and the resets' bound; slew: the output
+transitions) and the most that it was worse, in ps:
+
+=====================  ===================  =====  ======  ======  ======  ======  ======  ======
+Group                  Clock                Ports  SS      SS      SS      FF      FF      FF
+                                                   better  better  worse   better  better  worse
+                                                   timing  slew            timing  slew
+=====================  ===================  =====  ======  ======  ======  ======  ======  ======
+``capture_ack``        core_clk                 1    0.69       -    5.83    0.46       -    4.46
+``capture_req``        core_clk                 1    0.78    0.53    6.18    0.49    0.18    5.38
+``core_rst_n``         core_clk, bound          1    0.72       -    3.82    0.36       -    3.10
+``core_rst_n``         fabric_clk, bound        1    0.72       -    3.82    0.35       -    3.11
+``fabric_rst_n``       fabric_clk, bound        1    0.01       -    0.14    0.01       -    0.08
+``fabric_rx_last``     fabric_clk               1    0.64       -    2.58    0.32       -    2.12
+``fabric_rx_ready``    fabric_clk               1    0.54    0.36    3.09    0.44    0.24    2.30
+``fabric_rx_valid``    fabric_clk               1    0.40       -    3.08    0.37       -    2.19
+``fabric_tx_last``     fabric_clk               1    0.51    0.44    3.04    0.65    0.40    2.46
+``fabric_tx_ready``    fabric_clk               1    0.40       -    3.09    0.38       -    2.21
+``fabric_tx_valid``    fabric_clk               1    0.51    0.38    3.04    0.41    0.23    2.25
+``chain_drive``        core_clk              1024    1.46    2.66    7.65    4.52    6.90    9.15
+``chain_return``       core_clk              1024    0.82       -    6.20    0.52       -    5.30
+``fabric_rx_data``     fabric_clk              64    0.74       -    5.55    0.42       -    5.20
+``fabric_tx_data``     fabric_clk              64    0.67    1.28    3.21    2.72    3.70    4.35
+``scan_in``            fabric_clk               2    0.53       -    3.17    0.47       -    2.23
+``scan_in``            core_clk                25    0.71       -    6.91    0.48       -    5.29
+``scan_out``           fabric_clk               2    0.48    0.49    3.08    0.52    0.28    2.50
+``scan_out``           core_clk                25    0.80    1.52    7.02    0.63    0.77    5.59
+=====================  ===================  =====  ======  ======  ======  ======  ======  ======
+
+So setup, hold and the resets' bound hold within 1 ps everywhere in the
+range, and at the probe's three conditions setup is within 0.01 ps of the
+block (it was up to 21.9 ps better with release 1.2's models). What is
+still open is the interpolation of the output tables between load points
+where the last driver's own tables bend, near an output's
+``max_capacitance``: ``chain_drive`` (output transition up to 2.66 ps better
+at SS and 6.90 ps at FF, late clock-to-output 1.46 and 4.52 ps),
+``fabric_tx_data`` (1.28 and 3.70 ps of transition, 0.67 and 2.72 ps of
+late clock-to-output) and ``scan_out`` at ``core_clk`` (1.52 and 0.77 ps of
+transition). Until that is closed, the tile adds those figures to the late
+clock-to-output and the output transitions of those groups, or times them
+flat (netlist, SPEF and SDC above); the other groups need nothing added.
+
+All figures are in picoseconds.
 
 Hold at the tile on the block's ports can also come from flat timing (the
 netlist, SPEF and SDC above).

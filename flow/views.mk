@@ -4,8 +4,9 @@
 # hand-off, or any other folder of an ORFS result given as VIEWS_DB_DIR.
 # Each corner's model is written in a session with only that corner loaded,
 # because with several corners the fast model gets the slow clock-to-output.
-# Each corner then gets a late and an early model that carry the block's own
-# derated timing (views_derate_model.tcl).
+# Each corner then gets a late and an early model whose tables hold the
+# block's own derated figures over the range of views_range.tcl
+# (views_table_model.tcl).
 VIEWS_DB_DIR ?= $(FINAL)
 VIEWS ?= $(BUILD)/views
 VIEWS_LOGS = $(VIEWS)/logs
@@ -23,10 +24,12 @@ views_step = $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 || { tail -30 $(VIEWS_LOGS)/$(1)
 # Views made as prerequisites are kept.
 .SECONDARY: $(VIEWS)/lbist_ctrl.v $(VIEWS)/lbist_ctrl.lef $(VIEWS_MODELS:%=$(VIEWS)/lbist_ctrl_%.lib) \
 	$(VIEWS_MODES:%=$(VIEWS)/lbist_ctrl_%.sdc) $(VIEWS_CORNERS:%=$(VIEWS)/work/model_%.lib) \
-	$(VIEWS_CORNERS:%=$(VIEWS)/work/derate/block_%.txt) $(VIEWS_CORNERS:%=$(VIEWS)/work/derate/model_%.txt)
+	$(foreach corner,$(VIEWS_CORNERS),$(foreach part,$(VIEWS_PARTS),$(VIEWS)/work/points/$(corner)_$(part).done) \
+		$(VIEWS)/work/points/first_$(corner)_late.lib $(VIEWS)/work/points/first_$(corner)_early.lib \
+		$(VIEWS)/work/points/margin_$(corner).done)
 
 .PHONY: views views-from-db views-commit views-check-lef-bad views-compare views-compare-bad views-order-check \
-	views-order-bad views-compare-cases views-derate-bad views-read-bad
+	views-order-bad views-compare-cases views-table-bad views-read-bad views-range-bad views-range-committed
 
 views: eco
 	$(MAKE) --no-print-directory views-from-db BUILD=$(BUILD)
@@ -36,7 +39,7 @@ views-from-db:
 	test -s $(VIEWS_DB_DIR)/6_final.odb
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS_LOGS)
-	$(MAKE) --no-print-directory -j 3 $(VIEWS_LOGS)/views.done
+	$(MAKE) --no-print-directory -j 12 $(VIEWS_LOGS)/views.done
 	ls -l $(VIEWS)
 
 $(VIEWS_LOGS)/views.done: $(VIEWS_LOGS)/lef_check.log $(VIEWS_MODES:%=$(VIEWS_LOGS)/sdc_check_%.log) \
@@ -65,37 +68,58 @@ $(VIEWS)/work/model_%.lib:
 	$(call views_step,corner_$*,VIEWS_CORNER=$* $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/scripts/views.tcl)
 
 # Late and early models of each corner
-# The routed block's derated figures at every port and edge, and the same
-# figures on the written model, both at the SDC's driving cells and loads,
-# give each table's offset (views_derate_model.tcl). The order of the timing
-# groups under a pin that write_timing_model gives changes from run to run,
-# so every model is then put in a fixed order.
-VIEWS_DERATE = $(VIEWS)/work/derate
+# The routed block is timed with its SPEF and its SDC's derates at every
+# table point of views_range.tcl (a transition on every data and reset
+# input, a load on every output, a transition on both clock pins), in
+# VIEWS_PARTS sessions a corner, each with a share of the loads. Each
+# clock-to-output, output transition, setup and hold table of the written
+# model is then written anew from those figures, with margins from the
+# SDC's own point (views_table_model.tcl).
+# The order of the timing groups under a pin that write_timing_model gives
+# changes from run to run, so every model is then put in a fixed order.
+VIEWS_POINTS = $(VIEWS)/work/points
+VIEWS_PARTS := 0 1 2 3
 
-$(VIEWS_DERATE)/block_%.txt: $(VIEWS)/lbist_ctrl_func.sdc $(VIEWS)/lbist_ctrl.v $(VIEWS)/work/model_%.lib
-	mkdir -p $(VIEWS_DERATE)
-	$(call views_step,derate_block_$*,COMPARE_SIDE=block COMPARE_CORNER=$* COMPARE_OUT=$@ $(VIEWS_ENV) \
+define views_points_rule
+$(VIEWS_POINTS)/$(1)_$(2).done: $(VIEWS)/lbist_ctrl_func.sdc $(VIEWS)/lbist_ctrl.v $(VIEWS)/work/model_$(1).lib
+	mkdir -p $(VIEWS_POINTS)/$(1)
+	$$(call views_step,points_$(1)_$(2),COMPARE_SIDE=block COMPARE_CORNER=$(1) COMPARE_POINTS=table \
+		COMPARE_PART=$(2)/$(words $(VIEWS_PARTS)) COMPARE_DIR=$(VIEWS_POINTS)/$(1) $(VIEWS_ENV) $(VIEWS_STA) \
+		flow/scripts/views_compare.tcl)
+	touch $$@
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(foreach part,$(VIEWS_PARTS),$(eval $(call views_points_rule,$(corner),$(part)))))
+
+# Models without margins, timed as the tile reads them at the points of the
+# margins; the final models take their margins from that
+# (views_table_model.tcl).
+$(VIEWS_POINTS)/first_%_late.lib $(VIEWS_POINTS)/first_%_early.lib: $(foreach part,$(VIEWS_PARTS),$(VIEWS_POINTS)/%_$(part).done)
+	$(call views_step,first_table_$*,tclsh flow/scripts/views_table_model.tcl $* $(VIEWS)/work/model_$*.lib \
+		$(VIEWS_POINTS)/$* $(VIEWS_POINTS)/first_$*_late.lib $(VIEWS_POINTS)/first_$*_early.lib)
+
+$(VIEWS_POINTS)/margin_%.done: $(VIEWS_POINTS)/first_%_late.lib $(VIEWS_POINTS)/first_%_early.lib
+	$(call views_step,margin_points_$*,COMPARE_SIDE=tile COMPARE_CORNER=$* COMPARE_POINTS=margin COMPARE_DIR=$(VIEWS_POINTS)/margin_$* \
+		COMPARE_LATE=$(VIEWS_POINTS)/first_$*_late.lib COMPARE_EARLY=$(VIEWS_POINTS)/first_$*_early.lib $(VIEWS_ENV) \
 		$(VIEWS_STA) flow/scripts/views_compare.tcl)
+	touch $@
 
-$(VIEWS_DERATE)/model_%.txt: $(VIEWS)/lbist_ctrl_func.sdc $(VIEWS)/lbist_ctrl.v $(VIEWS)/work/model_%.lib
-	mkdir -p $(VIEWS_DERATE)
-	$(call views_step,derate_model_$*,COMPARE_SIDE=model COMPARE_CORNER=$* COMPARE_OUT=$@ \
-		COMPARE_MODEL=$(VIEWS)/work/model_$*.lib $(VIEWS_ENV) $(VIEWS_STA) flow/scripts/views_compare.tcl)
-
-$(VIEWS)/lbist_ctrl_%_late.lib $(VIEWS)/lbist_ctrl_%_early.lib: $(VIEWS_DERATE)/block_%.txt $(VIEWS_DERATE)/model_%.txt
-	$(call views_step,derate_$*,tclsh flow/scripts/views_derate_model.tcl $* $(VIEWS)/work/model_$*.lib $^ \
-		$(VIEWS_DERATE)/late_$*.lib $(VIEWS_DERATE)/early_$*.lib)
-	$(call views_step,order_$*_late,tclsh flow/scripts/views_order_liberty.tcl $(VIEWS_DERATE)/late_$*.lib \
+$(VIEWS)/lbist_ctrl_%_late.lib $(VIEWS)/lbist_ctrl_%_early.lib: $(VIEWS_POINTS)/margin_%.done
+	$(call views_step,table_$*,tclsh flow/scripts/views_table_model.tcl $* $(VIEWS)/work/model_$*.lib $(VIEWS_POINTS)/$* \
+		$(VIEWS_POINTS)/late_$*.lib $(VIEWS_POINTS)/early_$*.lib $(VIEWS_POINTS)/margin_$*)
+	$(call views_step,order_$*_late,tclsh flow/scripts/views_order_liberty.tcl $(VIEWS_POINTS)/late_$*.lib \
 		$(VIEWS)/lbist_ctrl_$*_late.lib)
-	$(call views_step,order_$*_early,tclsh flow/scripts/views_order_liberty.tcl $(VIEWS_DERATE)/early_$*.lib \
+	$(call views_step,order_$*_early,tclsh flow/scripts/views_order_liberty.tcl $(VIEWS_POINTS)/early_$*.lib \
 		$(VIEWS)/lbist_ctrl_$*_early.lib)
 
 # Each model read alone in a fresh sta session: any warning or error fails.
 views_read_check = VIEWS_MODEL=$(1) $(VIEWS_STA) flow/scripts/views_read_model.tcl > $(2) 2>&1 \
 	&& ! grep -E -i "warning|error" $(2) && grep "^views_read_model: read " $(2)
 
+# Each model must also carry the range: max_transition on every input,
+# max_capacitance on every output, and tables on the range's points.
 $(VIEWS_LOGS)/read_%.log: $(VIEWS)/lbist_ctrl_%.lib
 	$(call views_read_check,$<,$@) || { cat $@; exit 1; }
+	tclsh flow/scripts/views_range_check.tcl $< >> $@ 2>&1 || { cat $@; exit 1; }
 
 # The read check must fail on a model with a timing group without related_pin.
 views-read-bad:
@@ -176,53 +200,75 @@ views-commit:
 	cp $(VIEWS_COMMITTED:%=$(VIEWS)/%) $(VIEWS_COMMIT_DIR)/
 
 # Model against block
-# At SS and FF, one corner a session, the routed block's own derated figures
-# (netlist, SPEF and the written func SDC with its derates) stand against
-# the corner's late and early models read as the integration notes tell the
-# tile: read_liberty -max for the late model and -min for the early one, the
-# SDC's derates as the tile's own, and a derate of 1.0 on the block's
-# instance. Both sides have the SDC's driving cells and loads. At every
-# port and edge, the late and early clock-to-output of an output, the setup
-# and hold time of an input, and a reset's figure against its bound at each
-# clock may be better in the model by VIEWS_COMPARE_BETTER and worse by
-# VIEWS_COMPARE_WORSE at most; the table gives both for each port group.
+# At SS and FF the routed block's own derated figures (netlist, SPEF and the
+# written func SDC with its derates) stand against the corner's late and
+# early models read as the integration notes tell the tile: read_liberty
+# -max for the late model and -min for the early one, the SDC's derates as
+# the tile's own, and a derate of 1.0 on the block's instance. Both sides
+# are timed at every point of the check in views_range.tcl: each table
+# point, the points halfway between neighbouring points, and the SDC's
+# driving cells and loads with 16 fF loads, INVx1 drivers or both. At every
+# point, port and edge, the late and early clock-to-output and output
+# transition of an output, the setup and hold time of an input, and a
+# reset's figure against its bound at each clock may be better in the
+# model by VIEWS_COMPARE_BETTER and worse by VIEWS_COMPARE_WORSE at most;
+# the table gives both for each port group. Each side of a corner runs in
+# VIEWS_COMPARE_PARTS sessions, each with a share of the loads.
 VIEWS_COMPARE = $(VIEWS)/compare
 VIEWS_COMPARE_CORNERS := SS FF
+VIEWS_COMPARE_PARTS := 0 1 2 3 4 5
 VIEWS_COMPARE_BETTER ?= 1
 VIEWS_COMPARE_WORSE ?= 10
-VIEWS_COMPARE_FIGURES = $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(VIEWS_COMPARE)/block_$(corner).txt $(VIEWS_COMPARE)/model_$(corner).txt)
+VIEWS_COMPARE_DONE = $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(foreach part,$(VIEWS_COMPARE_PARTS),\
+	$(VIEWS_COMPARE)/block_$(corner)_$(part).done $(VIEWS_COMPARE)/tile_$(corner)_$(part).done))
 views_compare_table = tclsh flow/scripts/views_compare_table.tcl $(VIEWS_COMPARE_BETTER) $(VIEWS_COMPARE_WORSE)
+views_compare_count = $$(echo 'source flow/scripts/views_range.tcl; puts [llength [views_compare_points]]' | tclsh)
+
+# One side of one corner, one share of the points: side, corner, part,
+# folder, and for the tile the late and early models
+views_compare_side = COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) COMPARE_POINTS=compare \
+	COMPARE_PART=$(3)/$(words $(VIEWS_COMPARE_PARTS)) COMPARE_DIR=$(4) COMPARE_LATE=$(5) COMPARE_EARLY=$(6) \
+	$(VIEWS_ENV) $(VIEWS_STA) flow/scripts/views_compare.tcl
 
 views-compare:
 	rm -rf $(VIEWS_COMPARE)
-	mkdir -p $(VIEWS_COMPARE)
-	$(MAKE) --no-print-directory -j 4 $(VIEWS_COMPARE)/table.txt
+	mkdir -p $(VIEWS_COMPARE)/points
+	$(MAKE) --no-print-directory -j 14 $(VIEWS_COMPARE)/table.txt
 
-$(VIEWS_COMPARE)/table.txt: $(VIEWS_COMPARE_FIGURES)
-	$(views_compare_table) $@ $^ > $(VIEWS_COMPARE)/table.log 2>&1 || { cat $(VIEWS_COMPARE)/table.log; exit 1; }
-	cat $(VIEWS_COMPARE)/table.log
+# One table a corner, side by side, then both in one
+$(VIEWS_COMPARE)/table.txt: $(VIEWS_COMPARE_CORNERS:%=$(VIEWS_COMPARE)/table_%.txt)
+	cat $^ > $@
+	cat $(VIEWS_COMPARE_CORNERS:%=$(VIEWS_COMPARE)/table_%.log)
 
-$(VIEWS_COMPARE)/block_%.txt:
-	COMPARE_SIDE=block COMPARE_CORNER=$* COMPARE_OUT=$@ $(VIEWS_ENV) \
-		$(VIEWS_STA) flow/scripts/views_compare.tcl > $(VIEWS_COMPARE)/block_$*.log 2>&1 \
-		|| { tail -30 $(VIEWS_COMPARE)/block_$*.log; exit 1; }
+$(VIEWS_COMPARE)/table_%.txt: $(VIEWS_COMPARE_DONE)
+	for side in block model; do \
+		count=$$(ls $(VIEWS_COMPARE)/points/$${side}_$*_*.txt | wc -l); \
+		test $$count -eq $(views_compare_count) || { echo "views-compare: $$count $$side files at $*"; exit 1; }; \
+	done
+	$(views_compare_table) $@ $(VIEWS_COMPARE)/points/block_$*_*.txt $(VIEWS_COMPARE)/points/model_$*_*.txt \
+		> $(VIEWS_COMPARE)/table_$*.log 2>&1 || { cat $(VIEWS_COMPARE)/table_$*.log; exit 1; }
 
-$(VIEWS_COMPARE)/model_%.txt:
-	COMPARE_SIDE=tile COMPARE_CORNER=$* COMPARE_OUT=$@ COMPARE_LATE=$(VIEWS)/lbist_ctrl_$*_late.lib \
-		COMPARE_EARLY=$(VIEWS)/lbist_ctrl_$*_early.lib $(VIEWS_ENV) \
-		$(VIEWS_STA) flow/scripts/views_compare.tcl > $(VIEWS_COMPARE)/model_$*.log 2>&1 \
-		|| { tail -30 $(VIEWS_COMPARE)/model_$*.log; exit 1; }
+$(VIEWS_COMPARE)/block_%.done:
+	$(call views_compare_side,block,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(VIEWS_COMPARE)/points) \
+		> $(VIEWS_COMPARE)/block_$*.log 2>&1 || { tail -30 $(VIEWS_COMPARE)/block_$*.log; exit 1; }
+	touch $@
+
+$(VIEWS_COMPARE)/tile_%.done:
+	$(call views_compare_side,tile,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(VIEWS_COMPARE)/points,$(VIEWS)/lbist_ctrl_$(word 1,$(subst _, ,$*))_late.lib,$(VIEWS)/lbist_ctrl_$(word 1,$(subst _, ,$*))_early.lib) \
+		> $(VIEWS_COMPARE)/tile_$*.log 2>&1 || { tail -30 $(VIEWS_COMPARE)/tile_$*.log; exit 1; }
+	touch $@
 
 # The table on small hand-written figures must give the expected table, and
 # fail on a late clock-to-output 5 ps early, on an early clock-to-output
-# replaced by the late one, on a hold time 11 ps high and on a missing figure.
+# replaced by the late one, on a hold time 11 ps high, on a missing figure
+# and on a point that only the block has.
 VIEWS_COMPARE_CASES = $(VIEWS_LOGS)/compare_cases
 
 views-compare-cases:
 	rm -rf $(VIEWS_COMPARE_CASES)
 	mkdir -p $(VIEWS_COMPARE_CASES)
-	$(views_compare_table) $(VIEWS_COMPARE_CASES)/table.txt tests/cases/compare_table/block_SS.txt \
-		tests/cases/compare_table/model_SS.txt > $(VIEWS_COMPARE_CASES)/table.log 2>&1 \
+	$(views_compare_table) $(VIEWS_COMPARE_CASES)/table.txt tests/cases/compare_table/block_SS*.txt \
+		tests/cases/compare_table/model_SS*.txt > $(VIEWS_COMPARE_CASES)/table.log 2>&1 \
 		|| { cat $(VIEWS_COMPARE_CASES)/table.log; exit 1; }
 	diff tests/cases/compare_table/table.txt $(VIEWS_COMPARE_CASES)/table.txt
 	$(views_compare_table) $(VIEWS_COMPARE_CASES)/bad_table.txt tests/cases/compare_table/block_SS.txt \
@@ -234,57 +280,95 @@ views-compare-cases:
 	grep "^FAIL: SS scan_in\[0\] hold rise: model 26.9 ps, block 15.9 ps, model worse by 11.0 ps, over 10 ps" \
 		$(VIEWS_COMPARE_CASES)/bad_table.log
 	grep "^FAIL: SS chain_return\[0\] hold fall: a figure is missing" $(VIEWS_COMPARE_CASES)/bad_table.log
+	$(views_compare_table) $(VIEWS_COMPARE_CASES)/bad_point.txt tests/cases/compare_table/block_SS*.txt \
+		tests/cases/compare_table/model_SS.txt > $(VIEWS_COMPARE_CASES)/bad_point.log 2>&1; test $$? -ne 0
+	grep "^FAIL: no model figures at SS d1_c0" $(VIEWS_COMPARE_CASES)/bad_point.log
 	@echo "views-compare-cases: PASS"
 
-# On the built models and the block's figures of the last views-compare, the
-# table must fail on an SS late model whose chain_drive[0] rise arc is 5 ps
-# early (on that figure only), and on an SS early model that is the late one
-# under the early model's name.
+# Bad models against the block's figures of the last views-compare, at SS,
+# each timed as the tile reads it at every point of the check:
+#   point     the late model's setup table of chain_return[0], rise, 5 ps
+#             lower at point d3_c3 only: the table must fail on that figure
+#             only, at d3_c3 and at points halfway from it
+#   slope     every output's clock-to-output tables with the written
+#             model's slope over the load, through the block's figure at
+#             4 fF (release 1.2's method): the table must fail at the
+#             probe's 16 fF
+# and the range check must fail on the built SS late model without its
+# max_capacitance lines.
 VIEWS_COMPARE_BAD = $(VIEWS_COMPARE)/bad
 
 views-compare-bad:
-	test -s $(VIEWS_COMPARE)/block_SS.txt
+	test -s $(VIEWS_COMPARE)/table.txt
 	rm -rf $(VIEWS_COMPARE_BAD)
-	mkdir -p $(VIEWS_COMPARE_BAD)/optimistic $(VIEWS_COMPARE_BAD)/early_late
-	tclsh flow/scripts/views_bad_model.tcl $(VIEWS)/lbist_ctrl_SS_late.lib -5 $(VIEWS_COMPARE_BAD)/optimistic/late_SS.lib
-	sed 's/^library (lbist_ctrl_SS_late) {$$/library (lbist_ctrl_SS_early) {/' $(VIEWS)/lbist_ctrl_SS_late.lib \
-		> $(VIEWS_COMPARE_BAD)/early_late/early_SS.lib
-	grep -q "^library (lbist_ctrl_SS_early) {" $(VIEWS_COMPARE_BAD)/early_late/early_SS.lib
-	for case in optimistic early_late; do \
-		cp $(VIEWS_COMPARE)/block_SS.txt $(VIEWS_COMPARE_BAD)/$$case/ || exit 1; \
+	mkdir -p $(VIEWS_COMPARE_BAD)/point $(VIEWS_COMPARE_BAD)/slope
+	tclsh tests/cases/views_bad/bad_model.tcl point $(VIEWS)/lbist_ctrl_SS_late.lib $(VIEWS)/work/model_SS.lib \
+		$(VIEWS_COMPARE_BAD)/point/late_SS.lib
+	tclsh tests/cases/views_bad/bad_model.tcl slope $(VIEWS)/lbist_ctrl_SS_late.lib $(VIEWS)/work/model_SS.lib \
+		$(VIEWS_COMPARE_BAD)/slope/late_SS.lib
+	for case in point slope; do \
+		for part in $(VIEWS_COMPARE_PARTS); do \
+			$(call views_compare_side,tile,SS,$$part,$(VIEWS_COMPARE_BAD)/$$case,$(VIEWS_COMPARE_BAD)/$$case/late_SS.lib,$(VIEWS)/lbist_ctrl_SS_early.lib) \
+				> $(VIEWS_COMPARE_BAD)/$$case/tile_$$part.log 2>&1 & \
+		done; \
+		wait; \
 	done
-	COMPARE_SIDE=tile COMPARE_CORNER=SS COMPARE_OUT=$(VIEWS_COMPARE_BAD)/optimistic/model_SS.txt \
-		COMPARE_LATE=$(VIEWS_COMPARE_BAD)/optimistic/late_SS.lib COMPARE_EARLY=$(VIEWS)/lbist_ctrl_SS_early.lib \
-		$(VIEWS_ENV) $(VIEWS_STA) flow/scripts/views_compare.tcl > $(VIEWS_COMPARE_BAD)/optimistic/model_SS.log 2>&1
-	COMPARE_SIDE=tile COMPARE_CORNER=SS COMPARE_OUT=$(VIEWS_COMPARE_BAD)/early_late/model_SS.txt \
-		COMPARE_LATE=$(VIEWS)/lbist_ctrl_SS_late.lib COMPARE_EARLY=$(VIEWS_COMPARE_BAD)/early_late/early_SS.lib \
-		$(VIEWS_ENV) $(VIEWS_STA) flow/scripts/views_compare.tcl > $(VIEWS_COMPARE_BAD)/early_late/model_SS.log 2>&1
-	for case in optimistic early_late; do \
-		$(views_compare_table) $(VIEWS_COMPARE_BAD)/$$case/table.txt $(VIEWS_COMPARE_BAD)/$$case/block_SS.txt \
-			$(VIEWS_COMPARE_BAD)/$$case/model_SS.txt > $(VIEWS_COMPARE_BAD)/$$case/table.log 2>&1; \
-		test $$? -ne 0 || exit 1; \
+	for case in point slope; do \
+		{ $(views_compare_table) $(VIEWS_COMPARE_BAD)/$$case/table.txt $(VIEWS_COMPARE)/points/block_SS_*.txt \
+			$(VIEWS_COMPARE_BAD)/$$case/model_SS_*.txt > $(VIEWS_COMPARE_BAD)/$$case/table.log 2>&1; \
+			echo $$? > $(VIEWS_COMPARE_BAD)/$$case/table.status; } & \
+	done; \
+	wait
+	for case in point slope; do \
+		test "$$(cat $(VIEWS_COMPARE_BAD)/$$case/table.status)" = 1 || exit 1; \
 	done
-	grep "^FAIL: SS chain_drive\[0\] clock to output, late rise: .* model better by 5.0 ps, over 1 ps" \
-		$(VIEWS_COMPARE_BAD)/optimistic/table.log
-	test $$(grep -c "^FAIL: " $(VIEWS_COMPARE_BAD)/optimistic/table.log) -eq 1
-	grep "^FAIL: SS chain_drive\[0\] clock to output, early rise: .* model better by" \
-		$(VIEWS_COMPARE_BAD)/early_late/table.log
-	@echo "views-compare-bad: PASS, $$(grep -c '^FAIL: ' $(VIEWS_COMPARE_BAD)/early_late/table.log) figures fail with the late model read as the early one"
+	grep "^FAIL: SS d3_c3 chain_return\[0\] setup rise: .* model better by 5.0 ps, over 1 ps" \
+		$(VIEWS_COMPARE_BAD)/point/table.log
+	! grep "^FAIL: " $(VIEWS_COMPARE_BAD)/point/table.log | grep -v "^FAIL: SS d[23]h*_c[23]h* chain_return\[0\] setup rise: "
+	grep "^FAIL: SS buf_16ff .* clock to output, late .* model better by" $(VIEWS_COMPARE_BAD)/slope/table.log
+	grep -v "max_capacitance" $(VIEWS)/lbist_ctrl_SS_late.lib > $(VIEWS_COMPARE_BAD)/no_max_capacitance_SS.lib
+	tclsh flow/scripts/views_range_check.tcl $(VIEWS_COMPARE_BAD)/no_max_capacitance_SS.lib \
+		> $(VIEWS_COMPARE_BAD)/range.log 2>&1; test $$? -ne 0
+	grep "^FAIL: .*: output chain_drive\[0\] has no max_capacitance" $(VIEWS_COMPARE_BAD)/range.log
+	@echo "views-compare-bad: PASS, $$(grep -c '^FAIL: ' $(VIEWS_COMPARE_BAD)/point/table.log) figures fail with one\
+		point 5 ps optimistic, $$(grep '^views_compare_table: .* figures outside' $(VIEWS_COMPARE_BAD)/slope/table.log)\
+		with the written slope"
 
-# A derate step that cannot find a figure must fail and write nothing: the
-# SS model against block figures without the chain_drive[0] lines.
-views-derate-bad:
-	test -s $(VIEWS_DERATE)/block_SS.txt
-	rm -rf $(VIEWS_DERATE)/bad
-	mkdir -p $(VIEWS_DERATE)/bad
-	grep -v '^chain_drive\[0\] ' $(VIEWS_DERATE)/block_SS.txt > $(VIEWS_DERATE)/bad/block_SS.txt
-	tclsh flow/scripts/views_derate_model.tcl SS $(VIEWS)/work/model_SS.lib $(VIEWS_DERATE)/bad/block_SS.txt \
-		$(VIEWS_DERATE)/model_SS.txt $(VIEWS_DERATE)/bad/late_SS.lib $(VIEWS_DERATE)/bad/early_SS.lib \
-		> $(VIEWS_DERATE)/bad/derate.log 2>&1; test $$? -ne 0
-	grep "^FAIL: .* chain_drive\[0\] late rise at core_clk has no block figure" $(VIEWS_DERATE)/bad/derate.log
-	test ! -e $(VIEWS_DERATE)/bad/late_SS.lib
-	test ! -e $(VIEWS_DERATE)/bad/early_SS.lib
-	@echo "views-derate-bad: PASS"
+# The table step must fail and write nothing where a point's figures lack
+# a port: the SS table points with the chain_drive[0] lines taken out of
+# point d2_c5.
+views-table-bad:
+	test -s $(VIEWS_POINTS)/SS/block_SS_d2_c5.txt
+	rm -rf $(VIEWS_POINTS)/bad
+	mkdir -p $(VIEWS_POINTS)/bad/SS
+	cp $(VIEWS_POINTS)/SS/block_SS_*.txt $(VIEWS_POINTS)/bad/SS/
+	grep -v '^chain_drive\[0\] ' $(VIEWS_POINTS)/SS/block_SS_d2_c5.txt > $(VIEWS_POINTS)/bad/SS/block_SS_d2_c5.txt
+	tclsh flow/scripts/views_table_model.tcl SS $(VIEWS)/work/model_SS.lib $(VIEWS_POINTS)/bad/SS \
+		$(VIEWS_POINTS)/bad/late_SS.lib $(VIEWS_POINTS)/bad/early_SS.lib > $(VIEWS_POINTS)/bad/table.log 2>&1; \
+		test $$? -ne 0
+	grep "^FAIL: chain_drive\[0\] .* has no block figure at point d2_c5" $(VIEWS_POINTS)/bad/table.log
+	test ! -e $(VIEWS_POINTS)/bad/late_SS.lib
+	test ! -e $(VIEWS_POINTS)/bad/early_SS.lib
+	@echo "views-table-bad: PASS"
+
+# Every committed model must carry the range.
+views-range-committed:
+	for model in $(VIEWS_MODELS); do \
+		for folder in views views/hold; do \
+			tclsh flow/scripts/views_range_check.tcl $$folder/lbist_ctrl_$$model.lib || exit 1; \
+		done; \
+	done
+
+# The range check must fail on a small hand-written model without
+# max_capacitance, and pass on the same model with it.
+views-range-bad:
+	mkdir -p $(VIEWS_LOGS)/bad
+	tclsh flow/scripts/views_range_check.tcl tests/cases/views_bad/range_good.lib
+	tclsh flow/scripts/views_range_check.tcl tests/cases/views_bad/no_max_capacitance.lib \
+		> $(VIEWS_LOGS)/bad/range_case.log 2>&1; test $$? -ne 0
+	grep "^FAIL: tests/cases/views_bad/no_max_capacitance.lib: output data_out has no max_capacitance" \
+		$(VIEWS_LOGS)/bad/range_case.log
+	@echo "views-range-bad: PASS"
 
 # Abstract in a tile
 # The committed abstract is placed in a small top with 21.6 um of routing

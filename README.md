@@ -31,7 +31,7 @@ The figures come from the clean run of release 1.2, whose database is the hold E
 | Power | | 104.9 mW with 3 mW for each SRAM | sign-off |
 | Chain bit to MISR | at most 5 cycles | 2 cycles | doc/specification.rst |
 | Hand-off views | committed views equal each new build | 14 of 14 equal (release 1.0's and the ECO's LEF abstract and six models each) | sign-off (rebuilt) |
-| Timing models against the block | at every port and edge, at SS and FF, read as the integration notes say: at most 1 ps better and 10 ps worse than the block's derated figures | 0.01 ps at most either way, release 1.0's and the ECO's models; at the SDC's port conditions only (see Open) | make views-compare |
+| Timing models against the block | at every port and edge, at SS and FF, read as the integration notes say: at most 1 ps better and 10 ps worse than the block's derated figures | release 1.2's models: 0.01 ps at most either way, at the SDC's port conditions only; the models now committed (release 1.3 in progress), over their range on a rebuilt route-stage database: output transitions up to 2.66 ps better at SS and 6.90 ps at FF, late clock-to-output up to 4.52 ps at FF, not met (see Open) | make views-compare |
 | ECO | only delay cells added, nothing moved | 3 cells added, 0 removed, resized or moved, 7 nets routed again | sign-off (frozen) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS for release 1.0 (30 checks) and for the hold ECO (31 checks), in one clean run | sign-off |
 
@@ -54,11 +54,12 @@ Closed:
 - The specification's hold margin at FF, by the hold ECO on release 1.0's database (`make signoff-hold`, `runs/eco_hold.rst`): three delay cells beside the loads of the endpoints under +5 ps, seven nets routed again with every other wire held (68.5 s, 0 markers), hold +5.2 ps at FF and setup +39.4 ps at SS. The cause of the miss is measured in `runs/closure.rst` (section "Hold at FF on the third clean rebuild"); the route of changed nets that walked the whole die is replaced by a route in which every other net is held as special wiring (`runs/eco_route.rst`).
 - The timing models come out in a fixed order: a clean rebuild of release 1.0 had printed SIGNOFF FAIL on the order of two timing groups in one model (Release 1.0, below), and `make views` now sorts them (`runs/views.rst`).
 - Hand-off views (`make views`, `runs/views.rst`), committed from the signed-off database and compared by sign-off with each new build: LEF abstract, a late and an early timing model at SS, TT and FF, SPEF, netlist, SDC for each mode, and the integration notes (`doc/integration.rst`).
-- Timing models that carry the block's derated timing (release 1.2): each table of the written model is moved to the routed block's own derated figure at its port, edge and clock, the late figure into the late model and the early one into the early model (`flow/scripts/views_derate_model.tcl`). Read with `read_liberty -max` and `-min` and a derate of 1.0 on the block's instance, they give every port's setup, hold, late and early clock-to-output and reset bound within 0.01 ps of the block's at SS and FF; the tile adds no figure, and `make views-compare` passes.
+- Timing models that carry the block's derated timing (release 1.2): each table of the written model was moved to the routed block's own derated figure at its port, edge and clock, the late figure into the late model and the early one into the early model. Read with `read_liberty -max` and `-min` and a derate of 1.0 on the block's instance, they gave every port's setup, hold, late and early clock-to-output and reset bound within 0.01 ps of the block's at SS and FF at the SDC's port conditions, and `make views-compare` passed. Release 1.3's work replaces that step (below).
+- Timing models over a range (release 1.3, in progress): every clock-to-output, output transition, setup and hold table is made from the routed block's derated figures at 198 points of input transition (2.5 to 320 ps, clocks included), and load (1.44 fF to each output's `max_capacitance`), with margins from the driver points, and the models carry `max_transition` and `max_capacitance` (`flow/scripts/views_range.tcl`, `views_table_model.tcl`; integration notes, section "Range of the timing models"). At the probe's three conditions setup is now within 0.01 ps of the block at SS (was up to 21.9 ps better), and setup, hold and the resets' bound hold within 1 ps everywhere in the range.
 
 Open:
 
-- The timing models hold the block's figures at the SDC's port conditions only (`BUFx2` drivers, 4 fF loads). A probe at SS found them better than the block for setup by up to 17.6 ps with 16 fF on the outputs and 21.9 ps with `INVx1` drivers on the inputs, because the output tables keep the written slope and the setup and hold constraints are single values (`runs/views.rst`, section "Away from the SDC's port conditions"). The integration notes tell the tile to time such ports flat.
+- Release 1.3 is not done. `make views-compare` over the models' range fails on output tables between load points: output transitions up to 2.66 ps better than the block at SS and 6.90 ps at FF (`chain_drive`, `fabric_tx_data`, `scan_out`) and late clock-to-output up to 1.46 ps at SS and 4.52 ps at FF (`chain_drive`, `fabric_tx_data`), where the last driver's own tables bend between two load points (`runs/views.rst`, section "Models that hold over a range"; `signoff/pending`, row `views_compare`). The integration notes give the tile those figures. That run was on the route stage's database of a rebuild of commit 5aa687a; the committed models come from that rebuild's ECO and hold ECO databases and were not compared. No `make signoff` of this state was run, and no clean run of release 1.3 has been made.
 - The route stage's own output misses what the repair after global route aimed at: setup -1.7 ps (the log read path, read at +38.1 ps at global route), hold +1.7 ps at FF and port registers within 63.2 ps of the mean. The ECO stage's LVT swaps close setup and port skew on the routed database.
 - The SRAMs have a typical timing view only, so paths through them are estimates.
 
@@ -102,7 +103,7 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl.toml --only lock,design,bench,mutants,coverage`, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs, and the route of the LEF abstract with its bad inputs; then the views' checks that need no database (`make ci-views`: the model-against-block table on hand-written figures, the order of the committed models, and the read check's bad input) |
+| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl.toml --only lock,design,bench,mutants,coverage`, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs, and the route of the LEF abstract with its bad inputs; then the views' checks that need no database (`make ci-views`: the model-against-block table on hand-written figures, the order of the committed models, the read check's bad input, and the range check on a hand-written model, with and without `max_capacitance`, and on every committed model) |
 | `tb/run.sh` | Builds the bench with Verilator and runs its twelve runs |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair |
 | `make cts` | Clock tree with the SRAMs hung on the register tree, and repair at both corners |
@@ -110,9 +111,9 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `make picture-overview` | The picture above (macros, placed cells and pins, no signal wires), from the final database of the ECO variant |
 | `make picture` | The same with the signal wires (`runs/layout.png`) |
 | `make eco` | The ECO stage on the routed database, on its extracted parasitics: same-size LVT swaps for setup, slew and port skew first, then, with `ECO_ROUTE=1` only, a buffer repair and a route of the changed nets for what is still under the specification's margins (nothing when the routed design needs nothing), written as the flow variant `eco`, then the Vt stage on its final report |
-| `make views` | GDS, LEF abstract, a late and an early timing model at SS, TT and FF that carry the block's derated timing, netlist, SPEF and SDC for `func` and `shift`, in `build/views/` (`runs/views.rst`) |
+| `make views` | GDS, LEF abstract, a late and an early timing model at SS, TT and FF whose tables hold the block's derated timing at every point of a range of input transitions and output loads, netlist, SPEF and SDC for `func` and `shift`, in `build/views/` (`runs/views.rst`) |
 | `make views-commit` | Copies the LEF abstract and the six timing models into `views/` |
-| `make views-compare` | The timing models, read as the integration notes tell the tile, against the routed block's own derated figures at SS and FF at every port and edge; fails where a model is more than 1 ps better or 10 ps worse (`make views-compare-bad`, `views-derate-bad`, `views-read-bad` and `views-compare-cases` show the checks failing on bad inputs) |
+| `make views-compare` | The timing models, read as the integration notes tell the tile, against the routed block's own derated figures at SS and FF at every port and edge, at 739 points a corner over the models' range (every table point, the points halfway between them, and three conditions away from the table); fails where a model is more than 1 ps better or 10 ps worse (`make views-compare-bad`, `views-table-bad`, `views-read-bad`, `views-range-bad` and `views-compare-cases` show the checks failing on bad inputs) |
 | `make check-abstract-route` | Places the committed LEF abstract in a small top and routes nets to pins of every group on M2 to M7; fails on any marker of the router or any net whose wire does not join its pins (`make check-abstract-route-bad` shows it failing) |
 | `make signoff` | Rebuilds to GDS through the ECO stage, makes the views, runs the whole sign-off on the ECO variant and then, if it does not fail, the project's own checks (`make checks`) and `make views-compare` with its bad inputs, then `make signoff-hold`; `SIGNOFF_ARGS=--record` records its figures |
 | `make signoff-hold` | The hold ECO on the signed-off database (`make eco-hold`, flow variant `hold`), its views (`make views-hold`, `build/views_hold/`), its sign-off with `signoff/lbist_ctrl_hold.toml`, and `make checks` and `make views-compare` on it; `SIGNOFF_HOLD_ARGS=--record` records its figures |
