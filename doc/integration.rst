@@ -393,8 +393,9 @@ So setup, hold and the resets' bound hold within 1 ps everywhere in the
 range, and at the probe's three conditions setup is within 0.01 ps of the
 block (it was up to 21.9 ps better with release 1.2's models). What is
 still open is the interpolation of the output tables between load points
-where the last driver's own tables bend, near an output's
-``max_capacitance``: ``chain_drive`` (output transition up to 2.66 ps better
+where the block's figure steps up, because OpenSTA's effective
+capacitance of the output net stops being reduced at some load (run
+record, as above): ``chain_drive`` (output transition up to 2.66 ps better
 at SS and 6.90 ps at FF, late clock-to-output 1.46 and 4.52 ps),
 ``fabric_tx_data`` (1.28 and 3.70 ps of transition, 0.67 and 2.72 ps of
 late clock-to-output) and ``scan_out`` at ``core_clk`` (1.52 and 0.77 ps of

@@ -59,7 +59,7 @@ Closed:
 
 Open:
 
-- Release 1.3 is not done. `make views-compare` over the models' range fails on output tables between load points: output transitions up to 2.66 ps better than the block at SS and 6.90 ps at FF (`chain_drive`, `fabric_tx_data`, `scan_out`) and late clock-to-output up to 1.46 ps at SS and 4.52 ps at FF (`chain_drive`, `fabric_tx_data`), where the last driver's own tables bend between two load points (`runs/views.rst`, section "Models that hold over a range"; `signoff/pending`, row `views_compare`). The integration notes give the tile those figures. That run was on the route stage's database of a rebuild of commit 5aa687a; the committed models come from that rebuild's ECO and hold ECO databases and were not compared. No `make signoff` of this state was run, and no clean run of release 1.3 has been made.
+- Release 1.3 is not done. `make views-compare` over the models' range fails on output tables between load points: output transitions up to 2.66 ps better than the block at SS and 6.90 ps at FF (`chain_drive`, `fabric_tx_data`, `scan_out`) and late clock-to-output up to 1.46 ps at SS and 4.52 ps at FF (`chain_drive`, `fabric_tx_data`), where the block's figure steps up between two load points because OpenSTA's effective capacitance of the output net stops being reduced (`runs/views.rst`, section "Models that hold over a range"; `signoff/pending`, row `views_compare`). The integration notes give the tile those figures. That run was on the route stage's database of a rebuild of commit 5aa687a; the committed models come from that rebuild's ECO and hold ECO databases and were not compared. No `make signoff` of this state was run, and no clean run of release 1.3 has been made.
 - The route stage's own output misses what the repair after global route aimed at: setup -1.7 ps (the log read path, read at +38.1 ps at global route), hold +1.7 ps at FF and port registers within 63.2 ps of the mean. The ECO stage's LVT swaps close setup and port skew on the routed database.
 - The SRAMs have a typical timing view only, so paths through them are estimates.
 
@@ -129,7 +129,7 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `tb/` | Testbench, SRAM models and the vectors from the model |
 | `model/` | Reference model in Python with its tests |
 | `flow/` | ORFS settings, Tcl hooks, constraints, the view scripts and the north pin order |
-| `views/` | Release 1.0's LEF abstract and late and early timing models (from the third clean rebuild's database), and in `views/hold/` the hold ECO's, the hand-off views; sign-off compares each set with a new build (`[[rebuilt]]`) |
+| `views/` | Release 1.0's LEF abstract and late and early timing models, and in `views/hold/` the hold ECO's, the hand-off views; the models are release 1.3's (made over the range from a rebuild of release 1.2's databases), and sign-off compares each set with a new build (`[[rebuilt]]`) |
 | `checks/` | The project's own checks: Vt mix, four-state reset, scan shift, routed layout |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `doc/` | Specification, interface, design review and integration notes |
