@@ -220,6 +220,7 @@ ci-views:
 ci-function: model-test platform
 	signoff run signoff/lbist_ctrl.toml -D build=$(BUILD) -j 4 \
 		--out $(BUILD)/signoff/lbist_ctrl.function --only lock,design,bench,mutants,coverage
+	$(MAKE) --no-print-directory check-reset-domain check-reset-domain-bad BUILD=$(BUILD)
 
 ci-flow: place-global
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-bad BUILD=$(BUILD)

@@ -10,11 +10,12 @@ CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # Commands
 check_vt_mix = VT_NETLIST=$(1) VT_DB=$(2) $(CHECKS_OPENROAD) checks/vt_mix.tcl
 check_reset_x = FLOW_HOME=$(FLOW_HOME) checks/reset_x.sh $(1) $(2)
+check_reset_domain = FLOW_HOME=$(FLOW_HOME) tclsh checks/reset_domain.tcl $(1) $(2)
 check_scan_shift = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) checks/scan_shift.sh $(1) $(2) $(3)
 check_final_layout = LAYOUT_DB=$(1) PIN_ORDER=$(2) $(CHECKS_OPENROAD) checks/final_layout.tcl
 write_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(CHECKS_OPENROAD) checks/write_netlist.tcl
 
-.PHONY: checks checks-bad check-vt-mix check-reset-x check-scan-shift check-final-layout
+.PHONY: checks checks-bad check-vt-mix check-reset-x check-reset-domain check-reset-domain-bad check-scan-shift check-final-layout
 
 # A netlist of an earlier stage, for a check before the final database exists
 # (CHECKS_NETLIST=$(BUILD)/checks/3_place.v CHECKS_DB=$(RESULTS)/3_place.odb)
@@ -28,6 +29,8 @@ checks: $(filter $(CHECKS_WORK)/%,$(CHECKS_NETLIST))
 	$(call check_vt_mix,$(CHECKS_NETLIST),$(CHECKS_DB)) || failed="$$failed vt_mix"; \
 	echo "== Reset of the RTL in four states"; \
 	$(call check_reset_x,$(CHECKS_WORK)/reset_x,rtl) || failed="$$failed reset_x"; \
+	echo "== Reset domains of the RTL"; \
+	$(call check_reset_domain,$(CHECKS_WORK)/reset_domain,rtl) || failed="$$failed reset_domain"; \
 	echo "== Scan shift through every chain of $(CHECKS_NETLIST)"; \
 	$(call check_scan_shift,$(CHECKS_WORK)/scan_shift,$(CHECKS_NETLIST),$(CHECKS_DB)) || failed="$$failed scan_shift"; \
 	echo "== Utilization, pins and signal layers of $(CHECKS_DB)"; \
@@ -40,6 +43,19 @@ check-vt-mix: $(filter $(CHECKS_WORK)/%,$(CHECKS_NETLIST))
 
 check-reset-x:
 	$(call check_reset_x,$(CHECKS_WORK)/reset_x,rtl)
+
+check-reset-domain:
+	$(call check_reset_domain,$(CHECKS_WORK)/reset_domain,rtl)
+
+# The reset-domain check needs only the RTL, so its bad input also runs in CI.
+check-reset-domain-bad:
+	rm -rf $(CHECKS_BAD)/reset_domain_rtl
+	mkdir -p $(CHECKS_BAD)/reset_domain_rtl
+	cp rtl/*.sv rtl/*.svh $(CHECKS_BAD)/reset_domain_rtl/
+	patch -s -d $(CHECKS_BAD)/reset_domain_rtl -p1 < tests/cases/reset_domain_bad.patch
+	$(call check_reset_domain,$(CHECKS_BAD)/reset_domain,$(CHECKS_BAD)/reset_domain_rtl) > $(CHECKS_BAD)/reset_domain.log 2>&1; test $$? -ne 0
+	grep "^FAIL: fabric_rst_n reaches u_rx_fifo.write_binary D through u_reset_control.u_fabric_port_reset.released" $(CHECKS_BAD)/reset_domain.log
+	grep "^FAIL: fabric_rst_n reaches u_rx_fifo.storage WR_EN through u_reset_control.u_fabric_port_reset.released" $(CHECKS_BAD)/reset_domain.log
 
 check-scan-shift: $(filter $(CHECKS_WORK)/%,$(CHECKS_NETLIST))
 	$(call check_scan_shift,$(CHECKS_WORK)/scan_shift,$(CHECKS_NETLIST),$(CHECKS_DB))
@@ -67,6 +83,9 @@ checks-bad:
 	patch -s -d $(CHECKS_BAD)/reset_x_rtl -p1 < tests/cases/reset_x_tx_last.patch
 	$(call check_reset_x,$(CHECKS_BAD)/reset_x,$(CHECKS_BAD)/reset_x_rtl) > $(CHECKS_BAD)/reset_x.log 2>&1; test $$? -ne 0
 	grep "^FAIL: fabric_tx_last is X or Z" $(CHECKS_BAD)/reset_x.log
+
+	# Reset domains: the receive FIFO's write side opened by the cleared synchronizer output
+	$(MAKE) --no-print-directory check-reset-domain-bad BUILD=$(BUILD)
 
 	# Scan shift: one flop's scan enable tied low in chain 3, chain 6 cut
 	BAD_SOURCE_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_BAD)/scan_shift.odb \

@@ -72,8 +72,8 @@ module async_fifo #(
   end
 
   // Write side
-  // write_open closes the port at once, so that no word is taken in the cycles
-  // before the synchronous reset arrives.
+  // write_open closes the port in the first cycle of a reset, before the
+  // registered write_space has caught up.
   assign write_ready = write_space & write_open;
   assign write_fire = write_valid & write_ready;
   assign write_binary_next = write_binary + POINTER_BITS'(write_fire);

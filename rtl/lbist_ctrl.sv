@@ -44,8 +44,10 @@ module lbist_ctrl #(
   logic core_fifo_clear;
   logic fabric_fifo_clear;
 
-  // Receive port after the discard filter
+  // Fabric port behind its pin gate
   logic        rx_write_valid;
+  logic        rx_write_ready;
+  logic        tx_slot_valid;
 
   // Receive and transmit streams on the core side
   logic [63:0] rx_data;
@@ -157,7 +159,7 @@ module lbist_ctrl #(
     .fifo_rst(fabric_fifo_rst),
     .port_valid(fabric_rx_valid),
     .port_last(fabric_rx_last),
-    .port_ready(fabric_rx_ready),
+    .port_ready(rx_write_ready),
     .write_valid(rx_write_valid)
   );
 
@@ -168,10 +170,10 @@ module lbist_ctrl #(
     .write_clk(fabric_clk),
     .write_rst(fabric_fifo_rst),
     .write_clear(fabric_fifo_clear),
-    .write_open(fabric_port_open),
+    .write_open(~fabric_rst),
     .write_data({fabric_rx_last, fabric_rx_data}),
     .write_valid(rx_write_valid),
-    .write_ready(fabric_rx_ready),
+    .write_ready(rx_write_ready),
     .read_clk(core_clk),
     .read_rst(core_fifo_rst),
     .read_clear(core_fifo_clear),
@@ -203,16 +205,21 @@ module lbist_ctrl #(
     .clk(fabric_clk),
     .rst(fabric_rst),
     .fifo_rst(fabric_fifo_rst),
-    .port_open(fabric_port_open),
+    .port_open(~fabric_rst),
     .word_data(tx_port_data),
     .word_last(tx_port_last),
     .word_valid(tx_port_valid),
     .word_ready(tx_port_ready),
     .tx_data(fabric_tx_data),
     .tx_last(fabric_tx_last),
-    .tx_valid(fabric_tx_valid),
+    .tx_valid(tx_slot_valid),
     .tx_ready(fabric_tx_ready)
   );
+
+  // fabric_rst_n closes the pins at once. The port logic behind them moves on
+  // the synchronous reset alone.
+  assign fabric_rx_ready = rx_write_ready & fabric_port_open;
+  assign fabric_tx_valid = tx_slot_valid & fabric_port_open;
 
   // Packets
   packet_engine u_packet_engine (

@@ -43,10 +43,11 @@ module reset_control (
     .q(core_reset_released)
   );
 
-  // The port closes as soon as fabric_rst_n falls, so that no word moves in the
-  // cycles before the synchronous reset arrives. The synchronous fabric reset is
-  // taken from this synchronizer rather than from the pin, so that every pulse
-  // that closes the port also resets the logic behind it, however short.
+  // The synchronous fabric reset is taken from this synchronizer rather than
+  // from the pin, so that every pulse, however short, resets the logic behind
+  // the port. Its cleared output closes the two port pins at once and goes
+  // nowhere else, because an asynchronous edge on a pointer or storage enable
+  // could leave a register half updated.
   reset_sync u_fabric_port_reset (
     .clk(fabric_clk),
     .rst_n(fabric_rst_n),
@@ -60,9 +61,10 @@ module reset_control (
     .q(fabric_reset_released)
   );
 
-  // The port reopens only once the synchronous reset has ended. The FIFO's ready
-  // and the closer's valid then stay low on their own until the FIFOs are released.
-  assign fabric_port_open = fabric_port_released & fabric_reset_released;
+  // Pin gate of fabric_rx_ready and fabric_tx_valid. Behind the pins the port
+  // logic closes on the synchronous reset, and after it the FIFO's ready and
+  // the closer's valid stay low on their own until the FIFOs are released.
+  assign fabric_port_open = fabric_port_released;
 
   // The fabric side sees a core reset directly, so that the receive port stops
   // within three fabric cycles instead of waiting for the handshake.

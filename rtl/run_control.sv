@@ -124,7 +124,10 @@ module run_control #(
   assign release_prepare = (state == PREPARE) & guard_done & ~need_seed & ~preload_pending & ~abort_pending;
   assign release_gap = (state == GAP) & acknowledged & sequencer_ready & ~sequencer_setup & ~need_seed & ~preload_pending & ~abort_pending;
 
-  assign acknowledged = capture_req & armed & ack_sampled;
+  // The pin stage runs two cycles behind the lead state, so after a one-cycle
+  // phase its request, armed and sampled acknowledge still belong to the previous
+  // handshake. gap_delayed shows that the pins have caught up with this gap.
+  assign acknowledged = capture_req & armed & ack_sampled & gap_delayed;
   assign guard_done = guard_count == GUARD_BITS'(CAPTURE_ACK_MAX);
 
   assign waiting = ((state == PREPARE) & (~guard_done | (need_seed & ~seed_available)))

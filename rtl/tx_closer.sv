@@ -27,8 +27,8 @@ module tx_closer (
   logic close_needed;
   logic slot_free;
 
-  // A fabric reset hides the held word at once, and a word counts as moved only
-  // when the port showed it valid.
+  // A fabric reset closes the slot in its first cycle. The word at the port
+  // is then dropped with the rest of the response.
   assign tx_valid = slot_full & port_open;
   assign moved = tx_valid & tx_ready;
   assign slot_free = ~slot_full | moved;

@@ -171,10 +171,13 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Clock domain crossings
+# Only the synchronizers' own flops may take the raw resets, so that a path
+# from either port into other logic is reported as a crossing of its own.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
-reason = "asynchronous reset ports: core_rst_n is sampled by sync_cell first stages in both domains, fabric_rst_n clears a reset_sync that a sync_cell follows"
+to = ["u_reset_control.u_core_reset_sync.first_stage", "u_reset_control.u_core_reset_fabric_sync.first_stage", "u_reset_control.u_fabric_port_reset.first_stage", "u_reset_control.u_fabric_port_reset.released"]
+reason = "asynchronous reset ports: core_rst_n is sampled by sync_cell first stages in both domains; fabric_rst_n clears both flops of one reset_sync, whose output feeds only the sync_cell after it and the pin gates of fabric_rx_ready and fabric_tx_valid"
 
 [[crossing]]
 scheme = "synchroniser"
