@@ -216,19 +216,16 @@ side acknowledges, so even a one-cycle pulse is seen in the other domain. The
 fabric side also synchronizes ``core_rst_n`` directly, so that the receive port
 stops within the interface's bound instead of waiting for the handshake.
 
-A core reset alone aborts the run, drops ``capture_req``, returns the registers, the seed queue, the MISRs and the log to their reset
-values, and empties both FIFOs. A response that was partly sent is closed by
-one word with status RESET and ``last`` set, so the fabric never waits for a
+A core reset alone aborts the run, drops ``capture_req``, returns the registers,
+the seed queue, the MISRs and the log to their reset values, and empties both
+FIFOs. The transmit port register is not part of the FIFO, so it still offers
+the word that it holds. A response that was partly sent is then closed by one
+word with status RESET and ``last`` set, so the fabric never waits for a
 ``last`` that will not come. Because the tile may still answer the request that
 the reset dropped, phase 0 of the next run waits until ``capture_ack`` has been
 low for ``CAPTURE_ACK_MAX`` cycles. The guard counts only samples that the
 acknowledge's pin flop takes after the reset, and it holds back the seed load
 and the whole of phase 0, not only the next request.
-
-A fabric reset alone never stops a run. It empties both FIFOs, returns the
-packet engine's decoder and response sender to idle, so that the request being
-decoded and the response being sent are both abandoned, and keeps every
-register.
 
 A core reset leaves the fabric's sender as it was, possibly in the middle of a
 packet. The fabric side keeps a flag that is set by every accepted word
@@ -237,12 +234,27 @@ resets the flag. When the FIFOs leave a core reset with the flag set, the
 receive side discards words up to and including the next one with ``last``,
 so the rest of the interrupted packet is never decoded as a new one.
 
-In both cases both sides of both FIFOs stay in reset, with ``fabric_rx_ready``
-and ``fabric_tx_valid`` low, until both domains have left reset and the zeroed
-pointers have crossed, so no port accepts a word while the logic behind it is
-in reset and no word is replayed. The exact bounds and outcomes are in
-*Interface of lbist_ctrl*, section "Resets". The schedule, mask and golden
-memories are never cleared.
+A fabric reset alone never stops a run. It empties both FIFOs, returns the
+packet engine's decoder and response sender to idle, so that the request being
+decoded and the response being sent are both abandoned, and keeps every
+register.
+
+``fabric_rst_n`` feeds only the asynchronous clear of one reset synchronizer,
+whose output feeds only its next stage and the pin gates of ``fabric_rx_ready``
+and ``fabric_tx_valid``. Those two pins therefore fall at once, while the FIFO
+pointers, the storage write enables, the transmit port register and the receive
+discard flag move on the synchronous fabric reset alone, two or three
+``fabric_clk`` edges after the fall. We keep the asynchronous clear off them
+because an asynchronous edge on a pointer or a storage enable could leave a
+register half updated. The synchronous reset is taken from the synchronizer
+rather than from the pin, so every pulse that closes the pins, however short,
+also resets the logic behind them.
+
+In both cases both sides of both FIFOs stay in reset until both domains have
+left reset and the zeroed pointers have crossed, so no port accepts a word while
+the logic behind it is in reset and no word is replayed. The exact bounds and
+outcomes are in *Interface of lbist_ctrl*, section "Resets". The schedule, mask
+and golden memories are never cleared.
 
 Units and pipeline
 ------------------
@@ -384,10 +396,10 @@ written and others not, and the word must be written again. Loads are refused
 with BUSY while a run is active, because the sequencer and the compare own the
 single-port macros then.
 
-While the FIFOs are held in reset, the engine takes no word. A request whose
-last word it has already taken is carried out, and its response is dropped
-when it would be sent. Any other request, and a response partly written, is
-abandoned, and the engine waits for a header. After a core reset the receive
+While a fabric reset holds the FIFOs in reset, the engine takes no word. A
+request whose last word it has already taken is carried out, and its response is
+dropped when it would be sent. Any other request, and a response partly written,
+is abandoned, and the engine waits for a header. After a core reset the receive
 discard filter on the fabric side accepts the rest of an interrupted packet at
 the port and writes none of it into the FIFO.
 
@@ -501,7 +513,9 @@ Each crossing, data words included, is constrained by ``set_max_delay
 between the bits of a Gray pointer below one period of the faster clock, and
 the data words settle before their pointer has passed two synchronizer stages.
 No clock groups are used, because they would remove that bound. The reset
-ports are constrained the same way, since they feed only synchronizers.
+ports are constrained the same way, since ``core_rst_n`` feeds only
+synchronizers and ``fabric_rst_n`` only the asynchronous clear of one reset
+synchronizer, whose output feeds only its next stage and the two pin gates.
 
 Every flop is swapped to ``SDFHx1`` by an odb script after the floorplan, and
 the chains are stitched by location after global placement. A chain never mixes
