@@ -222,3 +222,51 @@ design was changed where the run failed.
      - ``packet_resets``. A response sender left busy is not seen at the
        ports, because the FIFO reset lasts until it has finished.
 
+
+Cases found in the laid-out design
+----------------------------------
+
+Two more cases were found by working the laid-out RTL through step by step.
+Each was turned into a test that failed on the RTL of the time, and the RTL
+was changed and laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - L = 1, P = 6, a tile that raises ``capture_ack`` 20 edges after the
+       request, and an abort that reaches the run control in the cycle after
+       phase 3 is released. The pin-stage request, armed flag and sampled
+       acknowledge still belong to phase 2's handshake, so the acknowledge is
+       taken for phase 3. ``capture_req`` is high before one edge only and
+       falls with no acknowledge, and a tile that finishes that capture late
+       meets the next run's phase 0.
+     - serious
+     - An acknowledge counts only once the pin stage has caught up with the
+       current gap, for the abort and the release alike.
+     - ``handshake`` and ``abort_sweep`` (abort swept over 48 cycles at
+       L = 1, 2 and 5, with a pin monitor), both failing on the earlier RTL
+   * - R21
+     - ``fabric_rst_n`` falls tens of picoseconds before a ``fabric_clk`` edge
+       at which the fabric offers a word. The cleared synchronizer output
+       opened the receive FIFO's write side, so that edge could leave the
+       write pointer half updated (0111 to 1111). The core side then reads
+       eight more words than were written and carries out a stale START or
+       ABORT. The transmit slot and the discard flag were exposed the same
+       way.
+     - serious
+     - The cleared output gates only the ``fabric_rx_ready`` and
+       ``fabric_tx_valid`` pins. Pointers, storage write enables, the
+       transmit slot and the discard flag move on the synchronous fabric
+       reset. The reset crossing entry of the sign-off configuration names
+       only the synchronizers' own flops.
+     - ``fabric_reset_edge`` in ``tb/run.sh`` (every split that the fall can
+       leave, forced inside the design, so outside the sign-off bench), and
+       the reset-domain check in ``make checks`` and CI, both failing on the
+       earlier RTL

@@ -69,10 +69,16 @@ package bench_pkg;
   bit stop_requested = 0;
   string first_error = "";
 
+  // First error after a mark, for a test of many cases
+  int error_mark = 0;
+  string first_error_after_mark = "";
+
   function automatic void bench_error(string message);
     error_count++;
     if (error_count == 1)
       first_error = message;
+    if (error_count == error_mark + 1)
+      first_error_after_mark = message;
     if (error_count <= 40)
       $display("ERROR at %0t ps: %s", $time, message);
   endfunction

@@ -1517,6 +1517,8 @@ module lbist_ctrl_tb;
     plan.compute();
     requests.write_goldens(plan);
     late_ack_after_reset(plan, 50, 0);
+
+    abort_sweeps();
   endtask
 
   // A core reset 2 cycles after a request that the tile answers ack_delay
@@ -1592,6 +1594,198 @@ module lbist_ctrl_tb;
       bench_error($sformatf("%s: the start was answered after the late acknowledge, so the guard was not tested",
                             what));
     requests.check_results(plan, what);
+  endtask
+
+  // Capture handshake monitor
+  // A request counts as acknowledged only once capture_ack has been seen low
+  // and then high under it, so an acknowledge left high by the previous
+  // request never lets it fall.
+  bit handshake_monitor = 0;
+  bit monitor_request = 0;
+  bit monitor_ack_low = 0;
+  bit monitor_acknowledged = 0;
+
+  always @(posedge core_clk) begin
+    if (handshake_monitor) begin
+      if (capture_req && !monitor_request) begin
+        monitor_ack_low = !capture_ack;
+        monitor_acknowledged = 0;
+      end else if (capture_req) begin
+        if (!capture_ack)
+          monitor_ack_low = 1;
+        else if (monitor_ack_low)
+          monitor_acknowledged = 1;
+      end else if (monitor_request && !monitor_acknowledged) begin
+        bench_error("capture_req fell with no capture_ack raised for its request");
+      end
+    end
+    monitor_request = capture_req;
+  end
+
+  // Abort at the receive port
+  realtime fabric_edge_time = 0;
+  realtime abort_move_time = 0;
+
+  always @(posedge fabric_clk) begin
+    fabric_edge_time = $realtime;
+    if (fabric_rx_valid && fabric_rx_ready && fabric_rx_last && fabric_rx_data == make_header(OP_ABORT))
+      abort_move_time = $realtime;
+  end
+
+  function automatic bit same_time(realtime first, realtime second);
+    return (first > second ? first - second : second - first) < 0.01;
+  endfunction
+
+  // Abort swept over the gaps after phases 2 and 3
+  // The tile answers every request 20 edges late. The abort word can only
+  // move at a fabric edge, which falls in some core cycles and not in others,
+  // so each point also stretches the acknowledge of phase 1's request by 0 to
+  // 8 edges to slide the core timeline against the fabric clock. Point k then
+  // moves the abort exactly SWEEP_FIRST_OFFSET + k core cycles after phase 2's
+  // request. The first run only measures the timeline.
+  localparam int SWEEP_ACK_DELAY = 20;
+  localparam int SWEEP_POINTS = 48;
+  localparam int SWEEP_FIRST_OFFSET = -8;
+
+  task automatic abort_sweep(int shift_length);
+    string what = $sformatf("abort sweep with %0d-cycle phases", shift_length);
+    unknown_cell_t no_unknowns [$];
+    int timeline = -1;
+    bit offset_hit [SWEEP_POINTS];
+    int lowest = 1000;
+    int highest = -1000;
+    int received;
+    bit [63:0] data [$];
+
+    u_tile.ack_delay_min = SWEEP_ACK_DELAY;
+    u_tile.ack_delay_max = SWEEP_ACK_DELAY;
+    requests.rx_gap_percent = 0;
+    requests.tx_ready_percent = 100;
+    requests.write_register(REG_SCHEDULE_LENGTH, 64'h0);
+    requests.write_register(REG_CONTROL, 64'h0);
+    requests.write_register(REG_SHIFT_LENGTH, 64'(shift_length - 1));
+    requests.write_register(REG_PATTERN_COUNT, 64'd5);
+    requests.write_register(REG_INTERVAL_LENGTH, 64'd0);
+    foreach (offset_hit[i])
+      offset_hit[i] = 0;
+    handshake_monitor = 1;
+
+    for (int point = -1; point < SWEEP_POINTS && !stop_requested; point++) begin
+      int target = SWEEP_FIRST_OFFSET + point;
+      int stretch = 0;
+      int cycles = 0;
+      int ids [$];
+      int abort_id;
+      realtime move_edge = 0;
+      realtime best_margin = 0;
+      realtime predicted = 0;
+      realtime first_time;
+
+      // A run started at once after the previous abort
+      u_tile.arm(shift_length, 6, 1, 0, no_unknowns);
+      ids.push_back(requests.post_seed(random_seed()));
+      ids.push_back(requests.post(make_header(OP_START), '{}, STATUS_OK));
+      foreach (ids[i])
+        requests.wait_response(ids[i], received, data);
+      while (u_tile.request_edges.size() < 1 && cycles < 2000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      if (u_tile.request_edges.size() < 1) begin
+        bench_error($sformatf("%s: point %0d never raised phase 0's request", what, point));
+        stop_requested = 1;
+        break;
+      end
+      first_time = u_tile.request_times[0];
+
+      // Stretch and fabric edge for this point
+      if (timeline >= 0) begin
+        for (int shift = 0; shift < 9; shift++) begin
+          realtime request_time = first_time + (2 * SWEEP_ACK_DELAY + shift + timeline) * core_period;
+          realtime low = request_time + (target - 1) * core_period;
+          realtime high = request_time + target * core_period;
+          realtime edge_at = fabric_edge_time + FABRIC_PERIOD * $ceil((low - fabric_edge_time) / FABRIC_PERIOD);
+          realtime margin;
+
+          if (edge_at <= low)
+            edge_at += FABRIC_PERIOD;
+          margin = (edge_at - low < high - edge_at) ? edge_at - low : high - edge_at;
+          if (edge_at < high && margin > best_margin) begin
+            best_margin = margin;
+            stretch = shift;
+            move_edge = edge_at;
+            predicted = request_time;
+          end
+        end
+        if (best_margin == 0)
+          bench_error($sformatf("%s: no fabric edge reaches offset %0d", what, target));
+      end
+      u_tile.late_ack_delay = SWEEP_ACK_DELAY + stretch;
+
+      if (timeline < 0) begin
+        cycles = 0;
+        while (u_tile.request_edges.size() < 3 && cycles < 2000) begin
+          @(posedge core_clk);
+          cycles++;
+        end
+        if (u_tile.request_edges.size() < 3) begin
+          bench_error($sformatf("%s: the first run never raised phase 2's request", what));
+          stop_requested = 1;
+          break;
+        end
+        timeline = int'(u_tile.request_edges[2] - u_tile.request_edges[0]) - 2 * SWEEP_ACK_DELAY;
+      end else if (move_edge - 1.5 * FABRIC_PERIOD > $realtime) begin
+        #(move_edge - 1.5 * FABRIC_PERIOD - $realtime);
+      end
+      abort_id = requests.post(make_header(OP_ABORT), '{}, STATUS_OK);
+      u_tile.abort_sent();
+      requests.wait_response(abort_id, received, data);
+      if (capture_req || !u_tile.handshake_idle())
+        bench_error($sformatf("%s: point %0d answered the abort with the capture handshake open", what, point));
+
+      // Where the abort moved against phase 2's request
+      if (point >= 0) begin
+        int offset = int'($ceil((abort_move_time - predicted) / core_period - 0.001));
+
+        if (!same_time(abort_move_time, move_edge) || offset != target)
+          bench_error($sformatf("%s: point %0d moved the abort %0d cycles after phase 2's request, not %0d", what,
+                                point, offset, target));
+        else
+          offset_hit[point] = 1;
+        if (u_tile.request_edges.size() >= 3 && !same_time(u_tile.request_times[2], predicted))
+          bench_error($sformatf("%s: point %0d raised phase 2's request at %0.3f ns, not at %0.3f ns", what, point,
+                                u_tile.request_times[2], predicted));
+        if (offset < lowest)
+          lowest = offset;
+        if (offset > highest)
+          highest = offset;
+      end
+
+      // The run has stopped. Its golden words are stale, so STATUS.fail is
+      // not judged.
+      u_tile.disarm();
+      sent_seeds.delete();
+      requests.expect_status(status_word(0, 0, 0, 0, 1, 0, 0, 0, 0), 64'hFB, $sformatf("%s, point %0d", what, point));
+    end
+
+    handshake_monitor = 0;
+    foreach (offset_hit[i])
+      if (!offset_hit[i])
+        bench_error($sformatf("%s: no abort moved %0d cycles after phase 2's request", what, SWEEP_FIRST_OFFSET + i));
+    $display("%s: %0d points, the abort moved %0d to %0d core cycles after phase 2's request", what, SWEEP_POINTS,
+             lowest, highest);
+  endtask
+
+  // Abort around the release of a phase of 1, 2 and 5 cycles
+  task automatic abort_sweeps();
+    abort_sweep(1);
+    abort_sweep(2);
+    abort_sweep(5);
+  endtask
+
+  task automatic test_abort_sweep();
+    power_on_reset();
+    abort_sweeps();
   endtask
 
   // A core reset with the fabric in the middle of a request. The fabric is
@@ -1947,6 +2141,7 @@ module lbist_ctrl_tb;
       "length": test_length();
       "seed_queue": test_seed_queue();
       "handshake": test_handshake();
+      "abort_sweep": test_abort_sweep();
       "packet_resets": test_packet_resets();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase

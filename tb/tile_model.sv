@@ -42,6 +42,8 @@ module tile_model
   // Handshake timing of the run
   longint request_seen_edge = 0;
   longint delayed_ack_edge = 0;
+  longint request_edges [$];
+  realtime request_times [$];
   int shortest_request = 0;
   int immediate_acks = 0;
 
@@ -118,6 +120,8 @@ module tile_model
     seed_loads = 0;
     shortest_request = 0;
     immediate_acks = 0;
+    request_edges.delete();
+    request_times.delete();
     finished = 0;
     aborting = 0;
     armed = 1;
@@ -349,6 +353,8 @@ module tile_model
             reset_since_request = 0;
           begin_capture();
           request_seen_edge = edge_index;
+          request_edges.push_back(edge_index);
+          request_times.push_back($realtime);
           if (late_ack_delay > 0) begin
             ack_countdown = late_ack_delay;
             late_ack_delay = 0;
