@@ -104,13 +104,14 @@ signoff: views
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) \
 		CHECKS_DB=$(FINAL)/6_final.odb CHECKS_NETLIST=$(FINAL)/6_final.v
 	$(MAKE) --no-print-directory views-compare views-compare-bad views-table-bad BUILD=$(BUILD)
-	$(MAKE) --no-print-directory signoff-hold BUILD=$(BUILD)
 
-# Hold ECO on the signed-off database (release 1.1)
+# Hold ECO on a signed-off database
 # Delay cells go in at the endpoints under ECO_HOLD_TARGET of hold at FF, in
 # either mode, on the parasitics of the sign-off run above; only their nets
-# are routed. The ECO is signed off with its own configuration, checked, and
-# its views are the hand-off views.
+# are routed. The ECO is signed off with its own configuration and checked.
+# The present layout meets the hold margin without it, so make signoff does
+# not run it. It was last run at commit b7a62a7, on the earlier layout whose
+# views are in views/hold.
 HOLD := $(WORK)/results/asap7/lbist_ctrl/hold
 HOLD_WORK := $(BUILD)/eco_hold
 HOLD_VIEWS := $(BUILD)/views_hold

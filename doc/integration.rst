@@ -7,28 +7,19 @@ packets, registers and reset behaviour are in *Interface of lbist_ctrl*, and
 the reasons behind the floorplan and the budgets are in *Specification of
 lbist_ctrl*.
 
-The block is handed over as release 1.2: the database of the hold ECO
-(flow variant ``hold``), which is release 1.0's signed-off database with
-three delay cells added and seven nets routed again (run record "Hold ECO
-on the release 1.0 database"). Release 1.2 keeps that database and gives
-it late and early timing models that carry the block's derated timing.
-Release 1.3, which is not done, keeps that database too and writes every
-table of the models from the block at each point of a stated range
-(below); its check over that range does not pass yet, and it has had no
-clean run. The views are committed in ``views/hold/``. Release 1.0's
-views, made by the same steps, stay in ``views/``. The ECO's figures below are from its
-sign-off run in the build folder of the rebuild of commit 49e6e0a
-(2026-12-22); one clean ``make signoff`` of commit 99acd62 through the ECO
-made the same netlists, DEF files and views and the same sign-off figures
-again (run record "Hold ECO on the release 1.0 database", section "Clean
-run through the ECO"). Every other figure was measured on release 1.0's database,
-which the ECO left unchanged but for those cells and nets: first on the
-ECO variant of the third clean rebuild, whose sign-off run of commit
-c0a809c printed SIGNOFF PASS (run record "Clean rebuild of the closure
-flow", section "Third clean rebuild"), and the fourth clean rebuild (commit
-db0bdf5) and the rebuild of commit 49e6e0a made the same netlist and
-figures again. The clock arrivals below are from the logs of ``make views``
-on the third clean rebuild.
+The block is handed over as the layout of the RTL of commit 940854f, the ECO
+variant of the flow (11 cells swapped to LVT of the same size on the routed
+database), with its views committed in ``views/``. It is not signed off yet:
+sign-off passes every check but the clock pin slew at TT on one clock leaf
+net (64.6 ps against 60 on 9 flops, run record "RTL repair of the capture
+handshake and the fabric reset"). That layout meets the specification's hold
+margin at FF without the hold ECO, so the hold ECO's database and its views
+in ``views/hold/`` belong to the earlier layout of releases 1.0 to 1.2 and
+are not handed over. Figures marked as from the earlier layout were measured
+on release 1.0's database and its hold ECO (run records "Clean rebuild of the
+closure flow" and "Hold ECO on the release 1.0 database") and were not
+measured again. The timing models are written by release 1.3's steps, whose
+check over the models' range has not been run on this layout.
 
 Hand-off views
 --------------
@@ -36,13 +27,9 @@ Hand-off views
 ``make views`` writes every view from one routed database, by default the
 ECO variant's, into ``build/views/``. The LEF abstract and the six timing
 models are also committed in ``views/`` by ``make views-commit``, and
-sign-off checks that they equal the ones just built. ``make views-hold``
-writes the same views from the hold ECO's database into
-``build/views_hold/``, and its LEF abstract and timing models are committed
-in ``views/hold/``. These are the hand-off views. The abstract equals
-release 1.0's byte for byte. Release 1.2's models of the two differed by
-0.34 ps at most; that difference was not measured for the models now
-committed.
+sign-off checks that they equal the ones just built. These are the
+hand-off views. The abstract equals the earlier layout's byte for byte,
+since the floorplan, pins and grid are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +139,8 @@ at SS:
 .. code-block:: tcl
 
    # The tile's own libraries of the SS corner first
-   read_liberty -max views/hold/lbist_ctrl_SS_late.lib
-   read_liberty -min views/hold/lbist_ctrl_SS_early.lib
+   read_liberty -max views/lbist_ctrl_SS_late.lib
+   read_liberty -min views/lbist_ctrl_SS_early.lib
    # ... read_verilog, link_design, the tile's SDC with its own
    # set_timing_derate, and propagated clocks ...
    foreach type {-cell_delay -cell_check} {
@@ -525,8 +512,10 @@ meet the budgets when the tile's tree delivers ``core_clk`` to the block's
 pin earlier than to those registers by the block's mean, 421 ps at SS,
 303 ps at TT and 234 ps at FF, within the usual skew. The block's port
 registers stay within 5% of the period of that mean at every corner
-(port skew 47.2 ps at SS, 36.6 ps at TT and 29.8 ps at FF in that
-sign-off run, against 55.6 ps).
+(port skew 44.0 ps at SS, 32.1 ps at TT and 28.5 ps at FF in the present
+layout's sign-off run, against 55.6 ps). The mean arrivals above are from
+the earlier layout; the present one's are 498 ps at SS, 346 ps at TT and
+259 ps at FF.
 
 Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,34 +523,26 @@ Hold margin for flat timing
 Flat timing of the tile reads the block's own hold paths 4 to 6 ps worse
 than the block timed alone. The specification's section "Sign-off margins"
 therefore asks for hold slack of at least +5 ps at FF, beyond the 8 ps
-uncertainty, on the block. Release 1.0 left +1.7 ps at FF. The hold ECO
-put a delay cell before the three endpoints under +5 ps, and its sign-off
-run reads:
+uncertainty, on the block. The present layout's sign-off run reads:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Hold slack, release 1.0
-     - Hold slack, hold ECO
+     - Hold slack
      - Above the +5 ps margin
    * - FF
-     - +1.7 ps
-     - +5.2 ps
-     - 0.2 ps
-   * - TT
-     - +4.3 ps
-     - +6.5 ps
-     - 1.5 ps
-   * - SS
      - +7.0 ps
-     - +6.9 ps
-     - 1.9 ps
+     - 2.0 ps
+   * - TT
+     - +12.5 ps
+     - 7.5 ps
+   * - SS
+     - +8.9 ps
+     - 3.9 ps
 
-The worst path at FF is now a MISR bit of ``misr_unit[6]`` (group 0, bit
-10, +5.2 ps in both modes), which the ECO did not touch. A flat hold run of
-the tile must still include the block, and a miss there of more than the
-margin above is the block's to repair.
+A flat hold run of the tile must still include the block, and a miss there
+of more than the margin above is the block's to repair.
 
 Scan chains
 -----------

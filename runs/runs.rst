@@ -98,6 +98,14 @@ f9720f6             hold ECO
 Release run,        sign-off of the     +39.4     0    +5.2 ps     0         0         6,823 um2
 f9720f6             hold ECO
                     (--release)
+RTL repair,         clock tree          +64.8     0    +8.5 ps     n/a       n/a       n/a
+940854f
+RTL repair,         global route        +59.4     0    +20.0 ps    0         n/a       n/a
+940854f
+RTL repair,         ECO stage, after    +34.7     n/a  +7.0 ps     n/a       0         n/a
+940854f             11 swaps, no route
+RTL repair,         sign-off (FAIL:     +34.7     0    +7.0 ps     0         0         6,782 um2
+940854f             clock pin slew)
 ==================  ==================  ========  ===  ==========  ========  ========  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF
@@ -163,3 +171,8 @@ release 1.2, which also made the late and early timing models of both
 databases and passed ``make views-compare`` on each (``runs/views.rst``,
 section "Models that carry the block's derated timing"); the release run
 used the same build folder.
+
+The rows of commit 940854f come from one build of its flow inputs in an
+empty build folder, then ``make views`` and ``signoff run --record`` in the
+same folder, not from a clean ``make signoff`` (run record "RTL repair of
+the capture handshake and the fabric reset").

@@ -3,19 +3,19 @@ lbist_ctrl,bench_cycles,8660
 lbist_ctrl,bench_run_end_ns,10668.1
 lbist_ctrl,bench_run_start_ns,1047.2
 lbist_ctrl,bench_shift_gbps,921.7
-lbist_ctrl,cell_area_um2,6823.29
+lbist_ctrl,cell_area_um2,6782.09
 lbist_ctrl,core_area_um2,47350.7
 lbist_ctrl,die_area_um2,49424.8
 lbist_ctrl,excepted_endpoints,1592
 lbist_ctrl,exceptions,12
-lbist_ctrl,hold_slack_ns,0.001728
+lbist_ctrl,hold_slack_ns,0.007037
 lbist_ctrl,max_delays_ns,1.111
 lbist_ctrl,period_ns,1.111
-lbist_ctrl,power_mw,104.906
-lbist_ctrl,setup_slack_ns,0.039405
-lbist_ctrl,synth_cells,30795
+lbist_ctrl,power_mw,104.672
+lbist_ctrl,setup_slack_ns,0.034717
+lbist_ctrl,synth_cells,30850
 lbist_ctrl,timed_endpoints,38972
-lbist_ctrl,wire_length_um,719831
+lbist_ctrl,wire_length_um,706814
 lbist_ctrl_hold,bench_cycles,8660
 lbist_ctrl_hold,bench_run_end_ns,10668.1
 lbist_ctrl_hold,bench_run_start_ns,1047.2

@@ -2,68 +2,70 @@
 
 `lbist_ctrl` is the logic self-test controller of one compute tile of a data-center AI accelerator. It loads the tile's 1,024 scan chains with pseudo-random patterns from a 128-bit reseedable PRPG, has the tile's clock controller capture each pattern, and compacts the responses into 16 MISRs of 64 bits while a per-chain mask, changed at exact shift cycles by a schedule in SRAM, blocks unknown values. After each interval the signatures are compared with golden ones and mismatching MISRs are logged. A test fabric drives it through packets on a 64-bit valid/ready stream. The block is implemented flat on ASAP7 without the SLVT cells, at 900 MHz, with 14 SRAM macros.
 
-![lbist_ctrl as signed off (ECO variant of the third clean rebuild, whose databases the fourth rebuilt unchanged), signal wires hidden: the twelve mask and golden macros along the south edge (outlined), the two schedule macros above the second golden macro, the standard cells in grey, the chain pins along the north edge, the fabric pins on the west edge and the scan pins on the south edge](runs/overview.png)
+![lbist_ctrl as laid out from the RTL of commit `940854f` (ECO variant), signal wires hidden: the twelve mask and golden macros along the south edge (outlined), the two schedule macros above the second golden macro, the standard cells in grey, the chain pins along the north edge, the fabric pins on the west edge and the scan pins on the south edge](runs/overview.png)
 
 The same layout with its signal wires is `runs/layout.png`.
 
+**The present layout is not signed off.** Sign-off fails on one check, the clock pin slew at TT on one clock leaf net (below, and `signoff/pending`).
+
 ## Targets and results
 
-The figures come from the clean run of release 1.2, whose database is the hold ECO on release 1.0's database (`runs/eco_hold.rst`, `runs/views.rst`; `runs/signoff.csv`, rows `lbist_ctrl_hold`): one `make signoff` from a fresh clone of commit `f9720f6` with an empty build folder and no `--record` (2026-12-22 23:50 to 2026-12-23 02:50 UTC, flow stages at 14 threads), which printed **SIGNOFF PASS** for release 1.0 (30 checks) and **SIGNOFF PASS** for the ECO (31 checks passed, frozen, goals and record among them, every recorded figure equal; not applicable: antenna, levels, faults), and `checks: PASS` and a passing `make views-compare` on both databases. Its figures equal those of release 1.1's clean run. Release 1.0's figures, where the ECO changed them, are given beside them. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
+The RTL was repaired in commit `940854f` (`runs/rtl_repair.rst`) and the block laid out again by the unchanged flow. The figures come from that layout: `make eco` in an empty build folder on the flow inputs of commit `940854f` (2026-12-24 00:11 to 04:01 UTC, 14 threads), then `make views` and `signoff run signoff/lbist_ctrl.toml -D variant=eco --record` in the same build folder (04:01 to 05:12 UTC), which printed **SIGNOFF FAIL** with 28 checks passed and `clocks` failed (not applicable: frozen, antenna, levels, faults, record), and `make checks` there (`runs/signoff.csv`, rows `lbist_ctrl`). Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV, +20 ps margin | +39.4 ps at SS | sign-off |
-| Hold, every corner | 8 ps uncertainty, +5 ps margin at FF | +5.2 ps at FF, +6.5 at TT, +6.9 at SS (release 1.0: +1.7, +4.3, +7.0) | sign-off |
-| Port skew at port registers | 5% of the period (55.6 ps) | 47.2 ps at SS, 36.6 at TT, 29.8 at FF | sign-off |
-| Clock pin slew | 60 ps at TT | 41.6 ps | sign-off |
-| Slew | 320 ps, 95% margin (304 ps) | 275.5 ps at SS, 218.1 at TT, 217.7 at FF | sign-off |
-| Capacitance | Liberty's limits | 11.7 fF at most, against 23.04 | sign-off |
-| Static IR drop | 3% per rail | 1.14% VDD, 1.23% VSS | sign-off |
+| Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV, +20 ps margin | +34.7 ps at SS | sign-off |
+| Hold, every corner | 8 ps uncertainty, +5 ps margin at FF | +7.0 ps at FF, +12.5 at TT, +8.9 at SS | sign-off |
+| Port skew at port registers | 5% of the period (55.6 ps) | 44.0 ps at SS, 32.1 at TT, 28.5 at FF | sign-off |
+| Clock pin slew | 60 ps at TT | **64.6 ps on 9 of 7,940 pins, not met** | sign-off |
+| Slew | 320 ps, 95% margin (304 ps) | 275.4 ps at SS, 208.0 at TT, 190.8 at FF | sign-off |
+| Capacitance | Liberty's limits | 10.1 fF at most, against 23.04 | sign-off |
+| Static IR drop | 3% per rail | 1.15% VDD, 1.09% VSS | sign-off |
 | DRC | no class beyond a stock block's | passes | sign-off |
 | Routing | no marker | 0 markers, 0 opens, 0 shorts | sign-off |
 | LVS | metal traced to the cells' pins | passes | sign-off |
 | Die area | at most 49,500 um2 | 49,425 um2 | sign-off goal |
 | Shift rate | 921.6 Gb/s each way | 921.7 Gb/s | sign-off bench |
-| SLVT instances | 0, buffers included | 0 of 754,159 standard cells | checks/vt_mix.tcl on the final netlist and database |
-| RVT share | at least 30% of cells | 97.4% of 43,764 logic cells | checks/vt_mix.tcl on the final netlist |
-| Starting utilization | 50% | 53.2% on the routed layout | checks/final_layout.tcl |
-| Size | about 48,000 instances | 43,764 logic cells in the final netlist (28,786 in sign-off's count, buffers and ties aside) | checks/vt_mix.tcl, sign-off |
-| Power | | 104.9 mW with 3 mW for each SRAM | sign-off |
+| SLVT instances | 0, buffers included | 0 of 754,142 standard cells | checks/vt_mix.tcl on the final netlist and database |
+| RVT share | at least 30% of cells | 96.0% of 43,591 logic cells | checks/vt_mix.tcl on the final netlist |
+| Starting utilization | 50% | 53.1% on the routed layout | sign-off |
+| Size | about 48,000 instances | 43,591 logic cells in the final netlist (28,852 in sign-off's count, buffers and ties aside) | checks/vt_mix.tcl, sign-off |
+| Power | | 104.7 mW with 3 mW for each SRAM | sign-off |
 | Chain bit to MISR | at most 5 cycles | 2 cycles | doc/specification.rst |
-| Hand-off views | committed views equal each new build | 14 of 14 equal (release 1.0's and the ECO's LEF abstract and six models each) | sign-off (rebuilt) |
-| Timing models against the block | at every port and edge, at SS and FF, read as the integration notes say: at most 1 ps better and 10 ps worse than the block's derated figures | release 1.2's models: 0.01 ps at most either way, at the SDC's port conditions only; the models now committed (release 1.3 in progress), over their range on a rebuilt route-stage database: output transitions up to 2.66 ps better at SS and 6.90 ps at FF, late clock-to-output up to 4.52 ps at FF, not met (see Open) | make views-compare |
-| ECO | only delay cells added, nothing moved | 3 cells added, 0 removed, resized or moved, 7 nets routed again | sign-off (frozen) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for release 1.0 (30 checks) and for the hold ECO (31 checks), in one clean run | sign-off |
+| Hand-off views | committed views equal each new build | 7 of 7 equal (LEF abstract and six models) | sign-off (rebuilt) |
+| Timing models against the block | at every port and edge, at SS and FF, read as the integration notes say: at most 1 ps better and 10 ps worse than the block's derated figures | not run on this layout; on the earlier layout the output tables missed by up to 6.90 ps at FF (see Open) | make views-compare |
+| ECO stage | swaps of the same size only | 11 LVT swaps, no route | flow log `6_eco.log` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, clock pin slew only | sign-off |
 
-The margins of setup, hold and slew are the specification's own (section "Sign-off margins"), not sign-off limits, and the ECO's configuration holds setup and hold to them as goals. All three are met; the hold margin at FF by 0.2 ps.
+The margins of setup, hold and slew are the specification's own (section "Sign-off margins"), not sign-off limits. All three are met on this layout, the hold margin at FF without the hold ECO.
 
 ## Status
 
-The RTL is frozen at commit `76770f8`. Later RTL changes need a reason from a report, a review row or a failing test. The routed block has a die of 338.364 x 146.07 um (49,425 um2) with the core at (2.16, 2.16) to (336.204, 143.91), and its outline is the rectangle of the die.
+The RTL is frozen at commit `940854f`. Later RTL changes need a reason from a report, a review row or a failing test. The routed block has a die of 338.364 x 146.07 um (49,425 um2) with the core at (2.16, 2.16) to (336.204, 143.91), and its outline is the rectangle of the die.
 
 Closed:
 
-- The specification, the interface and the design review table (R1 to R19), with a run or check named for every finding.
+- The specification, the interface (with the phase shifter taps as a document of its own, *Phase shifter taps of lbist_ctrl*) and the design review table (R1 to R21), with a run or check named for every finding.
 - The reference model and its tests, and the RTL at full size with 16 MISRs.
-- The testbench: twelve runs pass, 29 of 30 and 19 of 20 mutants are caught, and the coverage check passes in the sign-off run and runs in CI.
+- Two RTL defects, each with a test that fails on the earlier RTL and passes now (`runs/rtl_repair.rst`): an abort after a one-cycle phase dropped `capture_req` without an acknowledge (`handshake`, `abort_sweep`), and `fabric_rst_n`'s asynchronous edge reached the FIFO pointers, storage enables, transmit slot and discard flag (`fabric_reset_edge`, and the own reset-domain check `checks/reset_domain.tcl` in `make checks` and CI).
+- The testbench: the twelve sign-off runs pass, 29 of 30 and 19 of 20 mutants are caught, and the coverage check passes in the sign-off run and runs in CI. `tb/run.sh` runs 14 tests, all passing.
 - Constraints by mode, floorplan, grid, scan (27 chains), clock tree, routing with no marker, fill and GDS.
-- The power grid: static drop 1.14% on VDD and 1.23% on VSS in the last sign-off run, against 3% (`runs/clean_rebuild.rst`).
-- One clean `make signoff` from a fresh clone of commit `db0bdf5`, in one run with nothing edited (the fourth clean rebuild, above): SIGNOFF PASS with 28 checks passed and the own checks passing, among them slack, electrical, clocks, gate-level simulation, equivalence, crossings, structure, placement, macros, grid, routing, IR, DRC, power, LVS (metal traced to the cells' pins), corners, parasitics, constraints, exceptions and the committed views. Every stage's database from placement to routing equals the third clean rebuild's, so the result reproduces at 14 threads. `signoff run --release` passes on that database (`runs/clean_rebuild.rst`, section "Release run").
-- The cause of each class of sign-off miss on that design, measured between its global-route estimates and its extracted parasitics, and a fix in the stage that makes it (`runs/closure.rst`): slew and fanout limits under the sign-off limits from placement on, a repair after global route with margins from the measured steps, and extra hold at the scan inputs. In the clean rebuild of that flow, the route stage's own output met the hold margin at FF (+6.8 ps) and had 4 pins over the slew limit instead of 60.
-- One clean `make signoff` from a fresh clone of commit `99acd62` through the hold ECO (2 h 48 min, nothing run or edited in the clone, no `--record`): SIGNOFF PASS for release 1.0 (30 checks) and for the ECO (31 checks, record among them, every recorded figure equal), `checks: PASS` on both databases, and the committed views of both equal to the rebuilt ones. The route stage's, ECO stage's and hold ECO's netlists and DEF files equal those of the earlier rebuild byte for byte. `signoff run --release` on the ECO's configuration passes on that build folder (`runs/eco_hold.rst`, section "Clean run through the ECO").
-- The specification's hold margin at FF, by the hold ECO on release 1.0's database (`make signoff-hold`, `runs/eco_hold.rst`): three delay cells beside the loads of the endpoints under +5 ps, seven nets routed again with every other wire held (68.5 s, 0 markers), hold +5.2 ps at FF and setup +39.4 ps at SS. The cause of the miss is measured in `runs/closure.rst` (section "Hold at FF on the third clean rebuild"); the route of changed nets that walked the whole die is replaced by a route in which every other net is held as special wiring (`runs/eco_route.rst`).
-- The timing models come out in a fixed order: a clean rebuild of release 1.0 had printed SIGNOFF FAIL on the order of two timing groups in one model (Release 1.0, below), and `make views` now sorts them (`runs/views.rst`).
-- Hand-off views (`make views`, `runs/views.rst`), committed from the signed-off database and compared by sign-off with each new build: LEF abstract, a late and an early timing model at SS, TT and FF, SPEF, netlist, SDC for each mode, and the integration notes (`doc/integration.rst`).
-- Timing models that carry the block's derated timing (release 1.2): each table of the written model was moved to the routed block's own derated figure at its port, edge and clock, the late figure into the late model and the early one into the early model. Read with `read_liberty -max` and `-min` and a derate of 1.0 on the block's instance, they gave every port's setup, hold, late and early clock-to-output and reset bound within 0.01 ps of the block's at SS and FF at the SDC's port conditions, and `make views-compare` passed. Release 1.3's work replaces that step (below).
-- Timing models over a range (release 1.3, in progress): every clock-to-output, output transition, setup and hold table is made from the routed block's derated figures at 198 points of input transition (2.5 to 320 ps, clocks included), and load (1.44 fF to each output's `max_capacitance`), with margins from the driver points, and the models carry `max_transition` and `max_capacitance` (`flow/scripts/views_range.tcl`, `views_table_model.tcl`; integration notes, section "Range of the timing models"). At the probe's three conditions setup is now within 0.01 ps of the block at SS (was up to 21.9 ps better), and setup, hold and the resets' bound hold within 1 ps everywhere in the range.
+- Every sign-off check but the clock pin slew on the present layout, crossings among them with the reset entry limited to the synchronizers' own flops, and `make checks` (Vt mix, four-state reset, reset domains, scan shift, routed layout).
+- The route stage of a second build of the same commit in a fresh clone with an empty build folder gave the same global route guides byte for byte and the same slack before and after its repair.
+- Releases 1.0 to 1.2 on the earlier layout, each signed off from a clean run (sections below).
 
 Open:
 
-- Release 1.3 is not done. `make views-compare` over the models' range fails on output tables between load points: output transitions up to 2.66 ps better than the block at SS and 6.90 ps at FF (`chain_drive`, `fabric_tx_data`, `scan_out`) and late clock-to-output up to 1.46 ps at SS and 4.52 ps at FF (`chain_drive`, `fabric_tx_data`), where the block's figure steps up between two load points because OpenSTA's effective capacitance of the output net stops being reduced (`runs/views.rst`, section "Models that hold over a range"; `signoff/pending`, row `views_compare`). The integration notes give the tile those figures. That run was on the route stage's database of a rebuild of commit 5aa687a; the committed models come from that rebuild's ECO and hold ECO databases and were not compared. No `make signoff` of this state was run, and no clean run of release 1.3 has been made.
-- The route stage's own output misses what the repair after global route aimed at: setup -1.7 ps (the log read path, read at +38.1 ps at global route), hold +1.7 ps at FF and port registers within 63.2 ps of the mean. The ECO stage's LVT swaps close setup and port skew on the routed database.
+- Clock pin slew at TT: 64.6 ps against 60 on the 9 flops of one leaf net (`clknet_1_1__leaf` of `segment[6].u_segment.group[3].u_mask_gate`, a BUFx8 with 11 loads). The ECO stage finds it but leaves it to sign-off, because its clock leaf split needs a route of the changed nets (`ECO_ROUTE=1`), which on this design walks the whole die. An LVT swap of the buffer alone, tried in a session of its own on sign-off's TT parasitics, takes it only to 62.4 ps, so the wire must change. The next step is a scripted ECO on the routed database that splits that leaf and routes only the changed nets with every other wire held, as the hold ECO does (`flow/scripts/eco_route.tcl`).
+- No clean `make signoff` of the present state has been run to the end, so no clean run has printed SIGNOFF PASS since the RTL repair. The hold ECO is no longer part of `make signoff`; its scripts stay in the tree, last run at commit `b7a62a7`, and `views/hold/` holds its views of the earlier layout.
+- `make views-compare` over the models' range (release 1.3's models) was not run on this layout. On the earlier layout it failed on output tables between load points: output transitions up to 2.66 ps better than the block at SS and 6.90 ps at FF (`chain_drive`, `fabric_tx_data`, `scan_out`) and late clock-to-output up to 1.46 ps at SS and 4.52 ps at FF (`runs/views.rst`, section "Models that hold over a range"; `signoff/pending`, row `views_compare`).
+- A one-word request offered at one of the first two `fabric_clk` edges after `fabric_rst_n` falls is still taken and carried out, although `fabric_rx_ready` is already low at the pin; the interface states it (section "Resets"). `fabric_reset_edge` forces names inside the design, so sign-off's bench, coverage and mutants do not see that hazard.
+- The sign-off crossing check does not follow a reset through an asynchronous clear (reset-domain crossings are outside what it judges), so the own reset-domain check stands in for it.
 - The SRAMs have a typical timing view only, so paths through them are estimates.
 
 The block has one level, so its flat timing is its own timing and needs no separate flat run.
+
+The release sections below belong to the earlier layout, before the RTL repair.
 
 ## Release 1.2
 
@@ -103,8 +105,8 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl.toml --only lock,design,bench,mutants,coverage`, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs, and the route of the LEF abstract with its bad inputs; then the views' checks that need no database (`make ci-views`: the model-against-block table on hand-written figures, the order of the committed models, the read check's bad input, and the range check on a hand-written model, with and without `max_capacitance`, and on every committed model) |
-| `tb/run.sh` | Builds the bench with Verilator and runs its twelve runs |
+| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl.toml --only lock,design,bench,mutants,coverage`, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs, and the route of the LEF abstract with its bad inputs, and the reset-domain check on the RTL with its bad input; then the views' checks that need no database (`make ci-views`: the model-against-block table on hand-written figures, the order of the committed models, the read check's bad input, and the range check on a hand-written model, with and without `max_capacitance`, and on every committed model) |
+| `tb/run.sh` | Builds the bench with Verilator and runs its twelve runs, the abort sweep alone, and `fabric_reset_edge`, a bench of its own that forces flops inside the design and so stays out of the sign-off bench |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair |
 | `make cts` | Clock tree with the SRAMs hung on the register tree, and repair at both corners |
 | `make final` | Routing, fill and GDS |
@@ -115,8 +117,8 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `make views-commit` | Copies the LEF abstract and the six timing models into `views/` |
 | `make views-compare` | The timing models, read as the integration notes tell the tile, against the routed block's own derated figures at SS and FF at every port and edge, at 739 points a corner over the models' range (every table point, the points halfway between them, and three conditions away from the table); fails where a model is more than 1 ps better or 10 ps worse (`make views-compare-bad`, `views-table-bad`, `views-read-bad`, `views-range-bad` and `views-compare-cases` show the checks failing on bad inputs) |
 | `make check-abstract-route` | Places the committed LEF abstract in a small top and routes nets to pins of every group on M2 to M7; fails on any marker of the router or any net whose wire does not join its pins (`make check-abstract-route-bad` shows it failing) |
-| `make signoff` | Rebuilds to GDS through the ECO stage, makes the views, runs the whole sign-off on the ECO variant and then, if it does not fail, the project's own checks (`make checks`) and `make views-compare` with its bad inputs, then `make signoff-hold`; `SIGNOFF_ARGS=--record` records its figures |
-| `make signoff-hold` | The hold ECO on the signed-off database (`make eco-hold`, flow variant `hold`), its views (`make views-hold`, `build/views_hold/`), its sign-off with `signoff/lbist_ctrl_hold.toml`, and `make checks` and `make views-compare` on it; `SIGNOFF_HOLD_ARGS=--record` records its figures |
+| `make signoff` | Rebuilds to GDS through the ECO stage, makes the views, runs the whole sign-off on the ECO variant and then, if it does not fail, the project's own checks (`make checks`) and `make views-compare` with its bad inputs; `SIGNOFF_ARGS=--record` records its figures |
+| `make signoff-hold` | The hold ECO on the signed-off database (`make eco-hold`, flow variant `hold`), its views (`make views-hold`, `build/views_hold/`), its sign-off with `signoff/lbist_ctrl_hold.toml`, and `make checks` and `make views-compare` on it. The present layout meets the hold margin without it, so `make signoff` does not run it; it was last run at commit `b7a62a7`, on the earlier layout whose views are in `views/hold/` |
 | `make eco-route-test` | The route of changed nets with every other wire held, on the flow's small example design, with two bad inputs that must fail |
 
 `build/` holds everything that is built. A clean checkout rebuilds from the repository and the installed tools. Every flow stage runs at 14 threads (`FLOW_THREADS` in the Makefile), because placement, the clock tree and routing give results that depend on the thread count; `NUM_CORES` (8 by default) sets only the jobs of the sign-off command and the checks. CI runs the flow through global placement at 8 threads.
@@ -129,8 +131,8 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `tb/` | Testbench, SRAM models and the vectors from the model |
 | `model/` | Reference model in Python with its tests |
 | `flow/` | ORFS settings, Tcl hooks, constraints, the view scripts and the north pin order |
-| `views/` | Release 1.0's LEF abstract and late and early timing models, and in `views/hold/` the hold ECO's, the hand-off views; the models are release 1.3's (made over the range from a rebuild of release 1.2's databases), and sign-off compares each set with a new build (`[[rebuilt]]`) |
-| `checks/` | The project's own checks: Vt mix, four-state reset, scan shift, routed layout |
+| `views/` | The present layout's LEF abstract and late and early timing models (release 1.3's steps, made from the ECO variant of commit `940854f`'s layout), which sign-off compares with a new build (`[[rebuilt]]`); `views/hold/` holds the hold ECO's views of the earlier layout |
+| `checks/` | The project's own checks: Vt mix, four-state reset, reset domains, scan shift, routed layout |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Run table and records |
