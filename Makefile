@@ -137,7 +137,7 @@ views-hold: eco-hold
 eco-hold: $(HOLD)/6_final.gds
 
 $(HOLD)/6_final.gds: $(FINAL)/6_final.odb $(SIGNOFF_OUT)/parasitics/FF.spef $(SIGNOFF_OUT)/parasitics/SS.spef \
-		flow/scripts/eco_hold.tcl flow/scripts/eco_hold_timing.tcl flow/scripts/eco_route.tcl
+		flow/scripts/eco_hold.tcl flow/scripts/eco_hold_timing.tcl flow/scripts/eco_timing_load.tcl flow/scripts/eco_route.tcl
 	rm -rf $(HOLD_WORK) $(HOLD)
 	mkdir -p $(HOLD_WORK)
 	$(MAKE) --no-print-directory -j 2 $(HOLD_WORK)/hold_FF_func.txt $(HOLD_WORK)/hold_FF_shift.txt
@@ -159,19 +159,21 @@ $(HOLD_WORK)/setup_SS_%.txt:
 
 # ECO on the routed database, against its extracted parasitics: first cells
 # become LVT cells of the same size for setup, slew and port skew (no wire
-# changes); then only what is still under the specification's sign-off
-# margins (hold +5 ps at FF, setup +20 ps at SS, slew 95% of the limit of
-# ECO_SLEW_LIMIT) gets a port register, clock pin, setup, hold or electrical
-# repair, and a route of the changed nets only, when ECO_ROUTE is 1. With
-# nothing to do it passes
-# the routed database on unchanged. It writes the filled database of the flow
-# variant eco, whose final report the flow then makes. On that report's
-# extracted parasitics the drivers of nets still near the slew limit, and
-# capture clock cells of hold misses, become LVT cells of the same size, and
-# the final report and the GDS are made again.
+# changes). A clock leaf with register clock pins over ECO_CLOCK_LIMIT at TT
+# (95% of sign-off's 60 ps), in either mode, then gets its buffer moved to
+# its loads, and the buffer's two nets are routed with every other wire held.
+# Then only what is still under the specification's sign-off margins (hold
+# +5 ps at FF, setup +20 ps at SS, slew 95% of the limit of ECO_SLEW_LIMIT)
+# gets a port register, setup, hold or electrical repair, and a route of the
+# changed nets, when ECO_ROUTE is 1. With nothing to do it passes the routed
+# database on unchanged. It writes the filled database of the flow variant
+# eco, whose final report the flow then makes. On that report's extracted
+# parasitics the drivers of nets still near the slew limit, and capture
+# clock cells of hold misses, become LVT cells of the same size, and the
+# final report and the GDS are made again.
 ECO_HOLD_MARGIN ?= 8
 ECO_SETUP_MARGIN ?= 25
-ECO_CLOCK_SLEW ?= 55
+ECO_CLOCK_LIMIT ?= 57
 ECO_SLEW_LIMIT ?= 320
 ECO_SLEW_MARGIN ?= 5
 ECO_VT_SLEW_MARGIN ?= 5
@@ -180,19 +182,40 @@ ECO_VT_HOLD_MARGIN ?= 5
 # off: on this design that route walks the whole die for hours
 # (runs/clean_rebuild.rst). ECO_ROUTE=1 turns them on.
 ECO_ROUTE ?= 0
+ECO_CLOCK := $(WORK)/eco_clock
+ECO_CLOCK_PINS := $(ECO_CLOCK)/clock_TT_func.txt $(ECO_CLOCK)/clock_TT_shift.txt
 
 eco: final
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
 
-$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_swaps.tcl \
-		flow/scripts/repair_common.tcl flow/scripts/eco_vt.tcl
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_CLOCK_PINS) flow/scripts/eco.tcl flow/scripts/eco_swaps.tcl \
+		flow/scripts/repair_common.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_clock_leaves.tcl flow/scripts/eco_route.tcl
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
-		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE) \
+		ECO_CLOCK_PINS="$(abspath $(ECO_CLOCK_PINS))"
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt \
 		ECO_VT_SLEW_MARGIN=$(ECO_VT_SLEW_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) --no-print-directory $(ECO_CLOCK)/after_TT_func.txt $(ECO_CLOCK)/after_TT_shift.txt
+
+# Register clock pins over ECO_CLOCK_LIMIT at TT, before the ECO (clock_*)
+# and after it (after_*), each on its database's extracted parasitics
+ECO_CLOCK_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) ECO_CLOCK_CORNER=TT ECO_CLOCK_LIMIT=$(ECO_CLOCK_LIMIT) \
+	openroad -no_init -no_splash -exit -threads 4 flow/scripts/eco_clock_timing.tcl
+
+$(ECO_CLOCK)/clock_TT_%.txt: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/eco_clock_timing.tcl flow/scripts/eco_timing_load.tcl
+	mkdir -p $(ECO_CLOCK)
+	ECO_CLOCK_DB=$(RESULTS)/6_final.odb ECO_CLOCK_SPEF=$(RESULTS)/6_final.spef ECO_CLOCK_MODE=$* ECO_CLOCK_OUT=$@ \
+		$(ECO_CLOCK_TIMING) > $(ECO_CLOCK)/clock_TT_$*.log 2>&1 || { tail -20 $(ECO_CLOCK)/clock_TT_$*.log; exit 1; }
+	tail -1 $(ECO_CLOCK)/clock_TT_$*.log
+
+$(ECO_CLOCK)/after_TT_%.txt: $(FINAL)/6_final.odb $(FINAL)/6_final.spef flow/scripts/eco_clock_timing.tcl flow/scripts/eco_timing_load.tcl
+	mkdir -p $(ECO_CLOCK)
+	ECO_CLOCK_DB=$(FINAL)/6_final.odb ECO_CLOCK_SPEF=$(FINAL)/6_final.spef ECO_CLOCK_MODE=$* ECO_CLOCK_OUT=$@ \
+		$(ECO_CLOCK_TIMING) > $(ECO_CLOCK)/after_TT_$*.log 2>&1 || { tail -20 $(ECO_CLOCK)/after_TT_$*.log; exit 1; }
+	tail -1 $(ECO_CLOCK)/after_TT_$*.log
 
 # Route of an ECO's changed nets with every other wire held
 # (flow/scripts/eco_route.tcl), on ORFS's asap7 gcd in a build folder of its

@@ -1,14 +1,16 @@
 # ECO on the routed database, against the extracted parasitics
 #
 # First, cells become LVT cells of the same size where that meets setup,
-# slew and port skew (eco_swaps.tcl); a swap changes no wire. Then, only for
-# what is still under the specification's sign-off margins (setup +20 ps,
-# hold +5 ps, slew 95% of the limit, port registers within 45 ps of the mean,
-# clock pins, port buffers): port register, clock pin, setup, hold and
-# electrical repair, and a route of the changed nets only, when ECO_ROUTE
-# is 1 (it is 0 by default, below). When the routed design needs none of
-# these the stage changes nothing, says so, and passes the routed database
-# on as it is.
+# slew and port skew (eco_swaps.tcl); a swap changes no wire. A clock leaf
+# with pins over 95% of sign-off's clock pin slew limit at TT then gets its
+# buffer moved to its loads, and only that buffer's nets are routed again
+# (eco_clock_leaves.tcl). Then, only for what is still under the
+# specification's sign-off margins (setup +20 ps, hold +5 ps, slew 95% of the
+# limit, port registers within 45 ps of the mean, port buffers): port
+# register, setup, hold and electrical repair, and a route of the changed
+# nets, when ECO_ROUTE is 1 (it is 0 by default, below). When the routed
+# design needs none of these the stage changes nothing, says so, and passes
+# the routed database on as it is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -72,20 +74,11 @@ if {[eco_pins_over $slew_target] > 0} {
 if {[eco_port_spread $registers] > 45} {
     lappend left "port skew"
 }
-if {[llength [slow_clock_pins $::env(ECO_CLOCK_SLEW)]]} {
-    lappend left "clock pin slew"
-}
 if {[llength [bare_ports]]} {
     lappend left "bare ports"
 }
-if {![llength $left]} {
-    if {$swaps} {
-        write_db $eco_dir/6_1_fill.odb
-    }
-    utl::info FLW 986 "Nothing to route: after $swaps swaps to LVT the routed design meets every margin on its extracted parasitics"
-    exit
-}
-utl::info FLW 722 "Left after the swaps: [join $left {, }]"
+
+# Pins over the slew target
 foreach pin [get_pins -hierarchical *] {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $slew_target} {
@@ -93,18 +86,44 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 
-# Without the route (ECO_ROUTE=0, the default) the swaps are the stage's
-# whole change, and what they left goes to sign-off as it is. The detailed
-# route of a few changed nets walked the whole die on this design, with the
-# guides of every net and with the changed nets' guides alone: first passes
-# of 49 min (179 nets) and over 40 min (2 nets) at 14 threads, the latter
-# with 508 markers at 40% of its first pass (runs/clean_rebuild.rst). A
-# route of hours does not fit an ECO stage.
-if {!$::env(ECO_ROUTE)} {
+# Clock pins over 95% of sign-off's limit at TT, read before the swaps
+set clock_pins {}
+foreach path $::env(ECO_CLOCK_PINS) {
+    set handle [open $path]
+    foreach line [split [read $handle] \n] {
+        if {$line ne ""} {
+            dict set clock_pins [lindex $line 1] 1
+        }
+    }
+    close $handle
+}
+set clock_pin_count [dict size $clock_pins]
+if {!$clock_pin_count && ![llength $left]} {
     if {$swaps} {
         write_db $eco_dir/6_1_fill.odb
     }
-    utl::warn FLW 727 "No route (ECO_ROUTE=0): after $swaps swaps to LVT, [join $left {, }] stays for sign-off to judge"
+    utl::info FLW 986 "Nothing to route: after $swaps swaps to LVT the routed design meets every margin on its extracted parasitics"
+    exit
+}
+utl::info FLW 722 "Left after the swaps: [join [concat [list "$clock_pin_count clock pins at TT"] $left] {, }]"
+if {$clock_pin_count} {
+    source flow/scripts/eco_clock_leaves.tcl
+}
+
+# Without the route (ECO_ROUTE=0, the default) the swaps and the clock leaf
+# moves are the stage's whole change, and what they left goes to sign-off as
+# it is. The detailed route of a few changed nets walked the whole die on
+# this design, with the guides of every net and with the changed nets'
+# guides alone: first passes of 49 min (179 nets) and over 40 min (2 nets) at
+# 14 threads, the latter with 508 markers at 40% of its first pass
+# (runs/clean_rebuild.rst). A route of hours does not fit an ECO stage.
+if {!$::env(ECO_ROUTE) || ![llength $left]} {
+    if {$swaps || $clock_pin_count} {
+        write_db $eco_dir/6_1_fill.odb
+    }
+    if {[llength $left]} {
+        utl::warn FLW 727 "No route (ECO_ROUTE=0): after $swaps swaps to LVT, [join $left {, }] stays for sign-off to judge"
+    }
     exit
 }
 
@@ -124,11 +143,6 @@ set moved_loads [unstage_late_port_registers $block $registers 45e-12]
 
 # Input ports without a buffer
 buffer_bare_ports eco_port
-
-# Register clock pins with slow edges
-# Sign-off holds the clock pins to 60 ps at the typical corner, which is about
-# 70 ps at the slow one.
-lappend moved_loads {*}[split_slow_clock_leaves $::env(ECO_CLOCK_SLEW) eco_clock]
 
 # Slew is repaired with a margin (ECO_SLEW_MARGIN, in percent of the limit),
 # the specification's 5% by default. Each repair runs only for a class that

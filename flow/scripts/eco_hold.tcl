@@ -155,22 +155,7 @@ dict for {name net} $changed {
 }
 utl::info FLW 701 "[llength $added] delay cells added, [dict size $changed] nets to route"
 
-# A held wire can block a new cell's pin. The router then ends with a marker
-# between it and a changed net, and that held net is routed again with the
-# changed ones, three times at most.
-set nets [dict keys $changed]
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {route_changed_nets $nets $work/route_$attempt $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)} result]} {
-        break
-    }
-    if {$attempt >= 3 || ![regexp {held nets in them: (.+)$} $result -> held]} {
-        error $result
-    }
-    set held [split [string map {", " ,} [string trim $held]] ,]
-    utl::warn FLW 703 "Route $attempt: markers with held nets [join $held {, }], which are routed again"
-    lappend nets {*}$held
-}
-utl::info FLW 704 "[llength $nets] nets routed again, [expr {[llength $nets] - [dict size $changed]}] of them held nets that blocked the change"
+route_changed_nets_unblocked [dict keys $changed] $work/route $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 filler_placement $::env(FILL_CELLS)
 global_connect

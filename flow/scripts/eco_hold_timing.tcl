@@ -1,30 +1,15 @@
 # Endpoint slack of the hold ECO at one corner and mode, on sign-off's parasitics
 
-source flow/scripts/views_libraries.tcl
 set corner $::env(HOLD_CORNER)
 set mode $::env(HOLD_MODE)
 set out $::env(HOLD_OUT)
-set spef $::env(HOLD_SPEF)
 
-foreach path [list $::env(HOLD_DB) $spef] {
-    if {![file readable $path]} {
-        puts "FAIL: $path cannot be read"
-        exit 1
-    }
-}
-
-read_db $::env(HOLD_DB)
-suppress_message STA 1212
-foreach library [views_corner_libraries $::env(PLATFORM_DIR) $corner [file dirname $out]/libraries_$corner] {
-    read_liberty $library
-}
-
-# Constraints of the mode, as sign-off reads them
-set ::clock_tree_built 1
-source flow/constraints/$mode.sdc
-source flow/constraints/interfaces.sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
+set eco_db $::env(HOLD_DB)
+set eco_spef $::env(HOLD_SPEF)
+set eco_corner $corner
+set eco_mode $mode
+set eco_library_dir [file dirname $out]/libraries_$corner
+source flow/scripts/eco_timing_load.tcl
 
 # Endpoints
 # At the fast corner: every endpoint whose hold slack is under the limit.

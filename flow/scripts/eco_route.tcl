@@ -656,3 +656,24 @@ proc route_changed_nets {names scratch layers} {
     utl::info FLW 743 [format "Routed %d nets in %.1f s (markers by pass %s), every other net's wires unchanged" \
         [dict size $changed] [expr {([clock milliseconds] - $start) / 1000.0}] [join $passes {, }]]
 }
+
+# Route of the changed nets, with the held nets that block them
+# A held wire can block a new cell's pin. The router then ends with a marker
+# between it and a changed net, and that held net is routed again with the
+# changed ones, three times at most. Returns the nets routed.
+proc route_changed_nets_unblocked {names scratch layers} {
+    set nets $names
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {route_changed_nets $nets ${scratch}_$attempt $layers} result]} {
+            break
+        }
+        if {$attempt >= 3 || ![regexp {held nets in them: (.+)$} $result -> held]} {
+            error $result
+        }
+        set held [split [string map {", " ,} [string trim $held]] ,]
+        utl::warn FLW 703 "Route $attempt: markers with held nets [join $held {, }], which are routed again"
+        lappend nets {*}$held
+    }
+    utl::info FLW 704 "[llength $nets] nets routed again, [expr {[llength $nets] - [llength $names]}] of them held nets that blocked the change"
+    return $nets
+}

@@ -57,63 +57,6 @@ proc buffer_slow_clock_pins {limit prefix} {
     return $clock_buffers
 }
 
-# Leaves split for register clock pins with slow edges (ECO stage)
-#
-# A stage after a leaf, as the clock tree stage adds, makes its registers
-# later: on the second routed design such stages put two chain-head
-# registers of misr_unit[3] 93.9 ps late at sign-off, and in a trial of this
-# stage a stage on a mask-gate leaf of segment[2] put its registers 78 ps
-# late in the stage's own measure. Here the driver of a slow leaf is first
-# sized up to BUFx12, and each group of pins that is still slow then gets a
-# copy of that driver beside it, fed from the driver's own input net, so the
-# group stays at the leaf's depth. Returns the nets whose loads changed.
-proc split_slow_clock_leaves {limit prefix} {
-    set block [ord::get_db_block]
-    set resized 0
-    dict for {net pins} [slow_clock_pins $limit] {
-        lassign [net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] kind driver
-        if {$kind ne "inst"} continue
-        if {[regexp {^BUFx(2|3|4|4f|5|6f|8)_ASAP7_75t_R$} [[$driver getMaster] getName]]} {
-            replace_cell [get_cells [$driver getName]] BUFx12_ASAP7_75t_R
-            utl::info FLW 994 "Clock net $net: [$driver getName] sized up to BUFx12"
-            incr resized
-        }
-    }
-    set nets {}
-    set copies 0
-    dict for {net_name pins} [slow_clock_pins $limit] {
-        set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-        lassign [net_driver $net] kind driver
-        if {$kind ne "inst" || ![string match BUF* [[$driver getMaster] getName]]} {
-            utl::warn FLW 995 "Clock net $net_name: slow pins, but no buffer drives it"
-            continue
-        }
-        set parent [[$driver findITerm A] getNet]
-        foreach group [group_pins $pins] {
-            lassign $group x y members
-            set name ${prefix}_$copies
-            set copy [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
-            set copy_net [odb::dbNet_create $block ${name}_net]
-            $copy_net setSigType CLOCK
-            [$copy findITerm A] connect $parent
-            [$copy findITerm Y] connect $copy_net
-            foreach pin $members {
-                set iterm [sta::sta_to_db_pin $pin]
-                $iterm disconnect
-                $iterm connect $copy_net
-            }
-            $copy setLocation $x $y
-            $copy setPlacementStatus PLACED
-            utl::info FLW 996 "Clock net $net_name: [llength $members] pins on ${name}_buffer, a copy of [$driver getName]"
-            incr copies
-        }
-        dict set nets [$net getName] 1
-        dict set nets [$parent getName] 1
-    }
-    utl::info FLW 997 "$resized clock buffers sized up, $copies copies for slow clock pins"
-    return [dict keys $nets]
-}
-
 # Input ports that drive anything but buffers (bare_ports), and a buffer at
 # each of them (buffer_bare_ports)
 #
