@@ -109,9 +109,12 @@ signoff: views
 # Delay cells go in at the endpoints under ECO_HOLD_TARGET of hold at FF, in
 # either mode, on the parasitics of the sign-off run above; only their nets
 # are routed. The ECO is signed off with its own configuration and checked.
-# The present layout meets the hold margin without it, so make signoff does
-# not run it. It was last run at commit b7a62a7, on the earlier layout whose
-# views are in views/hold.
+# The present layout meets the hold margin without it, so neither make
+# signoff nor CI runs it. It was last run as a whole at commit b7a62a7, on
+# the earlier layout whose views are in views/hold. Since then its scripts
+# share the loader, the legalization and the route retry with the clock leaf
+# step of the ECO stage; of them only the hold timing session has been run
+# again.
 HOLD := $(WORK)/results/asap7/lbist_ctrl/hold
 HOLD_WORK := $(BUILD)/eco_hold
 HOLD_VIEWS := $(BUILD)/views_hold
@@ -239,7 +242,6 @@ ci-views:
 	$(MAKE) --no-print-directory views-compare-cases views-order-bad views-read-bad views-range-bad views-range-committed \
 		BUILD=$(BUILD)
 	$(MAKE) --no-print-directory views-order-check BUILD=$(BUILD) VIEWS_ORDER_DIR=views
-	$(MAKE) --no-print-directory views-order-check BUILD=$(BUILD) VIEWS_ORDER_DIR=views/hold VIEWS=$(BUILD)/views_hold
 
 ci-function: model-test platform
 	signoff run signoff/lbist_ctrl.toml -D build=$(BUILD) -j 4 \

@@ -742,7 +742,10 @@ first swaps cells to LVT cells of the same size for +25 ps of setup (hold
 kept at +5 ps), for 95% of the slew limit and for the port registers'
 spread, and then repairs by buffers and a route only a class still under
 the margins above, to +25 ps of setup, +8 ps of hold and 95% of the slew
-limit.
+limit. A clock leaf whose register clock pins are slower than 57 ps at TT
+(95% of the 60 ps that sign-off allows there) has its buffer moved beside
+its loads. Only that buffer's two nets are routed again, with every other
+wire held, so the leaf keeps its depth and no other net changes.
 
 Vt policy
 ---------

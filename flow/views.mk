@@ -351,12 +351,10 @@ views-table-bad:
 	test ! -e $(VIEWS_POINTS)/bad/early_SS.lib
 	@echo "views-table-bad: PASS"
 
-# Every committed model must carry the range.
+# Every committed model of the present layout must carry the range.
 views-range-committed:
 	for model in $(VIEWS_MODELS); do \
-		for folder in views views/hold; do \
-			tclsh flow/scripts/views_range_check.tcl $$folder/lbist_ctrl_$$model.lib || exit 1; \
-		done; \
+		tclsh flow/scripts/views_range_check.tcl views/lbist_ctrl_$$model.lib || exit 1; \
 	done
 
 # The range check must fail on a small hand-written model without

@@ -213,32 +213,12 @@ set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
         lappend changed_insts $inst
     }
 }
-set padded {}
-foreach inst $changed_insts {
-    set cell [get_cells -quiet [$inst getName]]
-    if {[llength $cell] == 1} {
-        lappend padded $cell
-    } else {
-        utl::warn FLW 988 "No padding for [$inst getName]: the timer does not find it"
-    }
-}
-if {[llength $padded]} {
-    set_placement_padding -instances $padded -left 1 -right 1
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+source flow/scripts/eco_route.tcl
+eco_legalize $changed_insts
 
 # Supply pins of the new cells
 # Without this the new cells' supply pins belong to no net, and their rails

@@ -29,11 +29,7 @@ foreach path $::env(ECO_CLOCK_PINS) {
 }
 
 # Cells before the move
-set placed_before {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    dict set placed_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
+set placed_before [eco_cell_places $block]
 remove_fillers
 
 # Leaf buffers beside their loads
@@ -74,38 +70,14 @@ dict for {name net} $leaf_nets {
     lappend moved_buffers $driver
 }
 
-# Legalization of the moved buffers only
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved_buffers $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-set padded {}
-foreach inst $moved_buffers {
-    lappend padded [get_cells [$inst getName]]
-}
-set_placement_padding -instances $padded -left 1 -right 1
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+eco_legalize $moved_buffers
 global_connect
-
-dict for {name place} $placed_before {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: $name was removed"
-    }
-    if {[lsearch -exact $moved_buffers $inst] >= 0} {
-        utl::info FLW 761 "[$inst getName] placed at [$inst getLocation], [$inst getOrient]"
-        continue
-    }
-    if {[list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] ne $place} {
-        error "eco: $name moved or changed"
-    }
+set moved_names {}
+foreach inst $moved_buffers {
+    utl::info FLW 761 "[$inst getName] placed at [$inst getLocation], [$inst getOrient]"
+    lappend moved_names [$inst getName]
 }
+eco_check_places $block $placed_before $moved_names eco
 
 # Nets of the moved buffers
 set leaf_route {}

@@ -81,11 +81,7 @@ if {![llength $edits]} {
 }
 
 # Cells before the change
-set before {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
+set before [eco_cell_places $block]
 
 remove_fillers
 
@@ -111,31 +107,9 @@ foreach edit $edits {
     incr index
 }
 
-# Legalization moves only the new cells, each with a free site on either
-# side for its pin access.
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-set_placement_padding -instances [get_cells hold_eco_*] -left 1 -right 1
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+eco_legalize $added
 global_connect
-
-dict for {name place} $before {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco_hold: $name was removed"
-    }
-    if {[list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] ne $place} {
-        error "eco_hold: $name moved or changed"
-    }
-}
+eco_check_places $block $before {} eco_hold
 
 # Changed nets
 set changed {}

@@ -677,3 +677,55 @@ proc route_changed_nets_unblocked {names scratch layers} {
     utl::info FLW 704 "[llength $nets] nets routed again, [expr {[llength $nets] - [llength $names]}] of them held nets that blocked the change"
     return $nets
 }
+
+# Location, master and orientation of every cell but fill
+proc eco_cell_places {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    return $places
+}
+
+# Legalization that moves only the given cells, each with a free site on
+# either side for its pin access
+proc eco_legalize {insts} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $insts $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set padded {}
+    foreach inst $insts {
+        set cell [get_cells -quiet [$inst getName]]
+        if {[llength $cell] == 1} {
+            lappend padded $cell
+        } else {
+            utl::warn FLW 988 "No padding for [$inst getName]: the timer does not find it"
+        }
+    }
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 1 -right 1
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Every cell of an earlier eco_cell_places where it was, but those named
+proc eco_check_places {block before changed context} {
+    dict for {name place} $before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "$context: $name was removed"
+        }
+        if {$name ni $changed && [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] ne $place} {
+            error "$context: $name moved or changed"
+        }
+    }
+}
