@@ -15,7 +15,7 @@ lbist_ctrl,power_mw,104.672
 lbist_ctrl,setup_slack_ns,0.034717
 lbist_ctrl,synth_cells,30850
 lbist_ctrl,timed_endpoints,38972
-lbist_ctrl,wire_length_um,706814
+lbist_ctrl,wire_length_um,706779
 lbist_ctrl_hold,bench_cycles,8660
 lbist_ctrl_hold,bench_run_end_ns,10668.1
 lbist_ctrl_hold,bench_run_start_ns,1047.2
