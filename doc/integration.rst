@@ -8,18 +8,27 @@ the reasons behind the floorplan and the budgets are in *Specification of
 lbist_ctrl*.
 
 The block is handed over as the layout of the RTL of commit 940854f, the ECO
-variant of the flow (11 cells swapped to LVT of the same size on the routed
-database), with its views committed in ``views/``. It is not signed off yet:
-sign-off passes every check but the clock pin slew at TT on one clock leaf
-net (64.6 ps against 60 on 9 flops, run record "RTL repair of the capture
-handshake and the fabric reset"). That layout meets the specification's hold
-margin at FF without the hold ECO, so the hold ECO's database and its views
-in ``views/hold/`` belong to the earlier layout of releases 1.0 to 1.2 and
-are not handed over. Figures marked as from the earlier layout were measured
-on release 1.0's database and its hold ECO (run records "Clean rebuild of the
+variant of the flow (11 cells swapped to LVT of the same size and one clock
+leaf buffer moved to its flops on the routed database), with its views
+committed in ``views/``. It is signed off by a clean ``make signoff`` (run
+record "RTL repair of the capture handshake and the fabric reset", section
+"Clean run"). That layout meets the specification's hold margin at FF
+without the hold ECO, so the hold ECO's database and its views in
+``views/hold/`` belong to the earlier layout of releases 1.0 to 1.2 and are
+not handed over. Figures marked as from the earlier layout were measured on
+release 1.0's database and its hold ECO (run records "Clean rebuild of the
 closure flow" and "Hold ECO on the release 1.0 database") and were not
-measured again. The timing models are written by release 1.3's steps, whose
-check over the models' range has not been run on this layout.
+measured again. The timing models are written by release 1.3's steps.
+
+The ``chain_drive`` outputs of the committed timing models are wrong and
+must not be used to time the tile. In the clean run, ``make views-compare``
+found their clock to output up to 42.2 ps better than the block and their
+output transition up to 231.0 ps better at SS (20.9 and 103.6 ps at FF),
+because the sessions that time the block at the table points did not follow
+the load on some outputs. Until the models are made again, time the
+``chain_drive`` paths flat with the block's netlist and SPEF. Every other
+port group of the models is within 3.57 ps better and 7.00 ps worse than
+the block over the models' range, and the margins below apply to it.
 
 Hand-off views
 --------------
@@ -389,6 +398,16 @@ late clock-to-output) and ``scan_out`` at ``core_clk`` (1.52 and 0.77 ps of
 transition). Until that is closed, the tile adds those figures to the late
 clock-to-output and the output transitions of those groups, or times them
 flat (netlist, SPEF and SDC above); the other groups need nothing added.
+
+On the present layout the check ran in the clean run of commit 8e7d729 and
+found 211,732 figures at SS and 219,274 at FF out of bounds. Apart from
+``chain_drive``, every group stays within 2.64 ps better at SS and 3.57 ps
+at FF (the transitions of ``fabric_tx_valid`` and ``fabric_tx_data``) and
+7.00 ps worse, misses of the same kind as in
+the table above. ``chain_drive`` reads up to 42.2 ps better in setup and
+231.0 ps in output transition at SS, and 20.9 and 103.6 ps at FF, because
+its tables carry block figures taken at the wrong load (see the top of
+this note). Its paths are timed flat until the models are made again.
 
 All figures are in picoseconds.
 

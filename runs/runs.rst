@@ -106,6 +106,13 @@ RTL repair,         ECO stage, after    +34.7     n/a  +7.0 ps     n/a       0  
 940854f             11 swaps, no route
 RTL repair,         sign-off (FAIL:     +34.7     0    +7.0 ps     0         0         6,782 um2
 940854f             clock pin slew)
+Clock leaf move,    ECO stage, route    n/a       n/a  n/a         n/a       0         n/a
+2a3c6b9             of 2 nets, others
+                    held
+Clock leaf move,    sign-off (FAIL:     +34.7     0    +7.0 ps     0         0         6,782 um2
+2a3c6b9             stale pending row)
+Clean run,          sign-off            +34.7     0    +7.0 ps     0         0         6,782 um2
+8e7d729
 ==================  ==================  ========  ===  ==========  ========  ========  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF
@@ -176,3 +183,11 @@ The rows of commit 940854f come from one build of its flow inputs in an
 empty build folder, then ``make views`` and ``signoff run --record`` in the
 same folder, not from a clean ``make signoff`` (run record "RTL repair of
 the capture handshake and the fabric reset").
+
+The rows of commit 2a3c6b9 come from the same build folder as those of
+commit 940854f: its ECO stage ran again with the clock leaf step, then
+``make views`` and ``signoff run --record``. The row of commit
+8e7d729 comes from ``make signoff`` in a fresh clone that began with an
+empty build folder, whose flow was restarted once from its global route
+database, with no ``--record`` (run record "RTL repair of the capture
+handshake and the fabric reset", section "Clean run").

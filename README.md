@@ -6,18 +6,18 @@
 
 The same layout with its signal wires is `runs/layout.png`.
 
-**The present layout is not signed off.** Sign-off fails on one check, the clock pin slew at TT on one clock leaf net (below, and `signoff/pending`).
+**The present layout is signed off.** A clean `make signoff` of commit `8e7d729` printed SIGNOFF PASS and `checks: PASS` (below). Its last step, `make views-compare`, failed: the timing models of `chain_drive` are wrong (see Open), so the tile must not time `chain_drive` from them yet.
 
 ## Targets and results
 
-The RTL was repaired in commit `940854f` (`runs/rtl_repair.rst`) and the block laid out again by the unchanged flow. The figures come from that layout: `make eco` in an empty build folder on the flow inputs of commit `940854f` (2026-12-24 00:11 to 04:01 UTC, 14 threads), then `make views` and `signoff run signoff/lbist_ctrl.toml -D variant=eco --record` in the same build folder (04:01 to 05:12 UTC), which printed **SIGNOFF FAIL** with 28 checks passed and `clocks` failed (not applicable: frozen, antenna, levels, faults, record), and `make checks` there (`runs/signoff.csv`, rows `lbist_ctrl`). Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
+The RTL was repaired in commit `940854f` (`runs/rtl_repair.rst`) and the block laid out again by the flow, whose ECO stage now moves the buffer of a clock leaf that is too slow at TT (commit `2a3c6b9`). The sign-off figures were recorded by `signoff run signoff/lbist_ctrl.toml -D variant=eco --record` (2026-12-24 07:05 to 07:49 UTC) on that layout, in the build folder where it was first made (`runs/signoff.csv`, rows `lbist_ctrl`). The clean `make signoff` of commit `8e7d729` (see Status) printed SIGNOFF PASS with every recorded figure equal (record, 19 of 19 items), so they are that run's figures too, and the rows of `checks/vt_mix.tcl` and `make views-compare` come from that run. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup | 1.111 ns, 33 ps uncertainty, 5% OCV, +20 ps margin | +34.7 ps at SS | sign-off |
 | Hold, every corner | 8 ps uncertainty, +5 ps margin at FF | +7.0 ps at FF, +12.5 at TT, +8.9 at SS | sign-off |
 | Port skew at port registers | 5% of the period (55.6 ps) | 44.0 ps at SS, 32.1 at TT, 28.5 at FF | sign-off |
-| Clock pin slew | 60 ps at TT | **64.6 ps on 9 of 7,940 pins, not met** | sign-off |
+| Clock pin slew | 60 ps at TT | 47.1 ps | sign-off |
 | Slew | 320 ps, 95% margin (304 ps) | 275.4 ps at SS, 208.0 at TT, 190.8 at FF | sign-off |
 | Capacitance | Liberty's limits | 10.1 fF at most, against 23.04 | sign-off |
 | Static IR drop | 3% per rail | 1.15% VDD, 1.09% VSS | sign-off |
@@ -26,16 +26,16 @@ The RTL was repaired in commit `940854f` (`runs/rtl_repair.rst`) and the block l
 | LVS | metal traced to the cells' pins | passes | sign-off |
 | Die area | at most 49,500 um2 | 49,425 um2 | sign-off goal |
 | Shift rate | 921.6 Gb/s each way | 921.7 Gb/s | sign-off bench |
-| SLVT instances | 0, buffers included | 0 of 754,142 standard cells | checks/vt_mix.tcl on the final netlist and database |
+| SLVT instances | 0, buffers included | 0 of 754,061 standard cells | checks/vt_mix.tcl on the final netlist and database |
 | RVT share | at least 30% of cells | 96.0% of 43,591 logic cells | checks/vt_mix.tcl on the final netlist |
 | Starting utilization | 50% | 53.1% on the routed layout | sign-off |
 | Size | about 48,000 instances | 43,591 logic cells in the final netlist (28,852 in sign-off's count, buffers and ties aside) | checks/vt_mix.tcl, sign-off |
 | Power | | 104.7 mW with 3 mW for each SRAM | sign-off |
 | Chain bit to MISR | at most 5 cycles | 2 cycles | doc/specification.rst |
 | Hand-off views | committed views equal each new build | 7 of 7 equal (LEF abstract and six models) | sign-off (rebuilt) |
-| Timing models against the block | at every port and edge, at SS and FF, read as the integration notes say: at most 1 ps better and 10 ps worse than the block's derated figures | not run on this layout; on the earlier layout the output tables missed by up to 6.90 ps at FF (see Open) | make views-compare |
-| ECO stage | swaps of the same size only | 11 LVT swaps, no route | flow log `6_eco.log` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, clock pin slew only | sign-off |
+| Timing models against the block | at every port and edge, at SS and FF, read as the integration notes say: at most 1 ps better and 10 ps worse than the block's derated figures | **fails**: 211,732 figures at SS and 219,274 at FF out of bounds; `chain_drive` up to 42.2 ps better in setup and 231.0 ps in transition at SS, every other group within 3.57 ps better and 7.00 ps worse (see Open) | make views-compare |
+| ECO stage | swaps of the same size, and clock leaf buffers moved to their loads | 11 LVT swaps; one BUFx8 moved 20.5 um, its 2 nets routed again with every other wire held (0 markers) | flow log `6_eco.log` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the clean run (29 checks passed, record among them; not applicable: lock, frozen, antenna, levels, faults) | sign-off |
 
 The margins of setup, hold and slew are the specification's own (section "Sign-off margins"), not sign-off limits. All three are met on this layout, the hold margin at FF without the hold ECO.
 
@@ -50,17 +50,17 @@ Closed:
 - Two RTL defects, each with a test that fails on the earlier RTL and passes now (`runs/rtl_repair.rst`): an abort after a one-cycle phase dropped `capture_req` without an acknowledge (`handshake`, `abort_sweep`), and `fabric_rst_n`'s asynchronous edge reached the FIFO pointers, storage enables, transmit slot and discard flag (`fabric_reset_edge`, and the own reset-domain check `checks/reset_domain.tcl` in `make checks` and CI).
 - The testbench: the twelve sign-off runs pass, 29 of 30 and 19 of 20 mutants are caught, and the coverage check passes in the sign-off run and runs in CI. `tb/run.sh` runs 14 tests, all passing.
 - Constraints by mode, floorplan, grid, scan (27 chains), clock tree, routing with no marker, fill and GDS.
-- Every sign-off check but the clock pin slew on the present layout, crossings among them with the reset entry limited to the synchronizers' own flops, and `make checks` (Vt mix, four-state reset, reset domains, scan shift, routed layout).
-- The route stage of a second build of the same commit in a fresh clone with an empty build folder gave the same global route guides byte for byte and the same slack before and after its repair.
+- The clock pin slew at TT. The first layout of the repaired RTL had 64.6 ps on the 9 flops of one clock leaf, whose buffer stood 20 um from them. The ECO stage now lists clock pins over 57 ps at TT and moves such a leaf's buffer to its loads, routing only its two nets (`runs/rtl_repair.rst`, section "Clock leaf at TT").
+- Every sign-off check on the present layout, crossings among them with the reset entry limited to the synchronizers' own flops, and `make checks` (Vt mix, four-state reset, reset domains, scan shift, routed layout).
+- A clean `make signoff` of commit `8e7d729` in a fresh clone, 2026-12-24 08:04 to 10:11 UTC, with nothing edited in the clone: SIGNOFF PASS (29 checks passed, every recorded figure equal; lock is not applicable outside the project folder) and `checks: PASS`, then `make views-compare` failed (see Open). The clone began with an empty build folder at commit `5a7fab7`, whose flow inputs are those of `940854f`; its flow stopped in detailed route with the end of a session and was restarted from its global route database with `make final` (05:53 to 08:03 UTC), and the clone was then brought to `8e7d729`. Its routed and ECO databases (DEF and netlist), its views and its figures equal those of the first build (`runs/rtl_repair.rst`, section "Clean run").
 - Releases 1.0 to 1.2 on the earlier layout, each signed off from a clean run (sections below).
 
 Open:
 
-- Clock pin slew at TT: 64.6 ps against 60 on the 9 flops of one leaf net (`clknet_1_1__leaf` of `segment[6].u_segment.group[3].u_mask_gate`, a BUFx8 with 11 loads). The ECO stage finds it but leaves it to sign-off, because its clock leaf split needs a route of the changed nets (`ECO_ROUTE=1`), which on this design walks the whole die. An LVT swap of the buffer alone, tried in a session of its own on sign-off's TT parasitics, takes it only to 62.4 ps, so the wire must change. The next step is a scripted ECO on the routed database that splits that leaf and routes only the changed nets with every other wire held, as the hold ECO does (`flow/scripts/eco_route.tcl`).
-- No clean `make signoff` of the present state has been run to the end, so no clean run has printed SIGNOFF PASS since the RTL repair. The hold ECO is no longer part of `make signoff`; its scripts stay in the tree, last run at commit `b7a62a7`, and `views/hold/` holds its views of the earlier layout.
-- `make views-compare` over the models' range (release 1.3's models) was not run on this layout. On the earlier layout it failed on output tables between load points: output transitions up to 2.66 ps better than the block at SS and 6.90 ps at FF (`chain_drive`, `fabric_tx_data`, `scan_out`) and late clock-to-output up to 1.46 ps at SS and 4.52 ps at FF (`runs/views.rst`, section "Models that hold over a range"; `signoff/pending`, row `views_compare`).
+- The timing models of `chain_drive` are wrong. `make views-compare` in the clean run found the `chain_drive` models better than the block by up to 42.2 ps of setup and 231.0 ps of output transition at SS (20.9 and 103.6 ps at FF). In the `make views` sessions that time the block at each table point, some outputs keep the figures of an earlier load after the load changes (at SS, 48 of 1,119 outputs), and their tables carry those figures. The other port groups are within 3.57 ps better and 7.00 ps worse (output transitions and clock to output between load points, as before). Sign-off's rebuilt check passes, since it compares the committed models only with new ones made the same way. The model steps have not been mended yet (`signoff/pending`, row `views_compare`; `doc/integration.rst`, section "Hand-off views").
 - A one-word request offered at one of the first two `fabric_clk` edges after `fabric_rst_n` falls is still taken and carried out, although `fabric_rx_ready` is already low at the pin; the interface states it (section "Resets"). `fabric_reset_edge` forces names inside the design, so sign-off's bench, coverage and mutants do not see that hazard.
 - The sign-off crossing check does not follow a reset through an asynchronous clear (reset-domain crossings are outside what it judges), so the own reset-domain check stands in for it.
+- The hold ECO is no longer part of `make signoff` or CI. Its scripts stay in the tree. It was last run as a whole at commit `b7a62a7`, on the earlier layout, and `views/hold/` holds its views of that layout. Its scripts now share the loader, the legalization and the route retry with the ECO stage's clock leaf step, and of them only the hold timing session has been run since.
 - The SRAMs have a typical timing view only, so paths through them are estimates.
 
 The block has one level, so its flat timing is its own timing and needs no separate flat run.
@@ -105,20 +105,20 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl.toml --only lock,design,bench,mutants,coverage`, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs, and the route of the LEF abstract with its bad inputs, and the reset-domain check on the RTL with its bad input; then the views' checks that need no database (`make ci-views`: the model-against-block table on hand-written figures, the order of the committed models, the read check's bad input, and the range check on a hand-written model, with and without `max_capacitance`, and on every committed model) |
+| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl.toml --only lock,design,bench,mutants,coverage`, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs, and the route of the LEF abstract with its bad inputs, and the reset-domain check on the RTL with its bad input; then the views' checks that need no database (`make ci-views`: the model-against-block table on hand-written figures, the order of the committed models in `views/`, the read check's bad input, and the range check on a hand-written model, with and without `max_capacitance`, and on every model in `views/`) |
 | `tb/run.sh` | Builds the bench with Verilator and runs its twelve runs, the abort sweep alone, and `fabric_reset_edge`, a bench of its own that forces flops inside the design and so stays out of the sign-off bench |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair |
 | `make cts` | Clock tree with the SRAMs hung on the register tree, and repair at both corners |
 | `make final` | Routing, fill and GDS |
 | `make picture-overview` | The picture above (macros, placed cells and pins, no signal wires), from the final database of the ECO variant |
 | `make picture` | The same with the signal wires (`runs/layout.png`) |
-| `make eco` | The ECO stage on the routed database, on its extracted parasitics: same-size LVT swaps for setup, slew and port skew first, then, with `ECO_ROUTE=1` only, a buffer repair and a route of the changed nets for what is still under the specification's margins (nothing when the routed design needs nothing), written as the flow variant `eco`, then the Vt stage on its final report |
+| `make eco` | The ECO stage on the routed database, on its extracted parasitics: same-size LVT swaps for setup, slew and port skew first; then the buffer of each clock leaf with register clock pins over 57 ps at TT (a timing session of each mode, before and after the stage, in `build/orfs/eco_clock/`) moved to its loads and its two nets routed with every other wire held; then, with `ECO_ROUTE=1` only, a buffer repair and a route of the changed nets for what is still under the specification's margins (nothing when the routed design needs nothing), written as the flow variant `eco`, then the Vt stage on its final report |
 | `make views` | GDS, LEF abstract, a late and an early timing model at SS, TT and FF whose tables hold the block's derated timing at every point of a range of input transitions and output loads, netlist, SPEF and SDC for `func` and `shift`, in `build/views/` (`runs/views.rst`) |
 | `make views-commit` | Copies the LEF abstract and the six timing models into `views/` |
 | `make views-compare` | The timing models, read as the integration notes tell the tile, against the routed block's own derated figures at SS and FF at every port and edge, at 739 points a corner over the models' range (every table point, the points halfway between them, and three conditions away from the table); fails where a model is more than 1 ps better or 10 ps worse (`make views-compare-bad`, `views-table-bad`, `views-read-bad`, `views-range-bad` and `views-compare-cases` show the checks failing on bad inputs) |
 | `make check-abstract-route` | Places the committed LEF abstract in a small top and routes nets to pins of every group on M2 to M7; fails on any marker of the router or any net whose wire does not join its pins (`make check-abstract-route-bad` shows it failing) |
 | `make signoff` | Rebuilds to GDS through the ECO stage, makes the views, runs the whole sign-off on the ECO variant and then, if it does not fail, the project's own checks (`make checks`) and `make views-compare` with its bad inputs; `SIGNOFF_ARGS=--record` records its figures |
-| `make signoff-hold` | The hold ECO on the signed-off database (`make eco-hold`, flow variant `hold`), its views (`make views-hold`, `build/views_hold/`), its sign-off with `signoff/lbist_ctrl_hold.toml`, and `make checks` and `make views-compare` on it. The present layout meets the hold margin without it, so `make signoff` does not run it; it was last run at commit `b7a62a7`, on the earlier layout whose views are in `views/hold/` |
+| `make signoff-hold` | The hold ECO on the signed-off database (`make eco-hold`, flow variant `hold`), its views (`make views-hold`, `build/views_hold/`), its sign-off with `signoff/lbist_ctrl_hold.toml`, and `make checks` and `make views-compare` on it. The present layout meets the hold margin without it, so neither `make signoff` nor CI runs it; it was last run as a whole at commit `b7a62a7`, on the earlier layout whose views are in `views/hold/` |
 | `make eco-route-test` | The route of changed nets with every other wire held, on the flow's small example design, with two bad inputs that must fail |
 
 `build/` holds everything that is built. A clean checkout rebuilds from the repository and the installed tools. Every flow stage runs at 14 threads (`FLOW_THREADS` in the Makefile), because placement, the clock tree and routing give results that depend on the thread count; `NUM_CORES` (8 by default) sets only the jobs of the sign-off command and the checks. CI runs the flow through global placement at 8 threads.
@@ -131,7 +131,7 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 | `tb/` | Testbench, SRAM models and the vectors from the model |
 | `model/` | Reference model in Python with its tests |
 | `flow/` | ORFS settings, Tcl hooks, constraints, the view scripts and the north pin order |
-| `views/` | The present layout's LEF abstract and late and early timing models (release 1.3's steps, made from the ECO variant of commit `940854f`'s layout), which sign-off compares with a new build (`[[rebuilt]]`); `views/hold/` holds the hold ECO's views of the earlier layout |
+| `views/` | The present layout's LEF abstract and late and early timing models (release 1.3's steps, made from the ECO variant of commit `940854f`'s layout after the clock leaf move), which sign-off compares with a new build (`[[rebuilt]]`); `views/hold/` holds the hold ECO's views of the earlier layout |
 | `checks/` | The project's own checks: Vt mix, four-state reset, reset domains, scan shift, routed layout |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `doc/` | Specification, interface, design review and integration notes |
