@@ -266,10 +266,10 @@ build folder (2026-12-24 02:33 UTC). Commit 5a7fab7 has the flow inputs of
 940854f. Its synthesized netlist, placed and clock tree databases equal the
 first build's byte for byte, and its global route gave the same guides byte
 for byte and the same slack before and after the repair. The flow was
-stopped in detailed route by the end of that session. It was restarted from
-its global route database with ``make final`` (05:53 to 08:03 UTC, 14
-threads, on a machine shared with the runs above). Its routed DEF and
-netlist equal the first build's byte for byte.
+stopped in detailed route and was restarted from its global route database
+with ``make final`` (05:53 to 08:03 UTC, 14 threads, on a machine shared
+with the runs above). Its routed DEF and netlist equal the first build's
+byte for byte.
 
 The clone was then brought to commit 8e7d729 with ``git pull`` and ``make
 signoff`` ran in it (08:04 to 10:11 UTC), with nothing edited in the clone.

@@ -52,7 +52,7 @@ Closed:
 - Constraints by mode, floorplan, grid, scan (27 chains), clock tree, routing with no marker, fill and GDS.
 - The clock pin slew at TT. The first layout of the repaired RTL had 64.6 ps on the 9 flops of one clock leaf, whose buffer stood 20 um from them. The ECO stage now lists clock pins over 57 ps at TT and moves such a leaf's buffer to its loads, routing only its two nets (`runs/rtl_repair.rst`, section "Clock leaf at TT").
 - Every sign-off check on the present layout, crossings among them with the reset entry limited to the synchronizers' own flops, and `make checks` (Vt mix, four-state reset, reset domains, scan shift, routed layout).
-- A clean `make signoff` of commit `8e7d729` in a fresh clone, 2026-12-24 08:04 to 10:11 UTC, with nothing edited in the clone: SIGNOFF PASS (29 checks passed, every recorded figure equal; lock is not applicable outside the project folder) and `checks: PASS`, then `make views-compare` failed (see Open). The clone began with an empty build folder at commit `5a7fab7`, whose flow inputs are those of `940854f`; its flow stopped in detailed route with the end of a session and was restarted from its global route database with `make final` (05:53 to 08:03 UTC), and the clone was then brought to `8e7d729`. Its routed and ECO databases (DEF and netlist), its views and its figures equal those of the first build (`runs/rtl_repair.rst`, section "Clean run").
+- A clean `make signoff` of commit `8e7d729` in a fresh clone, 2026-12-24 08:04 to 10:11 UTC, with nothing edited in the clone: SIGNOFF PASS (29 checks passed, every recorded figure equal; lock is not applicable outside the project folder) and `checks: PASS`, then `make views-compare` failed (see Open). The clone began with an empty build folder at commit `5a7fab7`, whose flow inputs are those of `940854f`; its flow was stopped in detailed route and restarted from its global route database with `make final` (05:53 to 08:03 UTC), and the clone was then brought to `8e7d729`. Its routed and ECO databases (DEF and netlist), its views and its figures equal those of the first build (`runs/rtl_repair.rst`, section "Clean run").
 - Releases 1.0 to 1.2 on the earlier layout, each signed off from a clean run (sections below).
 
 Open:
