@@ -13,8 +13,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(BUILD)/platform/asap7
 WORK := $(BUILD)/orfs
 RESULTS := $(WORK)/results/asap7/lbist_ctrl/base
-# The design that is handed over: the ECO variant of the routed database
+# The ECO stage's variant of the routed database of the frozen RTL, and the
+# design that is handed over: the ECO of the fabric pins on it
 FINAL := $(WORK)/results/asap7/lbist_ctrl/eco
+HANDOFF := $(WORK)/results/asap7/lbist_ctrl/port_close
 LOGS := $(WORK)/logs/asap7/lbist_ctrl/base
 
 # The platform's config.mk sets DONT_USE_CELLS with '=', so the list is passed
@@ -75,13 +77,13 @@ gds: platform
 	$(ORFS) gds
 
 # Layout picture of the whole block, about 1,000 pixels wide
-picture: eco
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FINAL) PICTURE=runs/layout.png \
+picture: eco-port-close
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(HANDOFF) PICTURE=runs/layout.png \
 		openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
 # The whole block without its signal wires: macros, placed cells and pins
-picture-overview: eco
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FINAL) PICTURE=runs/overview.png PICTURE_ROUTING=0 \
+picture-overview: eco-port-close
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(HANDOFF) PICTURE=runs/overview.png PICTURE_ROUTING=0 \
 		openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
 # The same picture after the clock tree
@@ -92,18 +94,74 @@ picture-cts: cts
 # Hand-off views (make views)
 -include flow/views.mk
 
-# Sign-off of the block after its ECO stage in both modes, then the project's
-# own checks on the same database and netlist. The views are made first,
-# because sign-off compares the committed ones with them.
-SIGNOFF_OUT ?= $(BUILD)/signoff/lbist_ctrl
+# Sign-off of the hand-off database in both modes with the ECO's
+# configuration, then the project's own checks on the same database, netlist
+# and patched RTL. The views are made first, because sign-off compares the
+# committed ones with them.
+SIGNOFF_OUT ?= $(BUILD)/signoff/lbist_ctrl_port_close
 SIGNOFF_ARGS ?=
 
-signoff: views
-	signoff run signoff/lbist_ctrl.toml -D build=$(BUILD) -D variant=eco -j $(NUM_CORES) \
+signoff: views port-close-src port-close-synth
+	signoff run signoff/lbist_ctrl_port_close.toml -D build=$(BUILD) -D variant=port_close -j $(NUM_CORES) \
 		--out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) \
-		CHECKS_DB=$(FINAL)/6_final.odb CHECKS_NETLIST=$(FINAL)/6_final.v
+		CHECKS_DB=$(HANDOFF)/6_final.odb CHECKS_NETLIST=$(HANDOFF)/6_final.v CHECKS_RTL=$(PORT_CLOSE_SRC)/rtl
 	$(MAKE) --no-print-directory views-compare views-compare-bad views-table-bad BUILD=$(BUILD)
+
+# Sign-off of the frozen RTL's layout after the ECO stage, which the ECO of
+# the fabric pins starts from
+SIGNOFF_FROZEN_OUT ?= $(BUILD)/signoff/lbist_ctrl
+SIGNOFF_FROZEN_ARGS ?=
+
+.PHONY: signoff-frozen
+
+signoff-frozen: eco
+	signoff run signoff/lbist_ctrl.toml -D build=$(BUILD) -D variant=eco -j $(NUM_CORES) \
+		--out $(SIGNOFF_FROZEN_OUT) $(SIGNOFF_FROZEN_ARGS)
+
+# ECO of the fabric pins
+# eco/port_close.patch closes fabric_rx_ready and fabric_tx_valid on the
+# synchronous fabric reset, with the port logic behind them, and adds its
+# bench cases. Make applies it to a copy of the RTL and the bench, which the
+# ECO's sign-off reads, and synthesizes that copy for the logic comparison.
+# The netlist edit on the ECO variant's database is eco_port_close.tcl.
+PORT_CLOSE := $(WORK)/results/asap7/lbist_ctrl/port_close
+PORT_CLOSE_WORK := $(BUILD)/port_close
+PORT_CLOSE_SRC := $(PORT_CLOSE_WORK)/src
+PORT_CLOSE_SYNTH := $(WORK)/results/asap7/lbist_ctrl/port_close_synth
+
+.PHONY: eco-port-close port-close-src port-close-synth bench
+
+eco-port-close: eco
+	$(MAKE) --no-print-directory $(PORT_CLOSE)/6_final.gds
+
+$(PORT_CLOSE)/6_final.gds: $(FINAL)/6_final.odb flow/scripts/eco_port_close.tcl flow/scripts/eco_route.tcl
+	rm -rf $(PORT_CLOSE) $(PORT_CLOSE_WORK)/route_*
+	mkdir -p $(PORT_CLOSE_WORK)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_port_close.tcl RUN_LOG_NAME_STEM=6_eco_port_close \
+		PORT_CLOSE_WORK=$(abspath $(PORT_CLOSE_WORK))
+	$(ORFS) FLOW_VARIANT=port_close do-6_report do-gds
+
+port-close-src: $(PORT_CLOSE_SRC)/design.json
+
+$(PORT_CLOSE_SRC)/design.json: eco/port_close.patch design.json $(wildcard rtl/* tb/* tb/*/*)
+	rm -rf $(PORT_CLOSE_SRC)
+	mkdir -p $(PORT_CLOSE_SRC)
+	cp -r rtl tb $(PORT_CLOSE_SRC)/
+	cp design.json $(PORT_CLOSE_SRC)/design.frozen.json
+	patch -s -d $(PORT_CLOSE_SRC) -p1 < eco/port_close.patch
+	python3 flow/scripts/eco_design.py $(PORT_CLOSE_SRC)/design.frozen.json $(PORT_CLOSE_SRC) > $@
+
+# The patched bench's own runs, the sign-off runs with the abort sweep and the
+# internal bench beside them
+bench: port-close-src
+	$(PORT_CLOSE_SRC)/tb/run.sh
+
+port-close-synth: $(PORT_CLOSE_SYNTH)/1_2_yosys.v
+
+$(PORT_CLOSE_SYNTH)/1_2_yosys.v: $(PORT_CLOSE_SRC)/design.json
+	$(ORFS) FLOW_VARIANT=port_close_synth VERILOG_FILES="$(sort $(patsubst rtl/%,$(PORT_CLOSE_SRC)/rtl/%,$(wildcard rtl/*.sv)))" \
+		VERILOG_INCLUDE_DIRS=$(PORT_CLOSE_SRC)/rtl synth
 
 # Hold ECO on a signed-off database
 # Delay cells go in at the endpoints under ECO_HOLD_TARGET of hold at FF, in
@@ -139,7 +197,7 @@ views-hold: eco-hold
 
 eco-hold: $(HOLD)/6_final.gds
 
-$(HOLD)/6_final.gds: $(FINAL)/6_final.odb $(SIGNOFF_OUT)/parasitics/FF.spef $(SIGNOFF_OUT)/parasitics/SS.spef \
+$(HOLD)/6_final.gds: $(FINAL)/6_final.odb $(SIGNOFF_FROZEN_OUT)/parasitics/FF.spef $(SIGNOFF_FROZEN_OUT)/parasitics/SS.spef \
 		flow/scripts/eco_hold.tcl flow/scripts/eco_hold_timing.tcl flow/scripts/eco_timing_load.tcl flow/scripts/eco_route.tcl
 	rm -rf $(HOLD_WORK) $(HOLD)
 	mkdir -p $(HOLD_WORK)
@@ -152,12 +210,12 @@ $(HOLD)/6_final.gds: $(FINAL)/6_final.odb $(SIGNOFF_OUT)/parasitics/FF.spef $(SI
 
 $(HOLD_WORK)/hold_FF_%.txt:
 	HOLD_CHECK=hold HOLD_CORNER=FF HOLD_MODE=$* HOLD_BELOW=$(ECO_HOLD_TARGET) \
-		HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef HOLD_OUT=$@ $(HOLD_TIMING) > $(HOLD_WORK)/hold_FF_$*.log 2>&1 \
+		HOLD_SPEF=$(SIGNOFF_FROZEN_OUT)/parasitics/FF.spef HOLD_OUT=$@ $(HOLD_TIMING) > $(HOLD_WORK)/hold_FF_$*.log 2>&1 \
 		|| { tail -20 $(HOLD_WORK)/hold_FF_$*.log; exit 1; }
 
 $(HOLD_WORK)/setup_SS_%.txt:
 	HOLD_CHECK=setup HOLD_CORNER=SS HOLD_MODE=$* HOLD_ENDPOINTS=$(HOLD_WORK)/endpoints.txt \
-		HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef HOLD_OUT=$@ $(HOLD_TIMING) > $(HOLD_WORK)/setup_SS_$*.log 2>&1 \
+		HOLD_SPEF=$(SIGNOFF_FROZEN_OUT)/parasitics/SS.spef HOLD_OUT=$@ $(HOLD_TIMING) > $(HOLD_WORK)/setup_SS_$*.log 2>&1 \
 		|| { tail -20 $(HOLD_WORK)/setup_SS_$*.log; exit 1; }
 
 # ECO on the routed database, against its extracted parasitics: first cells
@@ -243,10 +301,10 @@ ci-views:
 		BUILD=$(BUILD)
 	$(MAKE) --no-print-directory views-order-check BUILD=$(BUILD) VIEWS_ORDER_DIR=views
 
-ci-function: model-test platform
-	signoff run signoff/lbist_ctrl.toml -D build=$(BUILD) -j 4 \
-		--out $(BUILD)/signoff/lbist_ctrl.function --only lock,design,bench,mutants,coverage
-	$(MAKE) --no-print-directory check-reset-domain check-reset-domain-bad BUILD=$(BUILD)
+ci-function: model-test platform port-close-src
+	signoff run signoff/lbist_ctrl_port_close.toml -D build=$(BUILD) -j 4 \
+		--out $(BUILD)/signoff/lbist_ctrl_port_close.function --only lock,design,bench,mutants,coverage
+	$(MAKE) --no-print-directory check-reset-domain check-reset-domain-bad BUILD=$(BUILD) CHECKS_RTL=$(PORT_CLOSE_SRC)/rtl
 
 ci-flow: place-global
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-bad BUILD=$(BUILD)

@@ -1,8 +1,9 @@
 # Project checks on the final design, and each one failing on its bad input
 
-CHECKS_DB ?= $(RESULTS)/6_final.odb
-CHECKS_NETLIST ?= $(RESULTS)/6_final.v
+CHECKS_DB ?= $(HANDOFF)/6_final.odb
+CHECKS_NETLIST ?= $(HANDOFF)/6_final.v
 CHECKS_PIN_ORDER ?= flow/pin_order.txt
+CHECKS_RTL ?= $(PORT_CLOSE_SRC)/rtl
 CHECKS_WORK := $(BUILD)/checks
 CHECKS_BAD := $(CHECKS_WORK)/bad
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
@@ -23,14 +24,14 @@ $(CHECKS_WORK)/%.v: $(RESULTS)/%.odb
 	$(call write_netlist,$<,$@)
 
 # Every check runs, and the target fails if any of them failed.
-checks: $(filter $(CHECKS_WORK)/%,$(CHECKS_NETLIST))
+checks: port-close-src $(filter $(CHECKS_WORK)/%,$(CHECKS_NETLIST))
 	@failed=""; \
 	echo "== Vt mix of $(CHECKS_NETLIST)"; \
 	$(call check_vt_mix,$(CHECKS_NETLIST),$(CHECKS_DB)) || failed="$$failed vt_mix"; \
-	echo "== Reset of the RTL in four states"; \
-	$(call check_reset_x,$(CHECKS_WORK)/reset_x,rtl) || failed="$$failed reset_x"; \
-	echo "== Reset domains of the RTL"; \
-	$(call check_reset_domain,$(CHECKS_WORK)/reset_domain,rtl) || failed="$$failed reset_domain"; \
+	echo "== Reset of $(CHECKS_RTL) in four states"; \
+	$(call check_reset_x,$(CHECKS_WORK)/reset_x,$(CHECKS_RTL)) || failed="$$failed reset_x"; \
+	echo "== Reset domains of $(CHECKS_RTL)"; \
+	$(call check_reset_domain,$(CHECKS_WORK)/reset_domain,$(CHECKS_RTL)) || failed="$$failed reset_domain"; \
 	echo "== Scan shift through every chain of $(CHECKS_NETLIST)"; \
 	$(call check_scan_shift,$(CHECKS_WORK)/scan_shift,$(CHECKS_NETLIST),$(CHECKS_DB)) || failed="$$failed scan_shift"; \
 	echo "== Utilization, pins and signal layers of $(CHECKS_DB)"; \
@@ -41,14 +42,22 @@ checks: $(filter $(CHECKS_WORK)/%,$(CHECKS_NETLIST))
 check-vt-mix: $(filter $(CHECKS_WORK)/%,$(CHECKS_NETLIST))
 	$(call check_vt_mix,$(CHECKS_NETLIST),$(CHECKS_DB))
 
-check-reset-x:
-	$(call check_reset_x,$(CHECKS_WORK)/reset_x,rtl)
+check-reset-x: port-close-src
+	$(call check_reset_x,$(CHECKS_WORK)/reset_x,$(CHECKS_RTL))
 
-check-reset-domain:
-	$(call check_reset_domain,$(CHECKS_WORK)/reset_domain,rtl)
+check-reset-domain: port-close-src
+	$(call check_reset_domain,$(CHECKS_WORK)/reset_domain,$(CHECKS_RTL))
 
-# The reset-domain check needs only the RTL, so its bad input also runs in CI.
+# The reset-domain check needs only the RTL, so its bad inputs also run in CI:
+# the frozen RTL, whose fabric pin gates take the cleared synchronizer output,
+# and a copy of it whose receive FIFO also opens on that output.
 check-reset-domain-bad:
+	mkdir -p $(CHECKS_BAD)
+	$(call check_reset_domain,$(CHECKS_BAD)/reset_domain_frozen,rtl) > $(CHECKS_BAD)/reset_domain_frozen.log 2>&1; test $$? -ne 0
+	grep "^FAIL: fabric_rst_n reaches output fabric_rx_ready through u_reset_control.u_fabric_port_reset.released" \
+		$(CHECKS_BAD)/reset_domain_frozen.log
+	grep "^FAIL: fabric_rst_n reaches output fabric_tx_valid through u_reset_control.u_fabric_port_reset.released" \
+		$(CHECKS_BAD)/reset_domain_frozen.log
 	rm -rf $(CHECKS_BAD)/reset_domain_rtl
 	mkdir -p $(CHECKS_BAD)/reset_domain_rtl
 	cp rtl/*.sv rtl/*.svh $(CHECKS_BAD)/reset_domain_rtl/
@@ -65,7 +74,7 @@ check-final-layout:
 
 # Each check must fail on its bad input, and for the stated reason. The bad
 # inputs are made from the checked database, or from a copy of the RTL.
-checks-bad:
+checks-bad: port-close-src
 	rm -rf $(CHECKS_BAD)
 	mkdir -p $(CHECKS_BAD)
 
@@ -79,7 +88,7 @@ checks-bad:
 
 	# Reset: the transmit port's last flag without its reset
 	mkdir -p $(CHECKS_BAD)/reset_x_rtl
-	cp rtl/*.sv rtl/*.svh $(CHECKS_BAD)/reset_x_rtl/
+	cp $(CHECKS_RTL)/*.sv $(CHECKS_RTL)/*.svh $(CHECKS_BAD)/reset_x_rtl/
 	patch -s -d $(CHECKS_BAD)/reset_x_rtl -p1 < tests/cases/reset_x_tx_last.patch
 	$(call check_reset_x,$(CHECKS_BAD)/reset_x,$(CHECKS_BAD)/reset_x_rtl) > $(CHECKS_BAD)/reset_x.log 2>&1; test $$? -ne 0
 	grep "^FAIL: fabric_tx_last is X or Z" $(CHECKS_BAD)/reset_x.log

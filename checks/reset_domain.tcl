@@ -19,8 +19,6 @@ set reset_ports {core_rst_n fabric_rst_n}
 # Allowed endpoints
 # The first stage of a synchronizer is there to take an asynchronous edge on its data.
 set synchronizer_stages {{sync_cell.sv first_stage}}
-# Pin gates that close the fabric port at once
-set allowed_outputs {fabric_rx_ready fabric_tx_valid}
 # A flop that the same reset clears asynchronously is also allowed, because it
 # is held in reset whenever that edge reaches its inputs (the reset_sync flops).
 
@@ -69,7 +67,7 @@ if {![dict exists $design modules lbist_ctrl cells] || ![dict size [dict get $de
 }
 set top [dict get $design modules lbist_ctrl]
 set ports [dict get $top ports]
-foreach port [concat $reset_ports $allowed_outputs] {
+foreach port $reset_ports {
   if {![dict exists $ports $port]} {
     fail_run "lbist_ctrl has no port $port"
   }
@@ -175,19 +173,16 @@ foreach reset $reset_ports {
     puts [join [lsort $lines] \n]
   }
   incr failures [llength $lines]
-  set gates {}
+  set reached 0
   dict for {port info} $ports {
     if {[dict get $info direction] ne "output"} {
       continue
     }
     foreach bit [dict get $info bits] {
       if {[info exists via($bit)]} {
-        if {$port in $allowed_outputs} {
-          lappend gates $port
-        } else {
-          puts "FAIL: $reset reaches output $port through $via($bit)"
-          incr failures
-        }
+        puts "FAIL: $reset reaches output $port through $via($bit)"
+        incr failures
+        incr reached
         break
       }
     }
@@ -197,8 +192,7 @@ foreach reset $reset_ports {
     puts "FAIL: $reset reaches no synchronizer"
     incr failures
   }
-  set outputs_reached [expr {[llength $gates] ? "the outputs [join $gates {, }]" : "no output"}]
-  puts "$reset clears $clears flops, reaches $stages synchronizer first stages and $outputs_reached"
+  puts "$reset clears $clears flops, reaches $stages synchronizer first stages and $reached outputs"
 }
 
 puts "reset_domain: $failures failing endpoints"

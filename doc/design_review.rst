@@ -226,9 +226,10 @@ design was changed where the run failed.
 Cases found in the laid-out design
 ----------------------------------
 
-Two more cases were found by working the laid-out RTL through step by step.
-Each was turned into a test that failed on the RTL of the time, and the RTL
-was changed and laid out again.
+Three more cases were found by working the laid-out RTL through step by step.
+Each was turned into a test that failed on the RTL of the time. The RTL was
+changed and laid out again for R20 and R21, and R22 was mended by an ECO of
+the laid-out block with its RTL patch.
 
 .. list-table::
    :header-rows: 1
@@ -261,12 +262,29 @@ was changed and laid out again.
        ABORT. The transmit slot and the discard flag were exposed the same
        way.
      - serious
-     - The cleared output gates only the ``fabric_rx_ready`` and
-       ``fabric_tx_valid`` pins. Pointers, storage write enables, the
-       transmit slot and the discard flag move on the synchronous fabric
-       reset. The reset crossing entry of the sign-off configuration names
-       only the synchronizers' own flops.
+     - The cleared output feeds only the synchronizer after it. Pointers,
+       storage write enables, the transmit slot, the discard flag and, since
+       R22, the two port pins move on the synchronous fabric reset. The reset
+       crossing entry of the sign-off configuration names only the
+       synchronizers' own flops.
      - ``fabric_reset_edge`` in ``tb/run.sh`` (every split that the fall can
        leave, forced inside the design, so outside the sign-off bench), and
        the reset-domain check in ``make checks`` and CI, both failing on the
        earlier RTL
+   * - R22
+     - A run is in progress and the fabric offers a one-word ABORT just after
+       a ``fabric_clk`` edge. ``fabric_rst_n`` falls before the next edge, and
+       the sender, reset synchronously, holds the word one or two more edges
+       and drops it. ``fabric_rx_ready`` fell with ``fabric_rst_n``, so the
+       word never moved, but the receive FIFO still took it at the first
+       edge and the run was aborted. A START offered the same way to an idle
+       controller started a run, and a sender that is not reset had its word
+       carried out twice.
+     - serious
+     - ``fabric_rx_ready`` and ``fabric_tx_valid`` close on the synchronous
+       fabric reset together with the port logic behind them, two or three
+       edges after the fall, so a word moves exactly when the port takes it.
+     - ``fabric_reset`` in the sign-off bench (offers at three offsets of the
+       fall, held one or two edges, to a run and to an idle controller, and a
+       sender that is not reset), failing on the RTL before the ECO, and the
+       reset-domain check, which lets ``fabric_rst_n`` reach no output

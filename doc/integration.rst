@@ -600,10 +600,10 @@ Resets
 Both reset ports are asynchronous and active low, and each is synchronized
 inside the block in its own domain. They may be asserted at any time and in
 any order, each for at least one cycle of its own clock. A reset of the
-fabric domain alone never stops a test run. ``fabric_rst_n`` closes
-``fabric_rx_ready`` and ``fabric_tx_valid`` at once, through a gate from the
-asynchronous clear of its synchronizer, so the tile times that path from the
-port to both pins. After a core reset the block waits until ``capture_ack``
+fabric domain alone never stops a test run. ``fabric_rx_ready`` and
+``fabric_tx_valid`` fall two or three ``fabric_clk`` edges after
+``fabric_rst_n`` falls, from registers of the fabric domain, so no path runs
+from ``fabric_rst_n`` to an output. After a core reset the block waits until ``capture_ack``
 has been low for 64 core cycles before phase 0 of the next run, so the
 tile's clock controller must answer a request within that time. The reset
 ports carry a ``set_max_delay`` of one core period and no hold check.

@@ -548,23 +548,19 @@ alone.
    * - ``fabric_rx_ready``
      - Low within 3 fabric cycles of ``core_rst_n`` being low at a
        ``fabric_clk`` edge
-     - Low as soon as ``fabric_rst_n`` falls
+     - Low after the second ``fabric_clk`` edge after ``fabric_rst_n``
+       falls, or after the third if the first edge comes too close to the
+       fall. A word offered at those edges moves and is a transfer like any
+       other.
    * - ``fabric_tx_valid``
      - Low once the word at the port and the closing word, if any, have
        moved
-     - Low as soon as ``fabric_rst_n`` falls
-
-The port logic behind ``fabric_rx_ready`` and ``fabric_tx_valid`` does not see a
-fabric reset at the first two ``fabric_clk`` edges after ``fabric_rst_n`` falls
-(three, if the first edge comes too close to the fall). At those edges a word
-held valid at the receive port may still be taken into the receive FIFO although
-``fabric_rx_ready`` is already low, and a word at the transmit port may be
-dropped without the fabric seeing it valid, which loses nothing because its
-response is abandoned anyway.
+     - Low at the same edge as ``fabric_rx_ready``. A word taken by the
+       fabric at the edges before has moved.
 
 A request whose last word the core side has already taken when a fabric reset
-reaches it is carried out, even if the port took that word at those edges, and
-its response is dropped with the rest of the transmit FIFO. The fabric should
+reaches it is carried out, and its response is dropped with the rest of the
+transmit FIFO. The fabric should
 therefore read back any register or memory that it wrote shortly before
 resetting itself. A schedule, mask or golden write met by a core reset may or
 may not be carried out, and its entry or word must be written again, as must a

@@ -240,15 +240,15 @@ decoded and the response being sent are both abandoned, and keeps every
 register.
 
 ``fabric_rst_n`` feeds only the asynchronous clear of one reset synchronizer,
-whose output feeds only its next stage and the pin gates of ``fabric_rx_ready``
-and ``fabric_tx_valid``. Those two pins therefore fall at once, while the FIFO
+whose output feeds only its next stage. The synchronous fabric reset from that
+stage closes ``fabric_rx_ready`` and ``fabric_tx_valid`` together with the FIFO
 pointers, the storage write enables, the transmit port register and the receive
-discard flag move on the synchronous fabric reset alone, two or three
-``fabric_clk`` edges after the fall. We keep the asynchronous clear off them
-because an asynchronous edge on a pointer or a storage enable could leave a
-register half updated. The synchronous reset is taken from the synchronizer
-rather than from the pin, so every pulse that closes the pins, however short,
-also resets the logic behind them.
+discard flag, two or three ``fabric_clk`` edges after the fall, so the pins and
+the port logic always agree on whether a word moved. We keep the asynchronous
+clear off all of them, because an asynchronous edge could leave a pointer half
+updated, or let the port take a word that the pin had refused. The synchronous
+reset is taken from the synchronizer rather than from the pin, so every pulse,
+however short, resets the port.
 
 In both cases both sides of both FIFOs stay in reset until both domains have
 left reset and the zeroed pointers have crossed, so no port accepts a word while
@@ -515,7 +515,7 @@ the data words settle before their pointer has passed two synchronizer stages.
 No clock groups are used, because they would remove that bound. The reset
 ports are constrained the same way, since ``core_rst_n`` feeds only
 synchronizers and ``fabric_rst_n`` only the asynchronous clear of one reset
-synchronizer, whose output feeds only its next stage and the two pin gates.
+synchronizer, whose output feeds only its next stage.
 
 Every flop is swapped to ``SDFHx1`` by an odb script after the floorplan, and
 the chains are stitched by location after global placement. A chain never mixes

@@ -96,9 +96,9 @@ foreach port [get_ports scan_out*] {
 
 # Reset ports
 # core_rst_n is sampled by synchronizer first stages in both domains.
-# fabric_rst_n clears a reset synchronizer at once, which also closes the
-# fabric ports, and is released through it. The input delays only give the
-# ports a clock, and their paths are bounded below.
+# fabric_rst_n clears a reset synchronizer at once and is released through
+# it. The input delays only give the ports a clock, and their paths are
+# bounded below.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 
