@@ -12,6 +12,7 @@ VIEWS_DB_DIR ?= $(HANDOFF)
 VIEWS ?= $(BUILD)/views
 VIEWS_LOGS = $(VIEWS)/logs
 VIEWS_THREADS ?= 4
+VIEWS_JOBS ?= 12
 VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_STA = sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_ENV = VIEWS_DB_DIR=$(VIEWS_DB_DIR) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -30,17 +31,17 @@ views_step = $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 || { tail -30 $(VIEWS_LOGS)/$(1)
 		$(VIEWS)/work/points/margin_$(corner).done)
 
 .PHONY: views views-from-db views-commit views-check-lef-bad views-compare views-compare-bad views-order-check \
-	views-order-bad views-compare-cases views-table-bad views-read-bad views-range-bad views-range-committed
+	views-order-bad views-compare-cases views-table-bad views-read-bad views-range-bad views-range-committed views-load-bad
 
 views: eco-port-close
 	$(MAKE) --no-print-directory views-from-db BUILD=$(BUILD)
 
-# Every view is made again, three sessions at a time.
+# Every view is made again, VIEWS_JOBS sessions at a time.
 views-from-db:
 	test -s $(VIEWS_DB_DIR)/6_final.odb
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS_LOGS)
-	$(MAKE) --no-print-directory -j 12 $(VIEWS_LOGS)/views.done
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_LOGS)/views.done
 	ls -l $(VIEWS)
 
 $(VIEWS_LOGS)/views.done: $(VIEWS_LOGS)/lef_check.log $(VIEWS_MODES:%=$(VIEWS_LOGS)/sdc_check_%.log) \
@@ -75,7 +76,8 @@ $(VIEWS)/work/model_%.lib:
 # VIEWS_PARTS sessions a corner, each with a share of the loads. Each
 # clock-to-output, output transition, setup and hold table of the written
 # model is then written anew from those figures, with margins from the
-# SDC's own point (views_table_model.tcl).
+# SDC's own point (views_table_model.tcl). A session fails where an
+# output's late clock-to-output or transition does not grow with its load.
 # The order of the timing groups under a pin that write_timing_model gives
 # changes from run to run, so every model is then put in a fixed order.
 VIEWS_POINTS = $(VIEWS)/work/points
@@ -220,6 +222,7 @@ VIEWS_COMPARE_CORNERS := SS FF
 VIEWS_COMPARE_PARTS := 0 1 2 3 4 5
 VIEWS_COMPARE_BETTER ?= 1
 VIEWS_COMPARE_WORSE ?= 10
+VIEWS_COMPARE_JOBS ?= 14
 VIEWS_COMPARE_DONE = $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(foreach part,$(VIEWS_COMPARE_PARTS),\
 	$(VIEWS_COMPARE)/block_$(corner)_$(part).done $(VIEWS_COMPARE)/tile_$(corner)_$(part).done))
 views_compare_table = tclsh flow/scripts/views_compare_table.tcl $(VIEWS_COMPARE_BETTER) $(VIEWS_COMPARE_WORSE)
@@ -234,7 +237,7 @@ views_compare_side = COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) COMPARE_POINTS=compar
 views-compare:
 	rm -rf $(VIEWS_COMPARE)
 	mkdir -p $(VIEWS_COMPARE)/points
-	$(MAKE) --no-print-directory -j 14 $(VIEWS_COMPARE)/table.txt
+	$(MAKE) --no-print-directory -j $(VIEWS_COMPARE_JOBS) $(VIEWS_COMPARE)/table.txt
 
 # One table a corner, side by side, then both in one
 $(VIEWS_COMPARE)/table.txt: $(VIEWS_COMPARE_CORNERS:%=$(VIEWS_COMPARE)/table_%.txt)
@@ -351,6 +354,29 @@ views-table-bad:
 	test ! -e $(VIEWS_POINTS)/bad/late_SS.lib
 	test ! -e $(VIEWS_POINTS)/bad/early_SS.lib
 	@echo "views-table-bad: PASS"
+
+# The block's session must fail where an output does not follow the load:
+# the first SS table session with COMPARE_FIND_DELAYS=0, which leaves out
+# the full delay calculation after each new load. On the layout of the
+# clock leaf ECO every output then keeps the figures of the first load, and
+# the session must stop at the first point of the second load without
+# writing it.
+VIEWS_LOAD_BAD = $(VIEWS_POINTS)/load_bad
+
+views-load-bad:
+	test -s $(VIEWS)/lbist_ctrl_SS.spef
+	rm -rf $(VIEWS_LOAD_BAD)
+	mkdir -p $(VIEWS_LOAD_BAD)
+	COMPARE_FIND_DELAYS=0 COMPARE_SIDE=block COMPARE_CORNER=SS COMPARE_POINTS=table \
+		COMPARE_PART=0/$(words $(VIEWS_PARTS)) COMPARE_DIR=$(VIEWS_LOAD_BAD) $(VIEWS_ENV) $(VIEWS_STA) \
+		flow/scripts/views_compare.tcl > $(VIEWS_LOAD_BAD)/points.log 2>&1; test $$? -ne 0
+	grep "^FAIL: point d3_c0: .* late rise is .* at 11.52 fF, and .* at 1.44 fF (point d0_c0), so it does not follow" \
+		$(VIEWS_LOAD_BAD)/points.log
+	grep "^FAIL: point d3_c0: .* outputs do not follow the load from 1.44 fF to 11.52 fF" $(VIEWS_LOAD_BAD)/points.log
+	test -s $(VIEWS_LOAD_BAD)/block_SS_d0_c10.txt
+	test ! -e $(VIEWS_LOAD_BAD)/block_SS_d3_c0.txt
+	@echo "views-load-bad: PASS, $$(grep '^FAIL: point d3_c0: .* outputs do not follow' $(VIEWS_LOAD_BAD)/points.log \
+		| sed 's/^FAIL: point d3_c0: //; s/, first .*//')"
 
 # Every committed model of the present layout must carry the range.
 views-range-committed:

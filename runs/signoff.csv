@@ -33,3 +33,20 @@ lbist_ctrl_hold,setup_slack_ns,0.039405
 lbist_ctrl_hold,synth_cells,30795
 lbist_ctrl_hold,timed_endpoints,38972
 lbist_ctrl_hold,wire_length_um,719833
+lbist_ctrl_port_close,bench_cycles,8660
+lbist_ctrl_port_close,bench_run_end_ns,10668.1
+lbist_ctrl_port_close,bench_run_start_ns,1047.2
+lbist_ctrl_port_close,bench_shift_gbps,921.7
+lbist_ctrl_port_close,cell_area_um2,6782
+lbist_ctrl_port_close,core_area_um2,47350.7
+lbist_ctrl_port_close,die_area_um2,49424.8
+lbist_ctrl_port_close,excepted_endpoints,1592
+lbist_ctrl_port_close,exceptions,12
+lbist_ctrl_port_close,hold_slack_ns,0.007035
+lbist_ctrl_port_close,max_delays_ns,1.111
+lbist_ctrl_port_close,period_ns,1.111
+lbist_ctrl_port_close,power_mw,104.672
+lbist_ctrl_port_close,setup_slack_ns,0.034717
+lbist_ctrl_port_close,synth_cells,30896
+lbist_ctrl_port_close,timed_endpoints,38972
+lbist_ctrl_port_close,wire_length_um,706779

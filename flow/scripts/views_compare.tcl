@@ -278,8 +278,8 @@ proc measure {} {
 # Points with transitions first: once a port has a driving cell, OpenSTA
 # keeps it over a later transition. Within each kind the points go by load,
 # and on the block side the SPEF is read again after each new load, since
-# OpenSTA times a load set after the SPEF wrongly until the SPEF is read
-# again.
+# a load set after the SPEF leaves the output's net without its parasitics
+# until the SPEF is read again.
 set ordered {}
 foreach kind {transition cell} {
     foreach point [lsort -real -index 3 $points] {
@@ -294,12 +294,17 @@ if {[llength $ordered] != [llength $points]} {
     exit 1
 }
 
-# After each new load (and SPEF) the first output's transition is read at
-# once: OpenSTA otherwise timed a later point at the earlier load. It must
-# move with the load.
+# Every delay is found again after each new load (and SPEF), before any
+# figure is read. read_spef leaves OpenSTA's delay calculation to start
+# afresh, but the first query only updates the levels up to its own pin and
+# turns the calculation incremental; from there it follows a changed delay
+# only, so an output buffer above that level kept the delays of the earlier
+# load (48 chain_drive outputs at SS on the layout of the clock leaf ECO).
+# COMPARE_FIND_DELAYS=0 leaves this out, for views-load-bad.
+set find_delays [expr {[info exists ::env(COMPARE_FIND_DELAYS)] ? $::env(COMPARE_FIND_DELAYS) : 1}]
 set started [clock seconds]
 set last_load ""
-set reference [lindex $outputs 0]
+set load_checks 0
 foreach point $ordered {
     lassign $point name data clock load
     if {$load ne $last_load} {
@@ -307,14 +312,10 @@ foreach point $ordered {
         if {$side eq "block"} {
             read_spef $views/lbist_ctrl_$corner.spef
         }
-        set slew [get_property [get_ports $reference] slew_max_rise]
-        if {$last_load ne "" && ($load > $last_load) != ($slew > $last_slew)} {
-            puts "FAIL: point $name: $reference has a rise transition of $slew ps at $load fF, and $last_slew ps at\
-                $last_load fF"
-            exit 1
+        if {$find_delays} {
+            sta::find_delays
         }
         set last_load $load
-        set last_slew $slew
     }
     foreach ports [list $data_inputs $clock_ports] value [list $data $clock] {
         if {[string is double -strict $value]} {
@@ -335,19 +336,66 @@ foreach point $ordered {
             }
         }
     }
+    set figures {}
+    foreach {port figure edge value} [measure] {
+        if {$value ne "none"} {
+            set value [format %.2f $value]
+        }
+        lappend figures $port $figure $edge $value
+    }
+
+    # Load check
+    # At each clock pin transition or driving cell, every output's late
+    # clock-to-output and late transition must be higher than at the last
+    # smaller load of this session, as written. Within such a group the data
+    # inputs' transition never falls as the load grows, so it cannot hide a
+    # figure that stayed.
+    set current [dict create]
+    foreach {port figure edge value} $figures {
+        if {$figure in {late tran_late}} {
+            dict set current "$port $figure $edge" $value
+        }
+    }
+    if {[info exists group_load($clock)] && $load > $group_load($clock)} {
+        set failures {}
+        set failed_ports {}
+        dict for {key value} $current {
+            lassign $key port figure edge
+            set earlier [dict get $group_figures($clock) $key]
+            if {![string is double -strict $value] || ![string is double -strict $earlier] || $value <= $earlier} {
+                lappend failures "FAIL: point $name: $port [dict get {late "clock to output, late" tran_late "output\
+                    transition, late"} $figure] $edge is $value ps at $load fF, and $earlier ps at $group_load($clock) fF\
+                    (point $group_point($clock)), so it does not follow the load"
+                lappend failed_ports $port
+            }
+            incr load_checks
+        }
+        if {[llength $failures] > 0} {
+            puts [join [lrange $failures 0 19] \n]
+            set ports [lsort -unique -dictionary $failed_ports]
+            puts "FAIL: point $name: [llength $failures] figures of [llength $ports] of [llength $outputs] outputs do not\
+                follow the load from $group_load($clock) fF to $load fF, first [lrange $ports 0 9]"
+            exit 1
+        }
+    }
+    if {![info exists group_load($clock)] || $load > $group_load($clock)} {
+        set group_load($clock) $load
+        set group_point($clock) $name
+        set group_figures($clock) $current
+    }
+
     set prefix [expr {$side eq "block" ? "block" : "model"}]
     set handle [open $folder/${prefix}_${corner}_$name.txt w]
     puts $handle "# point $name: data and reset inputs $data, clock pins $clock, outputs $load fF"
     foreach port $compared {
         puts $handle "$port clock sdc $port_clock($port)"
     }
-    foreach {port figure edge value} [measure] {
-        if {$value ne "none"} {
-            set value [format %.2f $value]
-        }
+    foreach {port figure edge value} $figures {
         puts $handle "$port $figure $edge $value"
     }
     close $handle
 }
 puts "views_compare: $side at $corner, part $part, [llength $compared] ports at [llength $points] points in\
     [expr {[clock seconds] - $started}] s, in $folder"
+puts "views_compare: $load_checks figures of [llength $outputs] outputs rose with the load (loads\
+    [join [lsort -unique -real [lmap point $points {lindex $point 3}]] {, }] fF)"
