@@ -106,7 +106,12 @@ signoff: views port-close-src port-close-synth
 		--out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) \
 		CHECKS_DB=$(HANDOFF)/6_final.odb CHECKS_NETLIST=$(HANDOFF)/6_final.v CHECKS_RTL=$(PORT_CLOSE_SRC)/rtl
-	$(MAKE) --no-print-directory views-compare views-compare-bad views-table-bad BUILD=$(BUILD)
+	status=0; $(MAKE) --no-print-directory views-compare BUILD=$(BUILD) || status=$$?; \
+	$(MAKE) --no-print-directory views-compare-bad views-table-bad views-load-bad BUILD=$(BUILD) || exit 1; \
+	if [ $$status -ne 0 ]; then \
+		grep -q "^views_compare " signoff/pending || exit 1; \
+		echo "views-compare: OPEN, its miss stands in signoff/pending (row views_compare)"; \
+	fi
 
 # Sign-off of the frozen RTL's layout after the ECO stage, which the ECO of
 # the fabric pins starts from

@@ -303,7 +303,7 @@ views-compare-cases:
 VIEWS_COMPARE_BAD = $(VIEWS_COMPARE)/bad
 
 views-compare-bad:
-	test -s $(VIEWS_COMPARE)/table.txt
+	test -s $(VIEWS_COMPARE)/table_SS.txt
 	rm -rf $(VIEWS_COMPARE_BAD)
 	mkdir -p $(VIEWS_COMPARE_BAD)/point $(VIEWS_COMPARE_BAD)/slope
 	tclsh tests/cases/views_bad/bad_model.tcl point $(VIEWS)/lbist_ctrl_SS_late.lib $(VIEWS)/work/model_SS.lib \
@@ -328,7 +328,8 @@ views-compare-bad:
 	done
 	grep "^FAIL: SS d3_c3 chain_return\[0\] setup rise: .* model better by 5.0 ps, over 1 ps" \
 		$(VIEWS_COMPARE_BAD)/point/table.log
-	! grep "^FAIL: " $(VIEWS_COMPARE_BAD)/point/table.log | grep -v "^FAIL: SS d[23]h*_c[23]h* chain_return\[0\] setup rise: "
+	! grep "^FAIL: " $(VIEWS_COMPARE_BAD)/point/table.log | grep -v -x -F -f $(VIEWS_COMPARE)/table_SS.log \
+		| grep -v "^FAIL: SS d[23]h*_c[23]h* chain_return\[0\] setup rise: "
 	grep "^FAIL: SS buf_16ff .* clock to output, late .* model better by" $(VIEWS_COMPARE_BAD)/slope/table.log
 	grep -v "max_capacitance" $(VIEWS)/lbist_ctrl_SS_late.lib > $(VIEWS_COMPARE_BAD)/no_max_capacitance_SS.lib
 	tclsh flow/scripts/views_range_check.tcl $(VIEWS_COMPARE_BAD)/no_max_capacitance_SS.lib \

@@ -105,19 +105,20 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl.toml --only lock,design,bench,mutants,coverage`, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs, and the route of the LEF abstract with its bad inputs, and the reset-domain check on the RTL with its bad input; then the views' checks that need no database (`make ci-views`: the model-against-block table on hand-written figures, the order of the committed models in `views/`, the read check's bad input, and the range check on a hand-written model, with and without `max_capacitance`, and on every model in `views/`) |
-| `tb/run.sh` | Builds the bench with Verilator and runs its twelve runs, the abort sweep alone, and `fabric_reset_edge`, a bench of its own that forces flops inside the design and so stays out of the sign-off bench |
+| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl_port_close.toml --only lock,design,bench,mutants,coverage` on the patched copy of the RTL and bench, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs, and the route of the LEF abstract with its bad inputs, and the reset-domain check on the patched RTL with its bad inputs; then the views' checks that need no database (`make ci-views`: the model-against-block table on hand-written figures, the order of the committed models in `views/`, the read check's bad input, and the range check on a hand-written model, with and without `max_capacitance`, and on every model in `views/`) |
+| `make bench` | Applies `eco/port_close.patch` to a copy of `rtl/` and `tb/` (`make port-close-src`, in `build/port_close/src/`) and runs that copy's `tb/run.sh`: the twelve sign-off runs, the abort sweep alone, and `fabric_reset_edge`, a bench of its own that forces flops inside the design and so stays out of the sign-off bench. `tb/run.sh` in the tree runs the same on the frozen RTL and bench |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair |
 | `make cts` | Clock tree with the SRAMs hung on the register tree, and repair at both corners |
 | `make final` | Routing, fill and GDS |
-| `make picture-overview` | The picture above (macros, placed cells and pins, no signal wires), from the final database of the ECO variant |
+| `make picture-overview` | The picture above (macros, placed cells and pins, no signal wires), from the hand-off database |
 | `make picture` | The same with the signal wires (`runs/layout.png`) |
 | `make eco` | The ECO stage on the routed database, on its extracted parasitics: same-size LVT swaps for setup, slew and port skew first; then the buffer of each clock leaf with register clock pins over 57 ps at TT (a timing session of each mode, before and after the stage, in `build/orfs/eco_clock/`) moved to its loads and its two nets routed with every other wire held; then, with `ECO_ROUTE=1` only, a buffer repair and a route of the changed nets for what is still under the specification's margins (nothing when the routed design needs nothing), written as the flow variant `eco`, then the Vt stage on its final report |
-| `make views` | GDS, LEF abstract, a late and an early timing model at SS, TT and FF whose tables hold the block's derated timing at every point of a range of input transitions and output loads, netlist, SPEF and SDC for `func` and `shift`, in `build/views/` (`runs/views.rst`) |
+| `make eco-port-close` | The ECO of the fabric pins on the `eco` variant (`flow/scripts/eco_port_close.tcl`): the pin gate of `fabric_rx_ready` removed and that of `fabric_tx_valid` made an AND2, the changed nets routed with every other wire held, written as the flow variant `port_close`, the hand-off database, with its final report and GDS. `make port-close-synth` synthesizes the patched copy for the logic comparison |
+| `make views` | From the hand-off database: GDS, LEF abstract, a late and an early timing model at SS, TT and FF whose tables hold the block's derated timing at every point of a range of input transitions and output loads, netlist, SPEF and SDC for `func` and `shift`, in `build/views/` (`runs/views.rst`). Every session that times the block at the table points fails if an output's late clock to output or transition does not rise with its load (`make views-load-bad` shows it failing) |
 | `make views-commit` | Copies the LEF abstract and the six timing models into `views/` |
 | `make views-compare` | The timing models, read as the integration notes tell the tile, against the routed block's own derated figures at SS and FF at every port and edge, at 739 points a corner over the models' range (every table point, the points halfway between them, and three conditions away from the table); fails where a model is more than 1 ps better or 10 ps worse (`make views-compare-bad`, `views-table-bad`, `views-read-bad`, `views-range-bad` and `views-compare-cases` show the checks failing on bad inputs) |
 | `make check-abstract-route` | Places the committed LEF abstract in a small top and routes nets to pins of every group on M2 to M7; fails on any marker of the router or any net whose wire does not join its pins (`make check-abstract-route-bad` shows it failing) |
-| `make signoff` | Rebuilds to GDS through the ECO stage, makes the views, runs the whole sign-off on the ECO variant and then, if it does not fail, the project's own checks (`make checks`) and `make views-compare` with its bad inputs; `SIGNOFF_ARGS=--record` records its figures |
+| `make signoff` | Rebuilds the frozen RTL's layout to GDS through the ECO stage, runs the ECO of the fabric pins, makes the views, runs the whole sign-off of the hand-off database with `signoff/lbist_ctrl_port_close.toml` and then, if it does not fail, the project's own checks (`make checks`, on the patched RTL) and `make views-compare` with its bad inputs; `SIGNOFF_ARGS=--record` records its figures. `make signoff-frozen` signs off the frozen RTL's layout with `signoff/lbist_ctrl.toml` |
 | `make signoff-hold` | The hold ECO on the signed-off database (`make eco-hold`, flow variant `hold`), its views (`make views-hold`, `build/views_hold/`), its sign-off with `signoff/lbist_ctrl_hold.toml`, and `make checks` and `make views-compare` on it. The present layout meets the hold margin without it, so neither `make signoff` nor CI runs it; it was last run as a whole at commit `b7a62a7`, on the earlier layout whose views are in `views/hold/` |
 | `make eco-route-test` | The route of changed nets with every other wire held, on the flow's small example design, with two bad inputs that must fail |
 
@@ -127,11 +128,12 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, frozen at commit `940854f` |
+| `eco/` | The RTL and bench patch of the ECO of the fabric pins |
 | `tb/` | Testbench, SRAM models and the vectors from the model |
 | `model/` | Reference model in Python with its tests |
 | `flow/` | ORFS settings, Tcl hooks, constraints, the view scripts and the north pin order |
-| `views/` | The present layout's LEF abstract and late and early timing models (release 1.3's steps, made from the ECO variant of commit `940854f`'s layout after the clock leaf move), which sign-off compares with a new build (`[[rebuilt]]`); `views/hold/` holds the hold ECO's views of the earlier layout |
+| `views/` | The hand-off database's LEF abstract and late and early timing models, which sign-off compares with a new build (`[[rebuilt]]`); `views/hold/` holds the hold ECO's views of the earlier layout |
 | `checks/` | The project's own checks: Vt mix, four-state reset, reset domains, scan shift, routed layout |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `doc/` | Specification, interface, design review and integration notes |
