@@ -7,12 +7,13 @@ packets, registers and reset behaviour are in *Interface of lbist_ctrl*, and
 the reasons behind the floorplan and the budgets are in *Specification of
 lbist_ctrl*.
 
-The block is handed over as the layout of the RTL of commit 940854f, the ECO
-variant of the flow (11 cells swapped to LVT of the same size and one clock
-leaf buffer moved to its flops on the routed database), with its views
-committed in ``views/``. It is signed off by a clean ``make signoff`` (run
-record "RTL repair of the capture handshake and the fabric reset", section
-"Clean run"). That layout meets the specification's hold margin at FF
+The block is handed over as the layout of the RTL of commit 940854f after
+the ECO variant of the flow (11 cells swapped to LVT of the same size and one
+clock leaf buffer moved to its flops on the routed database) and the ECO of
+the fabric pins, which closes ``fabric_rx_ready`` and ``fabric_tx_valid`` on
+the synchronous fabric reset (flow variant ``port_close``), with its views
+committed in ``views/``. It is signed off with the ECO's configuration (run
+record "ECO of the fabric pins and the timing models' loads"). That layout meets the specification's hold margin at FF
 without the hold ECO, so the hold ECO's database and its views in
 ``views/hold/`` belong to the earlier layout of releases 1.0 to 1.2 and are
 not handed over. Figures marked as from the earlier layout were measured on
@@ -20,15 +21,11 @@ release 1.0's database and its hold ECO (run records "Clean rebuild of the
 closure flow" and "Hold ECO on the release 1.0 database") and were not
 measured again. The timing models are written by release 1.3's steps.
 
-The ``chain_drive`` outputs of the committed timing models are wrong and
-must not be used to time the tile. In the clean run, ``make views-compare``
-found their clock to output up to 42.2 ps better than the block and their
-output transition up to 231.0 ps better at SS (20.9 and 103.6 ps at FF),
-because the sessions that time the block at the table points did not follow
-the load on some outputs. Until the models are made again, time the
-``chain_drive`` paths flat with the block's netlist and SPEF. Every other
-port group of the models is within 3.57 ps better and 7.00 ps worse than
-the block over the models' range, and the margins below apply to it.
+The committed timing models are within 1 ps of the block in setup, hold
+and the resets' bound over their range. A few output groups are better than
+the block by more than 1 ps in output transition and late clock to output,
+between table loads, and the tile adds those figures (section "Model against
+block").
 
 Hand-off views
 --------------
@@ -399,15 +396,27 @@ transition). Until that is closed, the tile adds those figures to the late
 clock-to-output and the output transitions of those groups, or times them
 flat (netlist, SPEF and SDC above); the other groups need nothing added.
 
-On the present layout the check ran in the clean run of commit 8e7d729 and
-found 211,732 figures at SS and 219,274 at FF out of bounds. Apart from
-``chain_drive``, every group stays within 2.64 ps better at SS and 3.57 ps
-at FF (the transitions of ``fabric_tx_valid`` and ``fabric_tx_data``) and
-7.00 ps worse, misses of the same kind as in
-the table above. ``chain_drive`` reads up to 42.2 ps better in setup and
-231.0 ps in output transition at SS, and 20.9 and 103.6 ps at FF, because
-its tables carry block figures taken at the wrong load (see the top of
-this note). Its paths are timed flat until the models are made again.
+On the hand-off database the check found 3,471 figures at SS and 26,182
+at FF out of bounds, all of the same kind, and nothing worse than the block
+by more than 8.67 ps. The groups that are better than the block by more
+than 1 ps, whose figures the tile adds to their late clock-to-output and
+output transition, or which it times flat:
+
+=====================  ===================  ======  ======  ======  ======
+Group                  Clock                SS      SS      FF      FF
+                                            better  better  better  better
+                                            timing  slew    timing  slew
+=====================  ===================  ======  ======  ======  ======
+``chain_drive``        core_clk               1.44    2.63    4.46    6.49
+``fabric_rx_ready``    fabric_clk             0.59    0.82    1.84    2.36
+``fabric_tx_valid``    fabric_clk             1.41    2.24    1.33    1.49
+``fabric_tx_data``     fabric_clk             1.30    1.77    1.21    3.57
+``scan_out``           core_clk               0.88    1.73    0.64    0.81
+=====================  ===================  ======  ======  ======  ======
+
+Every other group is within 1 ps better. These figures come from ``make
+views-compare`` on the ``port_close`` database (run record "ECO of the
+fabric pins and the timing models' loads").
 
 All figures are in picoseconds.
 

@@ -80,6 +80,9 @@ if {$mode eq "point"} {
     set index 0
     foreach line $lines {
         if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> pin]} {
+        } elseif {[regexp {^        (\w+)\(scalar\) \{$} $line]} {
+            # A clock pin's insertion delay is a scalar, with no load to follow
+            set table ""
         } elseif {[regexp {^        (\w+)\(\w+\) \{$} $line -> table]} {
         } elseif {$table in {cell_rise cell_fall} && [regexp {^\s*index_2\("([^"]*)"\);$} $line -> text]} {
             set loads [numbers $text]
