@@ -291,9 +291,11 @@ views-compare-cases:
 
 # Bad models against the block's figures of the last views-compare, at SS,
 # each timed as the tile reads it at every point of the check:
-#   point     the late model's setup table of chain_return[0], rise, 5 ps
-#             lower at point d3_c3 only: the table must fail on that figure
-#             only, at d3_c3 and at points halfway from it
+#   point     the late model's setup table of chain_return[0], rise, 15 ps
+#             lower at point d3_c3 only: chain_return must read over 1 ps
+#             better, worst at chain_return[0] at d3_c3, and every other
+#             group exactly as in the good table. The table prints only its
+#             first 60 failures, so it is judged by its group rows.
 #   slope     every output's clock-to-output tables with the written
 #             model's slope over the load, through the block's figure at
 #             4 fF (release 1.2's method): the table must fail at the
@@ -326,18 +328,21 @@ views-compare-bad:
 	for case in point slope; do \
 		test "$$(cat $(VIEWS_COMPARE_BAD)/$$case/table.status)" = 1 || exit 1; \
 	done
-	grep "^FAIL: SS d3_c3 chain_return\[0\] setup rise: .* model better by 5.0 ps, over 1 ps" \
-		$(VIEWS_COMPARE_BAD)/point/table.log
-	! grep "^FAIL: " $(VIEWS_COMPARE_BAD)/point/table.log | grep -v -x -F -f $(VIEWS_COMPARE)/table_SS.log \
-		| grep -v "^FAIL: SS d[23]h*_c[23]h* chain_return\[0\] setup rise: "
+	awk '/^=====/ {rule++; next} rule == 1' $(VIEWS_COMPARE)/table_SS.txt | grep -v "^chain_return " \
+		> $(VIEWS_COMPARE_BAD)/point/good_rows.txt
+	awk '/^=====/ {rule++; next} rule == 1' $(VIEWS_COMPARE_BAD)/point/table.txt > $(VIEWS_COMPARE_BAD)/point/rows.txt
+	grep -v "^chain_return " $(VIEWS_COMPARE_BAD)/point/rows.txt | cmp - $(VIEWS_COMPARE_BAD)/point/good_rows.txt
+	grep "^chain_return  *core_clk " $(VIEWS_COMPARE_BAD)/point/rows.txt | awk '{ exit !($$4 > 1) }'
+	grep "chain_return at core_clk, setup: most better at chain_return\[0\] at point d3_c3," \
+		$(VIEWS_COMPARE_BAD)/point/table.txt
 	grep "^FAIL: SS buf_16ff .* clock to output, late .* model better by" $(VIEWS_COMPARE_BAD)/slope/table.log
 	grep -v "max_capacitance" $(VIEWS)/lbist_ctrl_SS_late.lib > $(VIEWS_COMPARE_BAD)/no_max_capacitance_SS.lib
 	tclsh flow/scripts/views_range_check.tcl $(VIEWS_COMPARE_BAD)/no_max_capacitance_SS.lib \
 		> $(VIEWS_COMPARE_BAD)/range.log 2>&1; test $$? -ne 0
 	grep "^FAIL: .*: output chain_drive\[0\] has no max_capacitance" $(VIEWS_COMPARE_BAD)/range.log
-	@echo "views-compare-bad: PASS, $$(grep -c '^FAIL: ' $(VIEWS_COMPARE_BAD)/point/table.log) figures fail with one\
-		point 5 ps optimistic, $$(grep '^views_compare_table: .* figures outside' $(VIEWS_COMPARE_BAD)/slope/table.log)\
-		with the written slope"
+	@echo "views-compare-bad: PASS, chain_return $$(grep '^chain_return ' $(VIEWS_COMPARE_BAD)/point/rows.txt \
+		| awk '{print $$4}') ps better in setup with one point 15 ps optimistic,\
+		$$(grep '^views_compare_table: .* figures outside' $(VIEWS_COMPARE_BAD)/slope/table.log) with the written slope"
 
 # The table step must fail and write nothing where a point's figures lack
 # a port: the SS table points with the chain_drive[0] lines taken out of

@@ -3,9 +3,9 @@
 #
 # MODEL is a late model of make views, WRITTEN the model that
 # write_timing_model wrote at the same corner.
-#   point  the setup table of chain_return[0], rise, 5 ps lower at point d3_c3
+#   point  the setup table of chain_return[0], rise, 15 ps lower at point d3_c3
 #          only (row 3, column 3): one point of one slew-indexed table made
-#          optimistic
+#          optimistic, by more than the model's margin over the block there
 #   slope  every output's cell_rise and cell_fall tables with the written
 #          model's slope over the load, through the model's own figure at
 #          4 fF in each row, as release 1.2 moved the written tables
@@ -52,7 +52,7 @@ if {$mode eq "point"} {
                   && [regexp {^(\s*values\()(.*)(\);)$} $line -> head rows tail]} {
             set rows [regexp -all -inline {"[^"]*"} $rows]
             set row [numbers [string trim [lindex $rows 3] \"]]
-            lset row 3 [expr {[lindex $row 3] - 5.0}]
+            lset row 3 [expr {[lindex $row 3] - 15.0}]
             lset rows 3 "\"[join [lmap value $row {format %.5f $value}] {, }]\""
             lset lines $index "$head[join $rows {, }]$tail"
             incr changed
