@@ -113,6 +113,13 @@ Clock leaf move,    sign-off (FAIL:     +34.7     0    +7.0 ps     0         0  
 2a3c6b9             stale pending row)
 Clean run,          sign-off            +34.7     0    +7.0 ps     0         0         6,782 um2
 8e7d729
+Fabric pins ECO,    final report        +34.7     0    n/a         n/a       0         n/a
+73a94c7             (5 nets routed,
+                    others held)
+Fabric pins ECO,    sign-off            +34.7     0    +7.0 ps     0         0         6,782 um2
+64d311f
+Fabric pins ECO,    sign-off            +34.7     0    +7.0 ps     0         0         6,782 um2
+clean, 3e0c270
 ==================  ==================  ========  ===  ==========  ========  ========  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF
@@ -191,3 +198,9 @@ commit 940854f: its ECO stage ran again with the clock leaf step, then
 empty build folder, whose flow was restarted once from its global route
 database, with no ``--record`` (run record "RTL repair of the capture
 handshake and the fabric reset", section "Clean run").
+
+The rows of the ECO of the fabric pins come from the build folder of the
+frozen layout (the ECO at commit 73a94c7, then ``make views`` and ``signoff
+run --record``, recorded in commit 64d311f), and from ``make signoff`` of
+commit 3e0c270 in the clone of the earlier clean run, with no ``--record``
+(run record "ECO of the fabric pins and the timing models' loads").
