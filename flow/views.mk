@@ -339,7 +339,8 @@ views-compare-bad:
 	grep -v "max_capacitance" $(VIEWS)/lbist_ctrl_SS_late.lib > $(VIEWS_COMPARE_BAD)/no_max_capacitance_SS.lib
 	tclsh flow/scripts/views_range_check.tcl $(VIEWS_COMPARE_BAD)/no_max_capacitance_SS.lib \
 		> $(VIEWS_COMPARE_BAD)/range.log 2>&1; test $$? -ne 0
-	grep "^FAIL: .*: output chain_drive\[0\] has no max_capacitance" $(VIEWS_COMPARE_BAD)/range.log
+	grep "^FAIL: .*: output chain_drive\[[0-9]*\] has no max_capacitance" $(VIEWS_COMPARE_BAD)/range.log
+	grep "^views_range_check: 1119 failures" $(VIEWS_COMPARE_BAD)/range.log
 	@echo "views-compare-bad: PASS, chain_return $$(grep '^chain_return ' $(VIEWS_COMPARE_BAD)/point/rows.txt \
 		| awk '{print $$4}') ps better in setup with one point 15 ps optimistic,\
 		$$(grep '^views_compare_table: .* figures outside' $(VIEWS_COMPARE_BAD)/slope/table.log) with the written slope"
