@@ -188,10 +188,23 @@ made the views (to 19:19), synthesized the patched copy and signed off
 
 ``make checks`` printed ``checks: PASS``, and its seven views equal the
 committed ones byte for byte. During its ``make views-compare`` the clone was
-brought to commit 59f392c, which mends the bad input of
-``views-compare-bad`` and changes nothing that the run had read.
-Its views comparison and the bad inputs of the views were still running
-at this commit.
+brought to commits 59f392c and 80fa3ed, which mend the bad inputs of
+``views-compare-bad`` and change nothing that the run had read. Those bad
+inputs had not run since release 1.3's models, because the comparison had
+failed before them: the point model's 5 ps stayed inside the model's margin
+over the block (0.12 ps better), the slope model stopped on the clock pins'
+scalar insertion delays, and the table and the range check print only their
+first 60 and 20 failures. ``make views-compare`` gave the same tables as the
+first build, byte for byte, and the run ended at 21:04 UTC with exit status
+0::
+
+   views-compare-bad: PASS, chain_return 10.12 ps better in setup with one point 15 ps optimistic, ...
+   views-table-bad: PASS
+   views-load-bad: PASS, 4476 figures of 1119 of 1119 outputs do not follow the load from 1.44 fF to 11.52 fF
+   views-compare: OPEN, its miss stands in signoff/pending (row views_compare)
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed on commit
+3772ff8 in 21 minutes, beside the clean run.
 
 What was not checked
 --------------------

@@ -6,7 +6,7 @@
 
 The same layout with its signal wires is `runs/layout.png`.
 
-**The hand-off database is signed off.** It is the layout of the frozen RTL (commit `940854f`) after the flow's ECO stage and the ECO of the fabric pins (`eco/port_close.patch`, `runs/port_close.rst`). `signoff run signoff/lbist_ctrl_port_close.toml -D variant=port_close --record` printed SIGNOFF PASS with 30 checks passed, and `make checks` passed. A `make signoff` of commit `3e0c270` in the clone of the earlier clean run then printed SIGNOFF PASS with every recorded figure equal and `checks: PASS` while its views comparison and the bad inputs of the views were still running at this commit (Status). The comparison of the timing models with the block (`make views-compare`) is open: figures between table loads are up to 2.63 ps at SS and 6.49 ps at FF better than the block (see Open).
+**The hand-off database is signed off.** It is the layout of the frozen RTL (commit `940854f`) after the flow's ECO stage and the ECO of the fabric pins (`eco/port_close.patch`, `runs/port_close.rst`). `signoff run signoff/lbist_ctrl_port_close.toml -D variant=port_close --record` printed SIGNOFF PASS with 30 checks passed, and `make checks` passed. A `make signoff` of commit `3e0c270` in the clone of the earlier clean run then printed SIGNOFF PASS with every recorded figure equal and `checks: PASS`, ran every bad input of the views, and ended with `views-compare: OPEN` and exit status 0 (Status). CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit `3772ff8`; the commits after it change the views' bad inputs, which CI does not run, and records. The comparison of the timing models with the block (`make views-compare`) is open: figures between table loads are up to 2.63 ps at SS and 6.49 ps at FF better than the block (see Open).
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ Closed:
 - The testbench on the patched copy: the twelve sign-off runs pass, 29 of 30 and 19 of 20 mutants are caught, and the coverage check passes. `make bench` runs 14 tests, all passing.
 - Constraints by mode, floorplan, grid, scan (27 chains), clock tree, routing with no marker, fill and GDS, and the clock pin slew at TT (the ECO stage's clock leaf step, `runs/rtl_repair.rst`, section "Clock leaf at TT").
 - Every sign-off check on the hand-off database, crossings among them with the reset entry limited to the synchronizers' own flops, and `make checks` (Vt mix, four-state reset, reset domains, scan shift, routed layout) with every check failing on its bad input (`make checks-bad`).
-- `make signoff` of commit `3e0c270` in the clone of the earlier clean run, 2026-12-24 18:58 UTC on, with nothing edited in the clone: SIGNOFF PASS (30 checks passed, record 19 of 19 and rebuilt 7 of 7 among them; lock is not applicable outside the project folder) and `checks: PASS`, while its views comparison and the bad inputs of the views were still running at this commit. The clone's build folder held the earlier clean run's flow, which began empty at commit `5a7fab7` (flow inputs of `940854f`), and the clone ran `make eco-port-close` at commit `73a94c7` before the run. It was brought to commit `59f392c` during `make views-compare`, for the bad input of the next step. Its hand-off DEF and netlist and its seven views equal those of the first build byte for byte (`runs/port_close.rst`, section "Clean run").
+- `make signoff` of commit `3e0c270` in the clone of the earlier clean run, 2026-12-24 18:58 UTC on, with nothing edited in the clone: SIGNOFF PASS (30 checks passed, record 19 of 19 and rebuilt 7 of 7 among them; lock is not applicable outside the project folder) and `checks: PASS`, then `make views-compare` with the same 3,471 and 26,182 figures out of bounds as the first build (tables equal byte for byte), `views-compare-bad`, `views-table-bad` and `views-load-bad` passing, and `views-compare: OPEN`, exit status 0, at 21:04 UTC. The clone's build folder held the earlier clean run's flow, which began empty at commit `5a7fab7` (flow inputs of `940854f`), and the clone ran `make eco-port-close` at commit `73a94c7` before the run. It was brought to commits `59f392c` and `80fa3ed` during `make views-compare`, which mend the bad inputs of `views-compare-bad` that the run had not yet read. Its hand-off DEF and netlist and its seven views equal those of the first build byte for byte (`runs/port_close.rst`, section "Clean run").
 - Releases 1.0 to 1.2 on the earlier layout, each signed off from a clean run (sections below).
 
 Open:
