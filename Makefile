@@ -162,6 +162,24 @@ $(PORT_CLOSE_SRC)/design.json: eco/port_close.patch design.json $(wildcard rtl/*
 bench: port-close-src
 	$(PORT_CLOSE_SRC)/tb/run.sh
 
+# The patched bench's fabric_reset run with one-cycle fabric resets, shorter
+# than the interface allows, must fail in the trials of the shortest reset:
+# the read offered as fabric_rst_n rises is lost, and a word of an abandoned
+# response moves after the rise.
+BENCH_BAD := $(abspath $(BUILD))/bench_reset_length_bad
+
+.PHONY: bench-reset-length-bad
+
+bench-reset-length-bad: port-close-src
+	rm -rf $(BENCH_BAD)
+	if BENCH_BUILD=$(BENCH_BAD) TESTS=fabric_reset BENCH_PLUSARGS=+fabric_reset_cycles=1 \
+		$(PORT_CLOSE_SRC)/tb/run.sh; then exit 1; fi
+	grep -m 1 "1-cycle fabric reset .*: the read offered as fabric_rst_n rose was not answered" \
+		$(BENCH_BAD)/run.fabric_reset.log
+	grep -m 1 "1-cycle fabric reset .*: the first response word after fabric_rst_n rose is" \
+		$(BENCH_BAD)/run.fabric_reset.log
+	grep -m 1 "fabric_rst_n low for 2.500 ns, shorter than 3 fabric_clk cycles" $(BENCH_BAD)/run.fabric_reset.log
+
 port-close-synth: $(PORT_CLOSE_SYNTH)/1_2_yosys.v
 
 $(PORT_CLOSE_SYNTH)/1_2_yosys.v: $(PORT_CLOSE_SRC)/design.json
@@ -309,7 +327,8 @@ ci-views:
 ci-function: model-test platform port-close-src
 	signoff run signoff/lbist_ctrl_port_close.toml -D build=$(BUILD) -j 4 \
 		--out $(BUILD)/signoff/lbist_ctrl_port_close.function --only lock,design,bench,mutants,coverage
-	$(MAKE) --no-print-directory check-reset-domain check-reset-domain-bad BUILD=$(BUILD) CHECKS_RTL=$(PORT_CLOSE_SRC)/rtl
+	$(MAKE) --no-print-directory check-reset-domain check-reset-domain-bad bench-reset-length-bad BUILD=$(BUILD) \
+		CHECKS_RTL=$(PORT_CLOSE_SRC)/rtl
 
 ci-flow: place-global
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-bad BUILD=$(BUILD)

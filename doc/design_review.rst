@@ -226,10 +226,11 @@ design was changed where the run failed.
 Cases found in the laid-out design
 ----------------------------------
 
-Three more cases were found by working the laid-out RTL through step by step.
+Four more cases were found by working the laid-out RTL through step by step.
 Each was turned into a test that failed on the RTL of the time. The RTL was
-changed and laid out again for R20 and R21, and R22 was mended by an ECO of
-the laid-out block with its RTL patch.
+changed and laid out again for R20 and R21, R22 was mended by an ECO of the
+laid-out block with its RTL patch, and R23 by the shortest fabric reset that
+the interface allows.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +289,21 @@ the laid-out block with its RTL patch.
        fall, held one or two edges, to a run and to an idle controller, and a
        sender that is not reset), failing on the RTL before the ECO, and the
        reset-domain check, which lets ``fabric_rst_n`` reach no output
+   * - R23
+     - ``fabric_rst_n`` is low for one ``fabric_clk`` cycle, and the fabric
+       offers a one-word register read from the first cycle after it. The
+       port closes only two or three edges after the fall, so the read moves
+       after the reset has ended and is then emptied with the receive FIFO,
+       and it is never answered. With responses waiting, a word of a response
+       that the reset abandoned moves after ``fabric_rst_n`` rises, and the
+       fabric frames the responses after it wrongly.
+     - serious
+     - The interface requires ``fabric_rst_n`` low for at least three
+       ``fabric_clk`` cycles, which covers the port's close at every phase of
+       the fall, so the fabric leaves its reset with both pins low. The bench
+       drives no shorter fabric reset and fails on one.
+     - ``fabric_reset`` in the sign-off bench (three-cycle resets at five
+       phases of the fall, a register read offered as ``fabric_rst_n`` rises,
+       with the controller idle and with two-word responses at the transmit
+       port), and ``make bench-reset-length-bad``, in which the same trials
+       with one-cycle resets fail on the RTL after the ECO

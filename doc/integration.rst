@@ -608,11 +608,14 @@ Resets
 
 Both reset ports are asynchronous and active low, and each is synchronized
 inside the block in its own domain. They may be asserted at any time and in
-any order, each for at least one cycle of its own clock. A reset of the
+any order, ``core_rst_n`` for at least one ``core_clk`` cycle and
+``fabric_rst_n`` for at least three ``fabric_clk`` cycles. A reset of the
 fabric domain alone never stops a test run. ``fabric_rx_ready`` and
-``fabric_tx_valid`` fall two or three ``fabric_clk`` edges after
-``fabric_rst_n`` falls, from registers of the fabric domain, so no path runs
-from ``fabric_rst_n`` to an output. After a core reset the block waits until ``capture_ack``
+``fabric_tx_valid`` are low from the third ``fabric_clk`` edge after
+``fabric_rst_n`` falls, or from the fourth if the first edge comes too close
+to the fall, so a fabric reset of the shortest length ends with both low. They
+are driven from registers of the fabric domain, so no path runs from
+``fabric_rst_n`` to an output. After a core reset the block waits until ``capture_ack``
 has been low for 64 core cycles before phase 0 of the next run, so the
 tile's clock controller must answer a request within that time. The reset
 ports carry a ``set_max_delay`` of one core period and no hold check.

@@ -519,9 +519,11 @@ either.
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` may be asserted at any time, each for any
-length of at least one cycle of its own clock, and each domain may be reset
-alone.
+``core_rst_n`` may be asserted at any time for at least one ``core_clk`` cycle,
+and ``fabric_rst_n`` at any time for at least three ``fabric_clk`` cycles. Each
+domain may be reset alone. Words can still move at the fabric port at up to
+three ``fabric_clk`` edges after ``fabric_rst_n`` falls, so a fabric reset of
+three cycles or more ends with both port pins low.
 
 .. list-table::
    :header-rows: 1
@@ -548,10 +550,10 @@ alone.
    * - ``fabric_rx_ready``
      - Low within 3 fabric cycles of ``core_rst_n`` being low at a
        ``fabric_clk`` edge
-     - Low after the second ``fabric_clk`` edge after ``fabric_rst_n``
-       falls, or after the third if the first edge comes too close to the
-       fall. A word offered at those edges moves and is a transfer like any
-       other.
+     - Low from the third ``fabric_clk`` edge after ``fabric_rst_n``
+       falls, or from the fourth if the first edge comes too close to the
+       fall. A word offered at the edges before moves and is a transfer like
+       any other.
    * - ``fabric_tx_valid``
      - Low once the word at the port and the closing word, if any, have
        moved

@@ -95,7 +95,7 @@ index 9e38c70..a6b91be 100644
      stream_word_t send_queue [$];
      request_t waiting_requests [$];
 diff --git a/tb/fabric_driver.sv b/tb/fabric_driver.sv
-index 2ca9760..c6dba42 100644
+index 0fdda4b..c95c5c5 100644
 --- a/tb/fabric_driver.sv
 +++ b/tb/fabric_driver.sv
 @@ -48,6 +48,18 @@ module fabric_driver
@@ -117,8 +117,8 @@ index 2ca9760..c6dba42 100644
    initial begin
      rx_data = '0;
      rx_last = 1'b0;
-@@ -70,7 +82,22 @@ module fabric_driver
-   endfunction
+@@ -81,7 +93,22 @@ module fabric_driver
+   endtask
  
    // Request stream
 +  // The sender takes its own reset sender_reset_delay edges late, or not at
@@ -140,7 +140,7 @@ index 2ca9760..c6dba42 100644
      if (rx_valid && rx_ready) begin
        stream_word_t word;
  
-@@ -85,7 +112,11 @@ module fabric_driver
+@@ -96,7 +123,11 @@ module fabric_driver
              bench_error("fabric: request word with no packet record");
            end else begin
              current_request = requests.waiting_requests.pop_front();
@@ -153,7 +153,7 @@ index 2ca9760..c6dba42 100644
            end
          end
          current_words.push_back(word);
-@@ -96,7 +127,7 @@ module fabric_driver
+@@ -107,7 +138,7 @@ module fabric_driver
        end
      end
  
@@ -162,7 +162,7 @@ index 2ca9760..c6dba42 100644
        requests.send_queue.delete();
        requests.waiting_requests.delete();
        current_words.delete();
-@@ -117,6 +148,7 @@ module fabric_driver
+@@ -128,6 +159,7 @@ module fabric_driver
    always @(posedge fabric_clk) begin
      bit moved;
      bit fabric_low;
@@ -170,7 +170,7 @@ index 2ca9760..c6dba42 100644
      bit core_low;
      bit reset_activity;
      stream_word_t word;
-@@ -125,18 +157,24 @@ module fabric_driver
+@@ -136,18 +168,24 @@ module fabric_driver
      word = {tx_last, tx_data};
      fabric_low = !fabric_rst_n;
      core_low = !core_rst_n;
@@ -199,7 +199,7 @@ index 2ca9760..c6dba42 100644
        requests.forget_outstanding();
        current_words.delete();
        requests.in_response = 0;
-@@ -181,7 +219,7 @@ module fabric_driver
+@@ -192,7 +230,7 @@ module fabric_driver
  
      // A core reset leaves the handshake rule in force, since the port itself
      // is not reset and must hold what it offers.
@@ -208,7 +208,7 @@ index 2ca9760..c6dba42 100644
      if (fabric_low)
        reset_quiet_edges = 2;
      else if (reset_quiet_edges > 0)
-@@ -197,7 +235,8 @@ module fabric_driver
+@@ -208,7 +246,8 @@ module fabric_driver
      previous_tx_held = tx_valid && !tx_ready;
      previous_tx_word = word;
  
@@ -218,7 +218,7 @@ index 2ca9760..c6dba42 100644
        response_word(word);
  
      tx_ready <= $urandom_range(99) < requests.tx_ready_percent;
-@@ -274,6 +313,11 @@ module fabric_driver
+@@ -285,6 +324,11 @@ module fabric_driver
      requests.store_response(response_request.id, response_status, requests.response_data);
    endfunction
  
@@ -231,10 +231,10 @@ index 2ca9760..c6dba42 100644
      core_reset_event = 1;
      if (requests != null)
 diff --git a/tb/lbist_ctrl_tb.sv b/tb/lbist_ctrl_tb.sv
-index cc70f52..80043ed 100644
+index 630d0bb..ad47964 100644
 --- a/tb/lbist_ctrl_tb.sv
 +++ b/tb/lbist_ctrl_tb.sv
-@@ -732,6 +732,9 @@ module lbist_ctrl_tb;
+@@ -845,6 +845,9 @@ module lbist_ctrl_tb;
      first_access_after_reset(64'h3C3, "both resets");
      requests.expect_register(REG_INTERVAL_LENGTH, 64'h0, "both resets");
      requests.expect_status('0, '1, "both resets");
@@ -244,7 +244,7 @@ index cc70f52..80043ed 100644
    endtask
  
    // The tile acknowledges at the latest edge the contract allows, so the
-@@ -812,6 +815,350 @@ module lbist_ctrl_tb;
+@@ -925,6 +928,350 @@ module lbist_ctrl_tb;
                              u_tile.captures_in_run));
    endtask
  

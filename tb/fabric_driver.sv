@@ -69,6 +69,17 @@ module fabric_driver
       sent_registers[target] = words[1][63:0];
   endfunction
 
+  // The first queued word offered at once between edges, as a fabric that
+  // has just left its reset may. The request stream below holds it until it
+  // moves.
+  task automatic offer_now();
+    if (requests.send_queue.size() > 0 && !rx_valid) begin
+      rx_valid <= 1'b1;
+      rx_data <= requests.send_queue[0][63:0];
+      rx_last <= requests.send_queue[0][64];
+    end
+  endtask
+
   // Request stream
   always @(posedge fabric_clk) begin
     if (rx_valid && rx_ready) begin

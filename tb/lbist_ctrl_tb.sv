@@ -6,6 +6,15 @@ module lbist_ctrl_tb;
 
   localparam realtime FABRIC_PERIOD = 2.5;
 
+  // Shortest fabric_rst_n that the interface allows, in fabric_clk cycles.
+  // +fabric_reset_cycles=N drives the shortest resets with N cycles instead,
+  // to show that the bench fails on a shorter reset.
+  localparam int FABRIC_RESET_CYCLES = 3;
+  int fabric_reset_cycles = FABRIC_RESET_CYCLES;
+
+  initial
+    void'($value$plusargs("fabric_reset_cycles=%d", fabric_reset_cycles));
+
   // Clocks and resets
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
@@ -180,6 +189,17 @@ module lbist_ctrl_tb;
     #(core_period * cycles);
     core_rst_n = 1'b1;
   endtask
+
+  // Every fabric reset at least as long as the interface allows
+  realtime fabric_reset_fall = 0;
+
+  always @(negedge fabric_rst_n)
+    fabric_reset_fall = $realtime;
+
+  always @(posedge fabric_rst_n)
+    if ($realtime - fabric_reset_fall < FABRIC_PERIOD * FABRIC_RESET_CYCLES - 0.001)
+      bench_error($sformatf("fabric_rst_n low for %0.3f ns, shorter than %0d fabric_clk cycles",
+                            $realtime - fabric_reset_fall, FABRIC_RESET_CYCLES));
 
   task automatic pulse_fabric_reset(int cycles);
     @(posedge fabric_clk);
@@ -641,6 +661,96 @@ module lbist_ctrl_tb;
     requests.check_results(plan, "run after a late acknowledge");
   endtask
 
+  // Fabric resets of the shortest length allowed
+  // A fabric that leaves its reset offers a register read at once and holds
+  // it until it moves. The read must be answered, and the first response
+  // word that moves after fabric_rst_n rises must be the header of its
+  // response, even with responses waiting at the transmit port at the fall.
+  bit release_watch = 0;
+  bit release_moved = 0;
+  stream_word_t release_first_word = '0;
+
+  always @(posedge fabric_clk)
+    if (release_watch && fabric_rst_n && !release_moved && fabric_tx_valid && fabric_tx_ready) begin
+      release_moved = 1;
+      release_first_word = {fabric_tx_last, fabric_tx_data};
+    end
+
+  task automatic shortest_reset_trial(realtime fall_delay, bit responses_waiting, bit [63:0] value);
+    bit [63:0] header = make_header(OP_REGISTER_READ, REG_INTERVAL_LENGTH);
+    stream_word_t expected_first = {1'b0, 28'h0, 4'(STATUS_OK), header[31:0]};
+    string what;
+    bit [63:0] data [$];
+    int id;
+    int received;
+    int cycles = 0;
+
+    what = $sformatf("%0d-cycle fabric reset %0.2f ns after an edge", fabric_reset_cycles, fall_delay);
+    if (responses_waiting)
+      what = {what, ", responses waiting"};
+    wait_fabric_idle();
+    requests.rx_gap_percent = 0;
+    requests.tx_ready_percent = 100;
+    requests.write_register(REG_INTERVAL_LENGTH, value);
+
+    // Four two-word STATUS responses held back, then taken at random
+    if (responses_waiting) begin
+      requests.tx_ready_percent = 0;
+      for (int read = 0; read < 4; read++)
+        void'(requests.post(make_header(OP_REGISTER_READ, REG_STATUS), '{}, STATUS_OK));
+      while ((requests.send_queue.size() > 0 || !fabric_tx_valid) && cycles < 200) begin
+        @(posedge fabric_clk);
+        cycles++;
+      end
+      fabric_cycles(20);
+      requests.tx_ready_percent = 50;
+      fabric_cycles(2);
+    end
+
+    // Reset, then the read from the first cycle after it
+    @(posedge fabric_clk);
+    #(fall_delay);
+    if (responses_waiting && !fabric_tx_valid)
+      bench_error($sformatf("%s: no response word at the transmit port at the fall, so nothing was tested", what));
+    fabric_rst_n = 1'b0;
+    #(FABRIC_PERIOD * fabric_reset_cycles);
+    fabric_rst_n = 1'b1;
+    release_moved = 0;
+    release_watch = 1;
+    id = requests.post(header, '{}, STATUS_OK);
+    u_fabric.offer_now();
+    cycles = 0;
+    while (!requests.arrived(id) && cycles < 2000) begin
+      @(posedge fabric_clk);
+      cycles++;
+    end
+    release_watch = 0;
+    requests.tx_ready_percent = 100;
+
+    if (release_moved && release_first_word != expected_first)
+      bench_error($sformatf("%s: the first response word after fabric_rst_n rose is %h, not the header %h",
+                            what, release_first_word, expected_first));
+    if (!requests.arrived(id)) begin
+      bench_error($sformatf("%s: the read offered as fabric_rst_n rose was not answered in 2000 fabric cycles",
+                            what));
+      return;
+    end
+    requests.take_response(id, received, data);
+    if (data.size() != 1 || data[0] != value)
+      bench_error($sformatf("%s: the read offered as fabric_rst_n rose returned %h, expected %h", what,
+                            (data.size() > 0) ? data[0] : '0, value));
+  endtask
+
+  task automatic shortest_fabric_resets();
+    realtime fall_delays [5] = '{0.1, 0.6, 1.25, 1.9, 2.4};
+
+    foreach (fall_delays[fall])
+      for (int waiting = 0; waiting < 2; waiting++)
+        shortest_reset_trial(fall_delays[fall], waiting, 64'(8'h30 + 2 * fall + waiting));
+    $display("shortest fabric resets: %0d-cycle resets at %0d phases, idle and with responses waiting",
+             fabric_reset_cycles, $size(fall_delays));
+  endtask
+
   // Fabric resets in mid-traffic and during a run
   task automatic test_fabric_reset();
     run_plan plan;
@@ -658,13 +768,13 @@ module lbist_ctrl_tb;
     requests.write_seed(kept_seed);
 
     for (int round = 0; round < 2; round++) begin
-      string what = (round == 0) ? "one-cycle fabric reset" : "long fabric reset";
+      string what = (round == 0) ? "shortest fabric reset" : "long fabric reset";
 
       requests.rx_gap_percent = 30;
       requests.tx_ready_percent = 15;
       closed = requests.closing_words;
       start_cut_traffic(11);
-      pulse_fabric_reset((round == 0) ? 1 : 30);
+      pulse_fabric_reset((round == 0) ? fabric_reset_cycles : 30);
       requests.tx_ready_percent = 60;
       first_access_after_reset(64'h200 + round, what);
       if (requests.closing_words != closed)
@@ -691,7 +801,7 @@ module lbist_ctrl_tb;
         cycles++;
       end
     end
-    pulse_fabric_reset(1);
+    pulse_fabric_reset(fabric_reset_cycles);
     begin
       int cycles = 0;
       while (u_tile.phase < 7 && cycles < 20000) begin
@@ -707,13 +817,16 @@ module lbist_ctrl_tb;
     // An abort that the core side has taken, reset before its response
     abort_before_fabric_reset();
 
+    // The shortest fabric resets, at five phases of fabric_clk
+    shortest_fabric_resets();
+
     // A fabric reset while a core reset is still being released
     for (int gap = 1; gap <= 16; gap++) begin
       pulse_core_reset(1);
       core_cycles(gap);
       #0.3;
       fabric_rst_n = 1'b0;
-      fabric_cycles(1);
+      #(FABRIC_PERIOD * fabric_reset_cycles);
       fabric_rst_n = 1'b1;
       wait_core_reset_settled();
       first_access_after_reset(64'h500 + gap, $sformatf("fabric reset %0d cycles after a core reset", gap));
@@ -788,7 +901,7 @@ module lbist_ctrl_tb;
     fabric_cycles(8);
     if (!u_tile.waiting_for_ack())
       bench_error($sformatf("%s: the acknowledge came before the fabric reset, so nothing was tested", what));
-    pulse_fabric_reset(1);
+    pulse_fabric_reset(fabric_reset_cycles);
     status_id = requests.post(make_header(OP_REGISTER_READ, REG_STATUS), '{}, STATUS_OK);
     requests.wait_response(status_id, received, data);
 
@@ -1913,7 +2026,7 @@ module lbist_ctrl_tb;
       end
       #0.9;
       fabric_rst_n = 1'b0;
-      fabric_cycles(2);
+      #(FABRIC_PERIOD * fabric_reset_cycles);
       fabric_rst_n = 1'b1;
       requests.tx_ready_percent = 100;
       id = requests.post(make_header(OP_REGISTER_READ, REG_SHIFT_LENGTH), '{}, STATUS_OK);
@@ -1950,7 +2063,7 @@ module lbist_ctrl_tb;
     #0.9;
     fabric_rst_n = 1'b0;
     requests.hold_at = -1;
-    fabric_cycles(2);
+    #(FABRIC_PERIOD * fabric_reset_cycles);
     fabric_rst_n = 1'b1;
     u_tile.arm(plan.shift_length, plan.pattern_count, plan.interval_length, plan.reseed, plan.unknowns);
     id = requests.post(make_header(OP_START), '{}, STATUS_OK);

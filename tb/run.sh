@@ -59,7 +59,7 @@ for test in $tests; do
     bench="$build/internal/obj/bench"
   fi
   start=$(date +%s%N)
-  timeout 120 "$bench" +verilator+seed+1 "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1
+  timeout 120 "$bench" +verilator+seed+1 "+test=$test" "+period_ns=$period_ns" ${BENCH_PLUSARGS:-} > "$log" 2>&1
   code=$?
   milliseconds=$((($(date +%s%N) - start) / 1000000))
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
