@@ -60,9 +60,9 @@ step, and each finding below was fixed in the plan before the RTL was written.
        valid low, until both domains have left reset and the zeroed pointers
        have crossed. The receive port stops within three fabric cycles of a
        core reset, and the interface states that bound.
-     - ``core_reset`` and ``fabric_reset``, with one-cycle and long resets of
-       each domain alone in mid-packet, then an access in the first cycle
-       after the reset
+     - ``core_reset`` and ``fabric_reset``, with the shortest resets (one
+       core cycle, three fabric cycles) and long resets of each domain alone
+       in mid-packet, then an access in the first cycle after the reset
    * - R5
      - A core reset after five of sixteen signature words empties the transmit
        FIFO, and the next response is appended to the cut packet, which the

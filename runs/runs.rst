@@ -204,3 +204,8 @@ frozen layout (the ECO at commit 73a94c7, then ``make views`` and ``signoff
 run --record``, recorded in commit 64d311f), and from ``make signoff`` of
 commit 3e0c270 in the clone of the earlier clean run, with no ``--record``
 (run record "ECO of the fabric pins and the timing models' loads").
+
+``make signoff SIGNOFF_ARGS=--record`` of commit 3aea204, whose bench tries
+the shortest fabric reset, ran in the same build folder on the same database
+and wrote the same figures again, so the rows of the ECO of the fabric pins
+are unchanged (run record "Shortest fabric reset").

@@ -6,11 +6,11 @@
 
 The same layout with its signal wires is `runs/layout.png`.
 
-**The hand-off database is signed off.** It is the layout of the frozen RTL (commit `940854f`) after the flow's ECO stage and the ECO of the fabric pins (`eco/port_close.patch`, `runs/port_close.rst`). `signoff run signoff/lbist_ctrl_port_close.toml -D variant=port_close --record` printed SIGNOFF PASS with 30 checks passed, and `make checks` passed. A `make signoff` of commit `3e0c270` in the clone of the earlier clean run then printed SIGNOFF PASS with every recorded figure equal and `checks: PASS`, ran every bad input of the views, and ended with `views-compare: OPEN` and exit status 0 (Status). CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit `3772ff8`; the commits after it change the views' bad inputs, which CI does not run, and records. The comparison of the timing models with the block (`make views-compare`) is open: figures between table loads are up to 2.63 ps at SS and 6.49 ps at FF better than the block (see Open).
+**The hand-off database is signed off.** It is the layout of the frozen RTL (commit `940854f`) after the flow's ECO stage and the ECO of the fabric pins (`eco/port_close.patch`, `runs/port_close.rst`). `make signoff SIGNOFF_ARGS=--record` of commit `3aea204`, whose bench tries the shortest fabric reset that the interface allows, printed SIGNOFF PASS with 30 checks passed and every figure as recorded before, then `checks: PASS`, ran every bad input of the views, and ended with `views-compare: OPEN` and exit status 0 (Status). CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit `3aea204`. The comparison of the timing models with the block (`make views-compare`) is open: figures between table loads are up to 2.63 ps at SS and 6.49 ps at FF better than the block (see Open).
 
 ## Targets and results
 
-The figures were recorded by `signoff run signoff/lbist_ctrl_port_close.toml -D variant=port_close --record` on the hand-off database (2026-12-24 17:23 to 18:09 UTC, recorded in commit `64d311f`, `runs/signoff.csv`, rows `lbist_ctrl_port_close`). The `make signoff` of commit `3e0c270` (see Status) printed SIGNOFF PASS with every recorded figure equal (record, 19 of 19 items), so they are that run's figures too. The rows of `checks/vt_mix.tcl` come from `make checks` on the same database. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
+The figures were recorded by `signoff run signoff/lbist_ctrl_port_close.toml -D variant=port_close --record` on the hand-off database (2026-12-24 17:23 to 18:09 UTC, recorded in commit `64d311f`, `runs/signoff.csv`, rows `lbist_ctrl_port_close`). The `make signoff` of commit `3e0c270` (see Status) printed SIGNOFF PASS with every recorded figure equal (record, 19 of 19 items), and `make signoff SIGNOFF_ARGS=--record` of commit `3aea204` in the build folder of the frozen layout (sign-off 22:53 to 23:24 UTC) wrote the same figures again, so they are those runs' figures too. The rows of `checks/vt_mix.tcl` come from `make checks` on the same database. Setup is at SS (0.63 V), hold at every corner, IR drop at TT with the workload's activity. The SRAMs have a typical timing view only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,20 +45,23 @@ The RTL is frozen at commit `940854f`, and `make` rebuilds its layout. Changes t
 
 Closed:
 
-- The specification, the interface (with the phase shifter taps as a document of its own, *Phase shifter taps of lbist_ctrl*) and the design review table (R1 to R22), with a run or check named for every finding.
+- The specification, the interface (with the phase shifter taps as a document of its own, *Phase shifter taps of lbist_ctrl*) and the design review table (R1 to R23), with a run or check named for every finding.
 - The reference model and its tests, and the RTL at full size with 16 MISRs.
 - Two RTL defects repaired in the frozen RTL, each with a test that fails on the earlier RTL and passes now (`runs/rtl_repair.rst`): an abort after a one-cycle phase dropped `capture_req` without an acknowledge (`handshake`, `abort_sweep`), and `fabric_rst_n`'s asynchronous edge reached the FIFO pointers, storage enables, transmit slot and discard flag (`fabric_reset_edge`, and the own reset-domain check `checks/reset_domain.tcl` in `make checks` and CI).
 - A word offered as `fabric_rst_n` falls was taken although `fabric_rx_ready` had already refused it, so an ABORT or START that never moved was carried out, and a sender that was not reset had its word carried out twice. The ECO of the fabric pins closes `fabric_rx_ready` and `fabric_tx_valid` on the synchronous fabric reset with the port logic behind them. The `fabric_reset` run of the sign-off bench offers words at three offsets of the fall and fails on the frozen RTL with 1,164 errors, and the reset-domain check now lets no reset reach an output and fails on the frozen RTL (`runs/port_close.rst`).
+- A fabric reset of one or two cycles could end before the fabric port closed, so a read offered as `fabric_rst_n` rose was lost and a word of an abandoned response moved after the rise. The interface now requires `fabric_rst_n` low for at least three `fabric_clk` cycles, which covers the port's close at every phase of the fall, so the layout is unchanged. The `fabric_reset` run tries the shortest reset at five phases of the fall with a read offered as the reset ends, idle and with responses waiting, and the bench fails on any shorter fabric reset. With one-cycle resets the run fails on the patched RTL (`make bench-reset-length-bad`, in CI; `runs/fabric_reset_length.rst`).
 - The timing models of `chain_drive`. The sessions that time the block at the table points kept the figures of an earlier load on 48 outputs. They now find every delay again after each load, and fail where any output's clock to output or transition does not rise with the load (`make views-load-bad` shows it).
 - The testbench on the patched copy: the twelve sign-off runs pass, 29 of 30 and 19 of 20 mutants are caught, and the coverage check passes. `make bench` runs 14 tests, all passing.
 - Constraints by mode, floorplan, grid, scan (27 chains), clock tree, routing with no marker, fill and GDS, and the clock pin slew at TT (the ECO stage's clock leaf step, `runs/rtl_repair.rst`, section "Clock leaf at TT").
 - Every sign-off check on the hand-off database, crossings among them with the reset entry limited to the synchronizers' own flops, and `make checks` (Vt mix, four-state reset, reset domains, scan shift, routed layout) with every check failing on its bad input (`make checks-bad`).
 - `make signoff` of commit `3e0c270` in the clone of the earlier clean run, 2026-12-24 18:58 UTC on, with nothing edited in the clone: SIGNOFF PASS (30 checks passed, record 19 of 19 and rebuilt 7 of 7 among them; lock is not applicable outside the project folder) and `checks: PASS`, then `make views-compare` with the same 3,471 and 26,182 figures out of bounds as the first build (tables equal byte for byte), `views-compare-bad`, `views-table-bad` and `views-load-bad` passing, and `views-compare: OPEN`, exit status 0, at 21:04 UTC. The clone's build folder held the earlier clean run's flow, which began empty at commit `5a7fab7` (flow inputs of `940854f`), and the clone ran `make eco-port-close` at commit `73a94c7` before the run. It was brought to commits `59f392c` and `80fa3ed` during `make views-compare`, which mend the bad inputs of `views-compare-bad` that the run had not yet read. Its hand-off DEF and netlist and its seven views equal those of the first build byte for byte (`runs/port_close.rst`, section "Clean run").
+- `make signoff SIGNOFF_ARGS=--record` of commit `3aea204` in the build folder of the frozen layout, 2026-12-24 22:21 UTC on, with the bench of the shortest fabric reset: views equal to the committed ones, SIGNOFF PASS (30 checks passed, 29 of 30 and 19 of 20 mutants caught), every recorded figure written again unchanged, `checks: PASS`, `make views-compare` with the same tables as the clean run byte for byte, its bad inputs passing, and `views-compare: OPEN` with exit status 0 at 00:55 UTC (`runs/fabric_reset_length.rst`, section "Sign-off").
 - Releases 1.0 to 1.2 on the earlier layout, each signed off from a clean run (sections below).
 
 Open:
 
 - The timing models against the block. `make views-compare` on the hand-off database finds 3,471 figures at SS and 26,182 at FF out of bounds, every one an output transition or late clock to output better in the model than in the block, at points between two table loads, where OpenSTA's effective capacitance steps. The worst is `chain_drive`, 2.63 ps of transition at SS and 6.49 ps at FF, no more than the earlier models' miss. The integration notes give the figures that the tile adds for each group, and `make signoff` ends with `views-compare: OPEN` for it. The rest of the release 1.3 work on the models' range is deferred (`signoff/pending`, row `views_compare`; `doc/integration.rst`, section "Hand-off views").
+- The third cycle of the shortest fabric reset covers a first `fabric_clk` edge that comes too close to the fall for the reset synchronizer. Simulation never shows that case, so the bench's trials pass with two-cycle resets too (all its errors are then the length check's), and the third cycle rests on the synchronizer's structure alone.
 - The bench cases of the fabric reset never see a word that moved during the reset and was then dropped: on the patched RTL every moved word was carried out, so the check's "dropped" branch has not run.
 - The sign-off crossing check does not follow a reset through an asynchronous clear (reset-domain crossings are outside what it judges), so the own reset-domain check stands in for it.
 - The hold ECO is no longer part of `make signoff` or CI. Its scripts stay in the tree. It was last run as a whole at commit `b7a62a7`, on the earlier layout, and `views/hold/` holds its views of that layout. Of its scripts only the hold timing session has been run since they were shared with the ECO stage's clock leaf step.
@@ -106,8 +109,9 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl_port_close.toml --only lock,design,bench,mutants,coverage` on the patched copy of the RTL and bench, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs, and the route of the LEF abstract with its bad inputs, and the reset-domain check on the patched RTL with its bad inputs; then the views' checks that need no database (`make ci-views`: the model-against-block table on hand-written figures, the order of the committed models in `views/`, the read check's bad input, and the range check on a hand-written model, with and without `max_capacitance`, and on every model in `views/`) |
+| `make ci` | The test command: the model's tests, `signoff run signoff/lbist_ctrl_port_close.toml --only lock,design,bench,mutants,coverage` on the patched copy of the RTL and bench, and beside it the flow through global placement with `signoff run --early`, the floorplan check and its bad inputs, and the route of the LEF abstract with its bad inputs, and the reset-domain check on the patched RTL with its bad inputs, and `make bench-reset-length-bad`; then the views' checks that need no database (`make ci-views`: the model-against-block table on hand-written figures, the order of the committed models in `views/`, the read check's bad input, and the range check on a hand-written model, with and without `max_capacitance`, and on every model in `views/`) |
 | `make bench` | Applies `eco/port_close.patch` to a copy of `rtl/` and `tb/` (`make port-close-src`, in `build/port_close/src/`) and runs that copy's `tb/run.sh`: the twelve sign-off runs, the abort sweep alone, and `fabric_reset_edge`, a bench of its own that forces flops inside the design and so stays out of the sign-off bench. `tb/run.sh` in the tree runs the same on the frozen RTL and bench |
+| `make bench-reset-length-bad` | Runs `fabric_reset` of the patched bench with one-cycle fabric resets (`+fabric_reset_cycles=1` through `BENCH_PLUSARGS`), shorter than the interface allows, and passes only if it fails with the lost read, the word of an abandoned response and the length check |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair |
 | `make cts` | Clock tree with the SRAMs hung on the register tree, and repair at both corners |
 | `make final` | Routing, fill and GDS |
