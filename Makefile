@@ -14,9 +14,10 @@ PLATFORM_DIR := $(BUILD)/platform/asap7
 WORK := $(BUILD)/orfs
 RESULTS := $(WORK)/results/asap7/lbist_ctrl/base
 # The ECO stage's variant of the routed database of the frozen RTL, and the
-# design that is handed over: the ECO of the fabric pins on it
+# design that is handed over: the ECO of the fabric pins on it, and the ECO
+# of the seed queue's flush on that
 FINAL := $(WORK)/results/asap7/lbist_ctrl/eco
-HANDOFF := $(WORK)/results/asap7/lbist_ctrl/port_close
+HANDOFF := $(WORK)/results/asap7/lbist_ctrl/seed_flush
 LOGS := $(WORK)/logs/asap7/lbist_ctrl/base
 
 # The platform's config.mk sets DONT_USE_CELLS with '=', so the list is passed
@@ -77,12 +78,12 @@ gds: platform
 	$(ORFS) gds
 
 # Layout picture of the whole block, about 1,000 pixels wide
-picture: eco-port-close
+picture: eco-seed-flush
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(HANDOFF) PICTURE=runs/layout.png \
 		openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
 # The whole block without its signal wires: macros, placed cells and pins
-picture-overview: eco-port-close
+picture-overview: eco-seed-flush
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(HANDOFF) PICTURE=runs/overview.png PICTURE_ROUTING=0 \
 		openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
@@ -98,14 +99,14 @@ picture-cts: cts
 # configuration, then the project's own checks on the same database, netlist
 # and patched RTL. The views are made first, because sign-off compares the
 # committed ones with them.
-SIGNOFF_OUT ?= $(BUILD)/signoff/lbist_ctrl_port_close
+SIGNOFF_OUT ?= $(BUILD)/signoff/lbist_ctrl_seed_flush
 SIGNOFF_ARGS ?=
 
-signoff: views port-close-src port-close-synth
-	signoff run signoff/lbist_ctrl_port_close.toml -D build=$(BUILD) -D variant=port_close -j $(NUM_CORES) \
+signoff: views seed-flush-src seed-flush-synth
+	signoff run signoff/lbist_ctrl_seed_flush.toml -D build=$(BUILD) -D variant=seed_flush -j $(NUM_CORES) \
 		--out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) \
-		CHECKS_DB=$(HANDOFF)/6_final.odb CHECKS_NETLIST=$(HANDOFF)/6_final.v CHECKS_RTL=$(PORT_CLOSE_SRC)/rtl
+		CHECKS_DB=$(HANDOFF)/6_final.odb CHECKS_NETLIST=$(HANDOFF)/6_final.v CHECKS_RTL=$(SEED_FLUSH_SRC)/rtl
 	status=0; $(MAKE) --no-print-directory views-compare BUILD=$(BUILD) || status=$$?; \
 	$(MAKE) --no-print-directory views-compare-bad views-table-bad views-load-bad BUILD=$(BUILD) || exit 1; \
 	if [ $$status -ne 0 ]; then \
@@ -129,7 +130,10 @@ signoff-frozen: eco
 # synchronous fabric reset, with the port logic behind them, and adds its
 # bench cases. Make applies it to a copy of the RTL and the bench, which the
 # ECO's sign-off reads, and synthesizes that copy for the logic comparison.
-# The netlist edit on the ECO variant's database is eco_port_close.tcl.
+# The netlist edit on the ECO variant's database is eco_port_close.tcl. Its
+# sign-off (signoff/lbist_ctrl_port_close.toml) was last run at commit
+# 3aea204; the hand-off database is now the ECO of the seed queue's flush,
+# made on this one.
 PORT_CLOSE := $(WORK)/results/asap7/lbist_ctrl/port_close
 PORT_CLOSE_WORK := $(BUILD)/port_close
 PORT_CLOSE_SRC := $(PORT_CLOSE_WORK)/src
@@ -157,12 +161,50 @@ $(PORT_CLOSE_SRC)/design.json: eco/port_close.patch design.json $(wildcard rtl/*
 	patch -s -d $(PORT_CLOSE_SRC) -p1 < eco/port_close.patch
 	python3 flow/scripts/eco_design.py $(PORT_CLOSE_SRC)/design.frozen.json $(PORT_CLOSE_SRC) > $@
 
-# The patched bench's own runs, the sign-off runs with the abort sweep and the
-# internal bench beside them
-bench: port-close-src
-	$(PORT_CLOSE_SRC)/tb/run.sh
+# ECO of the seed queue's flush
+# eco/seed_flush.patch, applied after eco/port_close.patch, empties the seed
+# queue from the run control's stop in place of the abort request. The
+# netlist edit on the port_close database is eco_seed_flush.tcl.
+SEED_FLUSH := $(WORK)/results/asap7/lbist_ctrl/seed_flush
+SEED_FLUSH_WORK := $(BUILD)/seed_flush
+SEED_FLUSH_SRC := $(SEED_FLUSH_WORK)/src
+SEED_FLUSH_SYNTH := $(WORK)/results/asap7/lbist_ctrl/seed_flush_synth
 
-# The patched bench's fabric_reset run with one-cycle fabric resets, shorter
+.PHONY: eco-seed-flush seed-flush-src seed-flush-synth
+
+eco-seed-flush: eco-port-close
+	$(MAKE) --no-print-directory $(SEED_FLUSH)/6_final.gds
+
+$(SEED_FLUSH)/6_final.gds: $(PORT_CLOSE)/6_final.odb flow/scripts/eco_seed_flush.tcl flow/scripts/eco_route.tcl
+	rm -rf $(SEED_FLUSH) $(SEED_FLUSH_WORK)/route_*
+	mkdir -p $(SEED_FLUSH_WORK)
+	$(ORFS) FLOW_VARIANT=port_close run RUN_SCRIPT=flow/scripts/eco_seed_flush.tcl RUN_LOG_NAME_STEM=6_eco_seed_flush \
+		SEED_FLUSH_WORK=$(abspath $(SEED_FLUSH_WORK))
+	$(ORFS) FLOW_VARIANT=seed_flush do-6_report do-gds
+
+seed-flush-src: $(SEED_FLUSH_SRC)/design.json
+
+$(SEED_FLUSH_SRC)/design.json: eco/port_close.patch eco/seed_flush.patch design.json $(wildcard rtl/* tb/* tb/*/*)
+	rm -rf $(SEED_FLUSH_SRC)
+	mkdir -p $(SEED_FLUSH_SRC)
+	cp -r rtl tb $(SEED_FLUSH_SRC)/
+	cp design.json $(SEED_FLUSH_SRC)/design.frozen.json
+	patch -s -d $(SEED_FLUSH_SRC) -p1 < eco/port_close.patch
+	patch -s -d $(SEED_FLUSH_SRC) -p1 < eco/seed_flush.patch
+	python3 flow/scripts/eco_design.py $(SEED_FLUSH_SRC)/design.frozen.json $(SEED_FLUSH_SRC) > $@
+
+seed-flush-synth: $(SEED_FLUSH_SYNTH)/1_2_yosys.v
+
+$(SEED_FLUSH_SYNTH)/1_2_yosys.v: $(SEED_FLUSH_SRC)/design.json
+	$(ORFS) FLOW_VARIANT=seed_flush_synth VERILOG_FILES="$(sort $(patsubst rtl/%,$(SEED_FLUSH_SRC)/rtl/%,$(wildcard rtl/*.sv)))" \
+		VERILOG_INCLUDE_DIRS=$(SEED_FLUSH_SRC)/rtl synth
+
+# The hand-off copy's own runs, the sign-off runs with the abort sweep and the
+# internal bench beside them
+bench: seed-flush-src
+	$(SEED_FLUSH_SRC)/tb/run.sh
+
+# The hand-off bench's fabric_reset run with one-cycle fabric resets, shorter
 # than the interface allows, must fail in the trials of the shortest reset:
 # the read offered as fabric_rst_n rises is lost, and a word of an abandoned
 # response moves after the rise.
@@ -170,10 +212,10 @@ BENCH_BAD := $(abspath $(BUILD))/bench_reset_length_bad
 
 .PHONY: bench-reset-length-bad
 
-bench-reset-length-bad: port-close-src
+bench-reset-length-bad: seed-flush-src
 	rm -rf $(BENCH_BAD)
 	if BENCH_BUILD=$(BENCH_BAD) TESTS=fabric_reset BENCH_PLUSARGS=+fabric_reset_cycles=1 \
-		$(PORT_CLOSE_SRC)/tb/run.sh; then exit 1; fi
+		$(SEED_FLUSH_SRC)/tb/run.sh; then exit 1; fi
 	grep -m 1 "1-cycle fabric reset .*: the read offered as fabric_rst_n rose was not answered" \
 		$(BENCH_BAD)/run.fabric_reset.log
 	grep -m 1 "1-cycle fabric reset .*: the first response word after fabric_rst_n rose is" \
@@ -324,11 +366,11 @@ ci-views:
 		BUILD=$(BUILD)
 	$(MAKE) --no-print-directory views-order-check BUILD=$(BUILD) VIEWS_ORDER_DIR=views
 
-ci-function: model-test platform port-close-src
-	signoff run signoff/lbist_ctrl_port_close.toml -D build=$(BUILD) -j 4 \
-		--out $(BUILD)/signoff/lbist_ctrl_port_close.function --only lock,design,bench,mutants,coverage
+ci-function: model-test platform seed-flush-src
+	signoff run signoff/lbist_ctrl_seed_flush.toml -D build=$(BUILD) -j 4 \
+		--out $(BUILD)/signoff/lbist_ctrl_seed_flush.function --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory check-reset-domain check-reset-domain-bad bench-reset-length-bad BUILD=$(BUILD) \
-		CHECKS_RTL=$(PORT_CLOSE_SRC)/rtl
+		CHECKS_RTL=$(SEED_FLUSH_SRC)/rtl
 
 ci-flow: place-global
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-bad BUILD=$(BUILD)

@@ -3,7 +3,7 @@
 CHECKS_DB ?= $(HANDOFF)/6_final.odb
 CHECKS_NETLIST ?= $(HANDOFF)/6_final.v
 CHECKS_PIN_ORDER ?= flow/pin_order.txt
-CHECKS_RTL ?= $(PORT_CLOSE_SRC)/rtl
+CHECKS_RTL ?= $(SEED_FLUSH_SRC)/rtl
 CHECKS_WORK := $(BUILD)/checks
 CHECKS_BAD := $(CHECKS_WORK)/bad
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)

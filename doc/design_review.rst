@@ -226,11 +226,11 @@ design was changed where the run failed.
 Cases found in the laid-out design
 ----------------------------------
 
-Four more cases were found by working the laid-out RTL through step by step.
+Five more cases were found by working the laid-out RTL through step by step.
 Each was turned into a test that failed on the RTL of the time. The RTL was
-changed and laid out again for R20 and R21, R22 was mended by an ECO of the
-laid-out block with its RTL patch, and R23 by the shortest fabric reset that
-the interface allows.
+changed and laid out again for R20 and R21, R22 and R24 were mended by ECOs of
+the laid-out block with their RTL patches, and R23 by the shortest fabric
+reset that the interface allows.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +307,21 @@ the interface allows.
        with the controller idle and with two-word responses at the transmit
        port), and ``make bench-reset-length-bad``, in which the same trials
        with one-cycle resets fail on the RTL after the ECO
+   * - R24
+     - A run with no reseed (L = 18, P = 2) has taken its seed, and the fabric
+       queues one seed for the next run. A one-word ABORT reaches the run
+       control in the run's last shift cycle, or while the run waits for its
+       last compare. The run ends done, but the abort request had already
+       emptied the seed queue, so ``STATUS`` reads done with no seed. A fabric
+       that takes the abort as having changed nothing starts its next run
+       without the seed that it queued, and the run waits or takes a later
+       seed in its place.
+     - serious
+     - The seed queue is emptied by the run control's stop, at the edge that
+       sets ``aborted``, not by the abort request. An abort that finds the run
+       done leaves the queue as it was.
+     - ``seed_queue`` in the sign-off bench and ``abort_end`` in
+       ``tb/run.sh``, which run the same sweep: an abort at each core cycle
+       from 15 cycles before the run's last shift edge to 6 after it, each
+       followed by a read of ``STATUS`` that must show one of the two
+       outcomes, and both outcomes met. Both fail on the RTL before the ECO

@@ -182,8 +182,11 @@ signature.
 A seed write that finds the queue full is dropped with the status FULL, in a
 run or not. Letting it wait for a place would hold every packet behind it in
 the receive FIFO, an abort included, for up to a whole interval, and forever
-when no run will take a seed. The abort of a run empties the queue, so stale
-seeds of an aborted run never seed the next one.
+when no run will take a seed. The run control empties the queue as it stops an
+aborted run, at the edge that sets ``STATUS.aborted``, so stale seeds of an
+aborted run never seed the next one. An abort that reaches the run control in
+the run's last shift cycle or during its last compare finds the run finishing.
+The run then ends done, and the queue keeps the seeds written for the next run.
 
 Intervals on the drive and unload sides
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

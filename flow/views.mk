@@ -1,8 +1,8 @@
 # Hand-off views of lbist_ctrl, included by the Makefile
 
 # The views are written from one routed database: the hand-off database of
-# the ECO of the fabric pins, or any other folder of an ORFS result given as
-# VIEWS_DB_DIR.
+# the ECO of the seed queue's flush, or any other folder of an ORFS result
+# given as VIEWS_DB_DIR.
 # Each corner's model is written in a session with only that corner loaded,
 # because with several corners the fast model gets the slow clock-to-output.
 # Each corner then gets a late and an early model whose tables hold the
@@ -33,7 +33,7 @@ views_step = $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 || { tail -30 $(VIEWS_LOGS)/$(1)
 .PHONY: views views-from-db views-commit views-check-lef-bad views-compare views-compare-bad views-order-check \
 	views-order-bad views-compare-cases views-table-bad views-read-bad views-range-bad views-range-committed views-load-bad
 
-views: eco-port-close
+views: eco-seed-flush
 	$(MAKE) --no-print-directory views-from-db BUILD=$(BUILD)
 
 # Every view is made again, VIEWS_JOBS sessions at a time.

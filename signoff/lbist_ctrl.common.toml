@@ -1,5 +1,5 @@
 # Implementation part of the sign-off configurations of lbist_ctrl, shared by
-# the frozen layout and its ECO of the fabric pins
+# the frozen layout and its ECOs
 include = "signoff/lbist_ctrl.limits.toml"
 
 # Each tool's time-out is tripled: a flat block of about 60,000 cells with 14

@@ -1550,6 +1550,8 @@ module lbist_ctrl_tb;
     requests.wait_response(ids[2], received, data);
     check_prompt(begin_time, 300, "surplus seed and result reads after a run");
     requests.check_results(plan, "run with surplus seeds");
+
+    abort_end_sweep();
   endtask
 
   // Random data on every return bit that a plan blocks in the given cycles
@@ -1899,6 +1901,194 @@ module lbist_ctrl_tb;
   task automatic test_abort_sweep();
     power_on_reset();
     abort_sweeps();
+  endtask
+
+  // Abort swept over the end of a run
+  // A run of two patterns without reseeding takes its seed, and the seed of
+  // the next run is written behind it. Trial k then moves the abort exactly
+  // END_FIRST_OFFSET + k core cycles after the run's last shift edge, placed
+  // against the fabric clock by stretching the acknowledge of phase 1's
+  // request, as in the abort sweep. The first trial runs to its end and only
+  // measures the timeline. A trial's run starts from the seed that the
+  // previous abort left, or from a fresh one if the abort emptied the queue.
+  // An abort takes about seven core cycles from the pins to the run control,
+  // and the last compare ends about six cycles after the last shift edge, so
+  // the last trials find the controller idle.
+  localparam int END_SHIFT_LENGTH = 18;
+  localparam int END_ACK_DELAY = 30;
+  localparam int END_FIRST_OFFSET = -15;
+  localparam int END_LAST_OFFSET = 6;
+  localparam int END_TRIALS = END_LAST_OFFSET - END_FIRST_OFFSET + 1;
+
+  task automatic abort_end_sweep();
+    string what = "abort at the end of a run";
+    unknown_cell_t no_unknowns [$];
+    run_plan plan;
+    int request_gap = -1;
+    int timeline = -1;
+    bit offset_hit [END_TRIALS];
+    string outcomes = "";
+    int stopped_count = 0;
+    int done_count = 0;
+    bit last_done = 0;
+    int received;
+    bit [63:0] data [$];
+
+    u_tile.ack_delay_min = END_ACK_DELAY;
+    u_tile.ack_delay_max = END_ACK_DELAY;
+    requests.rx_gap_percent = 0;
+    requests.tx_ready_percent = 100;
+    power_on_reset();
+    sent_seeds.delete();
+
+    plan = new_plan(END_SHIFT_LENGTH, 2, 1, 0);
+    plan.compute();
+    requests.load_plan(plan, 1);
+    foreach (offset_hit[i])
+      offset_hit[i] = 0;
+    handshake_monitor = 1;
+
+    for (int trial = -1; trial < END_TRIALS && !stop_requested; trial++) begin
+      string point = $sformatf("%s, trial %0d", what, trial);
+      int target = END_FIRST_OFFSET + trial;
+      int stretch = 0;
+      int cycles = 0;
+      int seed_id;
+      int abort_id;
+      realtime move_edge = 0;
+      realtime best_margin = 0;
+      realtime predicted = 0;
+      realtime first_time;
+      bit [63:0] value;
+      bit stopped;
+      bit done;
+
+      // One seed queued at the start
+      if (sent_seeds.size() == 0)
+        requests.write_seed(random_seed());
+      if (sent_seeds.size() != 1)
+        bench_error($sformatf("%s: %0d seeds queued at the start, expected 1", point, sent_seeds.size()));
+      u_tile.arm(plan.shift_length, plan.pattern_count, plan.interval_length, plan.reseed, no_unknowns);
+      requests.simple_request(OP_START, STATUS_OK);
+      while (u_tile.request_edges.size() < 1 && cycles < 2000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      if (u_tile.request_edges.size() < 1) begin
+        bench_error($sformatf("%s: the run never raised phase 0's request", point));
+        stop_requested = 1;
+        break;
+      end
+      first_time = u_tile.request_times[0];
+
+      // Stretch and fabric edge for this trial
+      if (timeline >= 0) begin
+        for (int shift = 0; shift < 9; shift++) begin
+          realtime end_time = first_time + (timeline + shift) * core_period;
+          realtime low = end_time + (target - 1) * core_period;
+          realtime high = end_time + target * core_period;
+          realtime edge_at = fabric_edge_time + FABRIC_PERIOD * $ceil((low - fabric_edge_time) / FABRIC_PERIOD);
+          realtime margin;
+
+          if (edge_at <= low)
+            edge_at += FABRIC_PERIOD;
+          margin = (edge_at - low < high - edge_at) ? edge_at - low : high - edge_at;
+          if (edge_at < high && margin > best_margin) begin
+            best_margin = margin;
+            stretch = shift;
+            move_edge = edge_at;
+            predicted = end_time;
+          end
+        end
+        if (best_margin == 0)
+          bench_error($sformatf("%s: no fabric edge reaches offset %0d", point, target));
+      end
+      u_tile.late_ack_delay = END_ACK_DELAY + stretch;
+
+      // Seed of the next run, taken while this run is active
+      seed_id = requests.post_seed(random_seed());
+      requests.wait_response(seed_id, received, data);
+      if (received != STATUS_OK)
+        bench_error($sformatf("%s: seed for the next run answered with status %0d", point, received));
+      requests.expect_status(status_word(1, 0, 0, 0, 0, 0, 1, 0, 0), 64'hFB,
+                             $sformatf("%s, seed for the next run queued", point));
+
+      // The first trial runs to its end
+      if (timeline < 0) begin
+        wait_run_end(point);
+        if (u_tile.request_edges.size() < 2) begin
+          bench_error($sformatf("%s: the first run raised %0d requests", point, u_tile.request_edges.size()));
+          stop_requested = 1;
+          break;
+        end
+        request_gap = int'(u_tile.request_edges[1] - u_tile.request_edges[0]);
+        timeline = int'((u_tile.run_end_time - first_time) / core_period);
+        requests.check_results(plan, point);
+        u_tile.disarm();
+        continue;
+      end
+
+      if ($realtime > move_edge - 1.5 * FABRIC_PERIOD)
+        bench_error($sformatf("%s: the seed write was answered after the abort was due", point));
+      else
+        #(move_edge - 1.5 * FABRIC_PERIOD - $realtime);
+      abort_move_time = 0;
+      abort_id = requests.post(make_header(OP_ABORT), '{}, STATUS_OK);
+      u_tile.abort_sent();
+      requests.wait_response(abort_id, received, data);
+      if (capture_req || !u_tile.handshake_idle())
+        bench_error($sformatf("%s: the abort was answered with the capture handshake open", point));
+
+      // Where the abort moved against the last shift edge
+      begin
+        int offset = int'($ceil((abort_move_time - predicted) / core_period - 0.001));
+
+        if (!same_time(abort_move_time, move_edge) || offset != target)
+          bench_error($sformatf("%s: the abort moved %0d cycles after the last shift edge, not %0d", point, offset,
+                                target));
+        else
+          offset_hit[trial] = 1;
+        if (u_tile.request_edges.size() < 2
+            || !same_time(u_tile.request_times[1], first_time + request_gap * core_period))
+          bench_error($sformatf("%s: phase 1's request was not raised %0d cycles after phase 0's", point,
+                                request_gap));
+      end
+      u_tile.disarm();
+      u_tile.late_ack_delay = 0;
+
+      // Stopped with the queue emptied, or done with the seed kept. The
+      // golden words belong to the first run only, so STATUS.fail is not judged.
+      requests.read_register(REG_STATUS, value);
+      stopped = value[STATUS_ABORTED] && !value[STATUS_DONE] && value[7:6] == 0;
+      done = value[STATUS_DONE] && !value[STATUS_ABORTED] && value[7:6] == 1;
+      if (value[STATUS_ACTIVE] || value[STATUS_WAITING] || value[STATUS_SCHEDULE_ERROR] || !(stopped || done))
+        bench_error($sformatf("%s: abort %0d cycles after the last shift edge leaves STATUS %h, %s", point, target,
+                              value, "neither aborted with no seed queued nor done with 1 seed queued"));
+      if (value[7:6] == 0)
+        sent_seeds.delete();
+      outcomes = {outcomes, stopped ? "a" : done ? "d" : "x"};
+      stopped_count += stopped;
+      done_count += done;
+      last_done = done;
+    end
+
+    handshake_monitor = 0;
+    foreach (offset_hit[i])
+      if (!offset_hit[i])
+        bench_error($sformatf("%s: no abort moved %0d cycles after the last shift edge", what, END_FIRST_OFFSET + i));
+    if (stopped_count == 0 || done_count == 0)
+      bench_error($sformatf("%s: %0d trials stopped the run and %0d found it done, so one outcome was never met", what,
+                            stopped_count, done_count));
+    if (!last_done)
+      bench_error($sformatf("%s: the abort %0d cycles after the last shift edge did not find the run done", what,
+                            END_LAST_OFFSET));
+    $display("%s: %0d trials, last shift edge %0d cycles after phase 0's request", what, END_TRIALS,
+             timeline);
+    $display("%s: outcomes from offset %0d on: %s (a aborted, d done, x neither)", what, END_FIRST_OFFSET, outcomes);
+  endtask
+
+  task automatic test_abort_end();
+    abort_end_sweep();
   endtask
 
   // A core reset with the fabric in the middle of a request. The fabric is
@@ -2255,6 +2445,7 @@ module lbist_ctrl_tb;
       "seed_queue": test_seed_queue();
       "handshake": test_handshake();
       "abort_sweep": test_abort_sweep();
+      "abort_end": test_abort_end();
       "packet_resets": test_packet_resets();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/tb}
 rtl=${BENCH_RTL:-rtl}
-tests=${TESTS:-"workload registers reseed core_reset fabric_reset busy windows schedule length seed_queue handshake packet_resets abort_sweep fabric_reset_edge"}
+tests=${TESTS:-"workload registers reseed core_reset fabric_reset busy windows schedule length seed_queue handshake packet_resets abort_sweep abort_end fabric_reset_edge"}
 period_ns=1.111
 
 # Tests of the internal bench, which forces flops inside the controller and
