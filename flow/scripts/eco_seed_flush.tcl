@@ -20,21 +20,39 @@ proc seed_flush_register {block name} {
     error "eco_seed_flush: no register $name"
 }
 
-# Driver of a net through buffers
-proc seed_flush_source {net} {
+# Driver of a net
+proc seed_flush_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return {}
+}
+
+proc seed_flush_buffer {inst} {
+    return [expr {$inst ne {} && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}]
+}
+
+# First input of a chain of buffers that ends at the given input, the
+# driver in front of it, and whether each buffer drives only the next
+proc seed_flush_chain {iterm} {
+    set single 1
     while 1 {
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
+        set driver [seed_flush_driver [$iterm getNet]]
+        if {![seed_flush_buffer $driver]} {
+            return [list $iterm $driver $single]
         }
-        if {$driver eq {} || ![string match "BUF*" [[$driver getMaster] getName]]} {
-            return [list $net $driver]
+        if {[llength [[$iterm getNet] getITerms]] != 2} {
+            set single 0
         }
-        set net [[$driver findITerm A] getNet]
+        set iterm [$driver findITerm A]
     }
 }
+
+# The state machine is one-hot, and bit 4 is STOP: the synthesized aborted
+# bit sets from the other five bits and stop_wait, never from this one.
+# Each register's QN carries its state inverted.
 
 set abort_register [seed_flush_register $block {u_packet_engine.abort$_SDFF_PN0_}]
 set stop_register [seed_flush_register $block {u_run_control.state[4]$_DFF_P_}]
@@ -43,32 +61,35 @@ set abort_out [[$abort_register findITerm QN] getNet]
 set stop_out [[$stop_register findITerm QN] getNet]
 set wait_out [[$wait_register findITerm QN] getNet]
 
-# The state machine is one-hot, and bit 4 is STOP: the synthesized aborted
-# bit sets from the other five bits and stop_wait, never from this one.
-# Each register's QN carries its state inverted.
-
 # Flush pins
 # In the frozen netlist the abort register's QN (not flush) reaches one input
-# of the gate in front of head_valid and of tail_valid, through buffers.
+# of the gate in front of head_valid and of tail_valid, directly or through
+# buffers that the flow added. The new flush enters where that chain starts,
+# so that a hold buffer on it stays.
 set flush_pins {}
 foreach name {u_seed_queue.head_valid$_SDFFE_PP0P_ u_seed_queue.tail_valid$_SDFFE_PP0P_} {
     set register [seed_flush_register $block $name]
-    lassign [seed_flush_source [[$register findITerm D] getNet]] net gate
+    lassign [seed_flush_chain [$register findITerm D]] d_pin gate
     if {$gate eq {}} {
         error "eco_seed_flush: $name has no gate in front of it"
     }
     set found {}
     foreach iterm [$gate getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[lindex [seed_flush_source [$iterm getNet]] 1] eq $abort_register} {
-            lappend found $iterm
+        lassign [seed_flush_chain $iterm] first driver single
+        if {$driver eq $abort_register} {
+            if {!$single} {
+                error "eco_seed_flush: a buffer between the abort register and [$gate getName] drives other loads too"
+            }
+            lappend found $first
         }
     }
     if {[llength $found] != 1} {
         error "eco_seed_flush: [$gate getName] in front of $name has [llength $found] inputs from the abort register"
     }
-    lappend flush_pins [lindex $found 0]
-    utl::info FLW 793 "[$gate getName] ([[$gate getMaster] getName]) pin [[[lindex $found 0] getMTerm] getName] takes the flush of $name"
+    set pin [lindex $found 0]
+    lappend flush_pins $pin
+    utl::info FLW 793 "[[$pin getInst] getName] ([[[$pin getInst] getMaster] getName]) pin [[$pin getMTerm] getName] takes the flush of $name ([$gate getName], [[$gate getMaster] getName])"
 }
 
 # stop_wait itself
@@ -109,46 +130,14 @@ set flush_net [odb::dbNet_create $block seed_flush_n]
 [$gate findITerm B] connect $wait_net
 [$gate findITerm Y] connect $flush_net
 
-set changed [dict create [$stop_out getName] 1 [$wait_net getName] 1 [$flush_net getName] 1]
-set old_nets {}
+set changed [dict create [$stop_out getName] 1 [$wait_net getName] 1 [$flush_net getName] 1 [$abort_out getName] 1]
 foreach iterm $flush_pins {
-    lappend old_nets [$iterm getNet]
     $iterm disconnect
     $iterm connect $flush_net
 }
 
-# Buffers left with no load go
-set removed {}
-while {[llength $old_nets]} {
-    set net [lindex $old_nets 0]
-    set old_nets [lrange $old_nets 1 end]
-    set loads 0
-    set driver {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } else {
-            incr loads
-        }
-    }
-    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq {} || ![string match "BUF*" [[$driver getMaster] getName]]} {
-        dict set changed [$net getName] 1
-        continue
-    }
-    set input [[$driver findITerm A] getNet]
-    utl::info FLW 795 "[$driver getName] ([[$driver getMaster] getName]) removed, it drove only the old flush pins"
-    lappend removed [$driver getName]
-    dict unset changed [$net getName]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    lappend old_nets $input
-}
-
 eco_legalize [list $gate]
 global_connect
-foreach name $removed {
-    dict unset before $name
-}
 eco_check_places $block $before [list [$gate getName]] eco_seed_flush
 utl::info FLW 794 "[$gate getName] (OR2x2_ASAP7_75t_R) placed at [$gate getLocation], [$gate getOrient]"
 
