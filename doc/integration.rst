@@ -9,11 +9,14 @@ lbist_ctrl*.
 
 The block is handed over as the layout of the RTL of commit 940854f after
 the ECO variant of the flow (11 cells swapped to LVT of the same size and one
-clock leaf buffer moved to its flops on the routed database) and the ECO of
-the fabric pins, which closes ``fabric_rx_ready`` and ``fabric_tx_valid`` on
-the synchronous fabric reset (flow variant ``port_close``), with its views
-committed in ``views/``. It is signed off with the ECO's configuration (run
-record "ECO of the fabric pins and the timing models' loads"). That layout meets the specification's hold margin at FF
+clock leaf buffer moved to its flops on the routed database), the ECO of the
+fabric pins, which closes ``fabric_rx_ready`` and ``fabric_tx_valid`` on the
+synchronous fabric reset (flow variant ``port_close``, run record "ECO of the
+fabric pins and the timing models' loads"), and the ECO of the seed queue's
+flush, which empties the seed queue only when an abort stops a run (flow
+variant ``seed_flush``), with its views committed in ``views/``. It is signed
+off with the last ECO's configuration (run record "ECO of the seed queue's
+flush"). That layout meets the specification's hold margin at FF
 without the hold ECO, so the hold ECO's database and its views in
 ``views/hold/`` belong to the earlier layout of releases 1.0 to 1.2 and are
 not handed over. Figures marked as from the earlier layout were measured on
@@ -415,8 +418,8 @@ Group                  Clock                SS      SS      FF      FF
 =====================  ===================  ======  ======  ======  ======
 
 Every other group is within 1 ps better. These figures come from ``make
-views-compare`` on the ``port_close`` database (run record "ECO of the
-fabric pins and the timing models' loads").
+views-compare`` on the ``seed_flush`` database (run record "ECO of the seed
+queue's flush"), and equal those on the ``port_close`` database before it.
 
 All figures are in picoseconds.
 

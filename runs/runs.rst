@@ -120,6 +120,15 @@ Fabric pins ECO,    sign-off            +34.7     0    +7.0 ps     0         0  
 64d311f
 Fabric pins ECO,    sign-off            +34.7     0    +7.0 ps     0         0         6,782 um2
 clean, 3e0c270
+Rebuild, 2af8bed    final report of     +34.7     0    n/a         n/a       0         n/a
+                    the fabric pins ECO
+Seed flush ECO,     stopped before the  n/a       n/a  n/a         n/a       n/a       n/a
+6237b8d             edit (hold buffer)
+Seed flush ECO,     final report (4     +34.7     0    n/a         n/a       0         n/a
+31c3638             nets routed,
+                    others held)
+Seed flush ECO,     sign-off            +34.7     0    +7.0 ps     0         0         6,782 um2
+31c3638
 ==================  ==================  ========  ===  ==========  ========  ========  ==============
 
 The sign-off rows are whole ``signoff run`` results at SS for setup and FF
@@ -209,3 +218,10 @@ commit 3e0c270 in the clone of the earlier clean run, with no ``--record``
 the shortest fabric reset, ran in the same build folder on the same database
 and wrote the same figures again, so the rows of the ECO of the fabric pins
 are unchanged (run record "Shortest fabric reset").
+
+The rows of the ECO of the seed queue's flush come from one build folder that
+began empty on 2026-12-25: the flow of commit 2af8bed through the ECO of the
+fabric pins (``make eco-port-close``), then ``make signoff
+SIGNOFF_ARGS=--record`` of commit 6237b8d, which stopped in the ECO script,
+and of commit 31c3638, which ran to its end (run record "ECO of the seed
+queue's flush").

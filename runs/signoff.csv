@@ -50,3 +50,20 @@ lbist_ctrl_port_close,setup_slack_ns,0.034717
 lbist_ctrl_port_close,synth_cells,30896
 lbist_ctrl_port_close,timed_endpoints,38972
 lbist_ctrl_port_close,wire_length_um,706779
+lbist_ctrl_seed_flush,bench_cycles,8660
+lbist_ctrl_seed_flush,bench_run_end_ns,10668.1
+lbist_ctrl_seed_flush,bench_run_start_ns,1047.2
+lbist_ctrl_seed_flush,bench_shift_gbps,921.7
+lbist_ctrl_seed_flush,cell_area_um2,6782.09
+lbist_ctrl_seed_flush,core_area_um2,47350.7
+lbist_ctrl_seed_flush,die_area_um2,49424.8
+lbist_ctrl_seed_flush,excepted_endpoints,1592
+lbist_ctrl_seed_flush,exceptions,12
+lbist_ctrl_seed_flush,hold_slack_ns,0.007035
+lbist_ctrl_seed_flush,max_delays_ns,1.111
+lbist_ctrl_seed_flush,period_ns,1.111
+lbist_ctrl_seed_flush,power_mw,104.672
+lbist_ctrl_seed_flush,setup_slack_ns,0.034702
+lbist_ctrl_seed_flush,synth_cells,30829
+lbist_ctrl_seed_flush,timed_endpoints,38972
+lbist_ctrl_seed_flush,wire_length_um,706787
