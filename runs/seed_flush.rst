@@ -173,4 +173,5 @@ reference of the ``equiv`` check only, and the layout keeps the frozen
 netlist.
 
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed on commit 6237b8d
-in 6 min 40 s.
+in 6 min 40 s, and on commit 0bb1ef4, which holds these records, in 6 min
+39 s.

@@ -6,7 +6,7 @@
 
 The same layout with its signal wires is `runs/layout.png`.
 
-**The hand-off database is signed off.** It is the layout of the frozen RTL (commit `940854f`) after the flow's ECO stage, the ECO of the fabric pins (`eco/port_close.patch`, `runs/port_close.rst`) and the ECO of the seed queue's flush (`eco/seed_flush.patch`, `runs/seed_flush.rst`). `make signoff SIGNOFF_ARGS=--record` of commit `31c3638`, in a build folder whose flow began empty at 2026-12-25 23:47 UTC (commit `2af8bed`, the same flow inputs), printed SIGNOFF PASS with 30 checks passed, then `checks: PASS`, ran every bad input of the views, and ended with `views-compare: OPEN` and exit status 0 (Status). CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit `6237b8d`, whose function checks, bench and configuration are those of `31c3638`. The comparison of the timing models with the block (`make views-compare`) is open: figures between table loads are up to 2.63 ps at SS and 6.49 ps at FF better than the block (see Open).
+**The hand-off database is signed off.** It is the layout of the frozen RTL (commit `940854f`) after the flow's ECO stage, the ECO of the fabric pins (`eco/port_close.patch`, `runs/port_close.rst`) and the ECO of the seed queue's flush (`eco/seed_flush.patch`, `runs/seed_flush.rst`). `make signoff SIGNOFF_ARGS=--record` of commit `31c3638`, in a build folder whose flow began empty at 2026-12-25 23:47 UTC (commit `2af8bed`, the same flow inputs), printed SIGNOFF PASS with 30 checks passed, then `checks: PASS`, ran every bad input of the views, and ended with `views-compare: OPEN` and exit status 0 (Status). CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit `0bb1ef4` in 6 min 39 s, and on commit `6237b8d` before it. The comparison of the timing models with the block (`make views-compare`) is open: figures between table loads are up to 2.63 ps at SS and 6.49 ps at FF better than the block (see Open).
 
 ## Targets and results
 
